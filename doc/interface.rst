@@ -182,7 +182,7 @@ The unit has eight tiles of ``TILE_ENTRIES`` entries. The CONFIG register gives 
 
 When the home tile has no free entry, the receive goes to the next tile in the order 0 to 7, with 7 followed by 0, that has one. Within a tile the receive takes the lowest-numbered free entry. The placement decides only the descriptor index in the completion, never which receive matches.
 
-An entry is free again no later than the edge at which the completion of the header that matched it is first presented.
+The entry of a receive matched by a header accepted at edge n is released at edge n + 10. A post accepted at edge n + 10 or later can take it, and the entry counts as free for ``post_ready`` from edge n + 11 on. STATUS counts the receive as held until edge n + 10.
 
 Ready conditions
 ----------------
@@ -190,7 +190,7 @@ Ready conditions
 ``post_ready`` is low in every cycle in which any of the following holds, and high otherwise:
 
 - the core is in reset (see Resets);
-- every entry holds a receive or is reserved for a post already accepted;
+- every entry holds a receive or is reserved for a post accepted at an earlier edge, counting releases up to the previous edge;
 - a header was accepted at edge n and the edge is n + 7, because the descriptor write of a post accepted then would meet the read for that header's completion;
 - a flush or an MBIST run holds the input ports.
 
@@ -295,11 +295,11 @@ Each clock domain has its own reset. ``rst_n`` and ``s_axil_aresetn`` each pass 
    * - Core reset alone
      - Discards every receive, the header in flight and the completion buffer. Clears the sequence number, the register file and the MBIST result, and aborts an MBIST run or a flush. ``post_ready``, ``hdr_ready`` and ``cpl_valid`` are low while the core is in reset. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low too, and a request that the slave has accepted and not yet answered is answered with SLVERR. ``axil_clk`` and ``s_axil_phase`` keep running.
    * - AXI4-Lite reset alone
-     - Ends the slave's transaction. A request that has already reached the register file takes effect, and its response is dropped. ``s_axil_bvalid`` and ``s_axil_rvalid`` are low, and the ready outputs are low. While this reset is asserted ``s_axil_phase`` is high and ``axil_clk`` pulses at every ``clk`` edge. After the release ``s_axil_phase`` is low in the first cycle and alternates from then on.
+     - Ends the slave's transaction. A request that has already reached the register file takes effect, and its response is dropped. ``s_axil_bvalid`` and ``s_axil_rvalid`` are low, and the ready outputs are low. While this reset is in effect ``s_axil_phase`` is high and ``axil_clk`` pulses at every ``clk`` edge. Edge m + 2, the first edge after the reset, is an ``axil_clk`` edge, ``s_axil_phase`` is low in the cycle that follows it, and it alternates from then on.
    * - TAP reset alone
      - Resets the TAP to Test-Logic-Reset, leaves test mode and clears the MBIST start bit. It cancels an MBIST run (see MBIST) and changes nothing else in the core.
 
-A new transfer may be offered at the first edge after a reset ends. Test mode changes only while both ``rst_n`` and ``s_axil_aresetn`` are asserted, and traffic resumes only after all three resets have been applied since the last change of test mode.
+A new transfer may be offered at the first edge after a reset ends. For AXI4-Lite that is edge m + 2, but because ``axil_clk`` pulses at edge m + 1 as well, a request taken at edge m + 2 must already be stable at edge m + 1. A master that drives its first request only after the release should present it for edge m + 4. Test mode changes only while both ``rst_n`` and ``s_axil_aresetn`` are asserted, and traffic resumes only after all three resets have been applied since the last change of test mode.
 
 TAP
 ---
@@ -353,7 +353,7 @@ A run first holds both input ports not ready. It waits until the post path, the 
    * - ``cpl_ready`` held low
      - The run waits, holding the ports, until the completion buffer is empty
 
-To run MBIST, write 0 and then 1 to MBIST_CTRL, then poll MBIST_STATUS until done is set. A run takes about 2,600 ``clk`` cycles.
+To run MBIST, write 0 and then 1 to MBIST_CTRL, then poll MBIST_STATUS until done is set. Keep the TAP out of Test-Logic-Reset during the run, for example in Run-Test/Idle, because entering that state cancels the run. A start written during a run queues one more run, and a flush request waiting at the same time as a start is carried out first. A run takes about 2,600 ``clk`` cycles.
 
 Test mode
 ---------
