@@ -1,0 +1,2086 @@
+// Zeya-TMU top-level testbench
+
+`timescale 1ns / 1ps
+
+module tmu_tb;
+
+  import tmu_ref_model::*;
+
+  // Register offsets
+  localparam bit [7:0] REG_ID = 8'h00;
+  localparam bit [7:0] REG_CONTROL = 8'h04;
+  localparam bit [7:0] REG_STATUS = 8'h08;
+  localparam bit [7:0] REG_EVENTS = 8'h0C;
+  localparam bit [7:0] REG_MATCH_COUNT = 8'h10;
+  localparam bit [7:0] REG_NOMATCH_COUNT = 8'h14;
+  localparam bit [7:0] REG_CONFIG = 8'h18;
+
+  localparam bit [31:0] ID_VALUE = 32'h7A3C_0100;
+  localparam bit [31:0] IDCODE_VALUE = 32'h17A3_C001;
+
+  // TAP instructions
+  localparam bit [3:0] IR_IDCODE = 4'b0001;
+  localparam bit [3:0] IR_SCAN = 4'b0010;
+  localparam bit [3:0] IR_MBIST_CTRL = 4'b0011;
+  localparam bit [3:0] IR_MBIST_STATUS = 4'b0100;
+  localparam bit [3:0] IR_BYPASS = 4'b1111;
+
+  localparam realtime TCK_HALF = 20.0;
+  localparam realtime DONE_SETTLE = 160.0;
+
+  // Post key styles
+  localparam int STYLE_POOL = 0;
+  localparam int STYLE_TILE7 = 1;
+  localparam int STYLE_UNIQUE = 2;
+  localparam int STYLE_WIDE = 3;
+
+  // Ports
+  logic         clk;
+  logic         rst_n;
+  logic         hdr_valid;
+  logic         hdr_ready;
+  logic [95:0]  hdr_data;
+  logic         post_valid;
+  logic         post_ready;
+  logic [191:0] post_data;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [175:0] cpl_data;
+  logic         s_axil_aresetn;
+  logic         s_axil_phase;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [7:0]   s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [7:0]   s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         jtag_tck;
+  logic         jtag_tms;
+  logic         jtag_tdi;
+  logic         jtag_tdo;
+  logic         jtag_trst_n;
+  logic         scan_en;
+  logic [71:0]  scan_in;
+  logic [71:0]  scan_out;
+
+  tmu_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hdr_valid      (hdr_valid),
+    .hdr_ready      (hdr_ready),
+    .hdr_data       (hdr_data),
+    .post_valid     (post_valid),
+    .post_ready     (post_ready),
+    .post_data      (post_data),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_data       (cpl_data),
+    .s_axil_aresetn (s_axil_aresetn),
+    .s_axil_phase   (s_axil_phase),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .jtag_tck       (jtag_tck),
+    .jtag_tms       (jtag_tms),
+    .jtag_tdi       (jtag_tdi),
+    .jtag_tdo       (jtag_tdo),
+    .jtag_trst_n    (jtag_trst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run control
+
+  real     period_ns;
+  string   test_name;
+  int      seed;
+  longint  edge_number;
+  event    cycle_done;
+  reference_model model;
+  int      tile_entries;
+  longint  watchdog_edges;
+
+  bit failed;
+  bit trace;
+
+  function automatic void fail(string reason);
+    if (failed) return;
+    failed = 1'b1;
+    $display("BENCH FAIL %s (edge %0d, time %0t)", reason, edge_number, $realtime);
+    $finish;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  // xorshift, so every simulator gives the same stimulus
+  bit [31:0] random_state;
+
+  function automatic bit [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // Stimulus controls, applied at the falling edge of clk
+
+  bit            rst_n_drive;
+  bit            aresetn_drive;
+  int            post_rate;
+  int            header_rate;
+  int            cpl_ready_rate;
+  bit            cpl_hold_low;
+  int            post_style;
+  int            header_match_percent;
+  int            any_percent;
+  bit [191:0]    post_queue[$];
+  bit [95:0]     header_queue[$];
+  bit            post_fired;
+  bit            header_fired;
+  bit [29:0]     unique_tag;
+  bit [15:0]     context_pool[4];
+  bit [15:0]     source_pool[4];
+  bit [29:0]     tag_pool[6];
+  int            pair_mode;
+  bit [29:0]     pair_tag;
+  int            pairs_offered;
+
+  function automatic int key_fold(bit [15:0] value);
+    return int'(value[2:0] ^ value[5:3] ^ value[8:6] ^ value[11:9] ^ value[14:12] ^ {2'b0, value[15]});
+  endfunction
+
+  function automatic bit [191:0] make_post_with(bit [15:0] context_field, bit [15:0] source, bit [29:0] tag,
+                                                bit any_source, bit any_tag);
+    bit [191:0] data;
+    data[15:0] = context_field;
+    data[31:16] = source;
+    data[61:32] = tag;
+    data[62] = any_source;
+    data[63] = any_tag;
+    data[191:64] = {random32(), random32(), random32(), random32()};
+    return data;
+  endfunction
+
+  function automatic bit [191:0] make_post();
+    bit [15:0] context_field;
+    bit [15:0] source;
+    bit [29:0] tag;
+    bit any_source;
+    bit any_tag;
+    any_source = chance(any_percent);
+    any_tag = chance(any_percent);
+    case (post_style)
+      STYLE_TILE7: begin
+        context_field = random32();
+        source = source_pool[random_below(4)];
+        tag = tag_pool[random_below(6)];
+        context_field[2:0] = context_field[2:0] ^ 3'(key_fold(context_field ^ (any_source ? 16'h0 : source))) ^ 3'd7;
+      end
+      STYLE_UNIQUE: begin
+        unique_tag++;
+        context_field = random32();
+        source = random32();
+        tag = unique_tag;
+        any_source = 0;
+        any_tag = 0;
+      end
+      STYLE_WIDE: begin
+        context_field = random32();
+        source = random32();
+        tag = tag_pool[random_below(6)];
+      end
+      default: begin
+        context_field = context_pool[random_below(4)];
+        source = source_pool[random_below(4)];
+        tag = tag_pool[random_below(6)];
+      end
+    endcase
+    return make_post_with(context_field, source, tag, any_source, any_tag);
+  endfunction
+
+  function automatic bit [95:0] make_header_key(bit [61:0] key);
+    bit [95:0] data;
+    data[61:0] = key;
+    data[95:62] = {random32(), random32()};
+    return data;
+  endfunction
+
+  function automatic bit [95:0] make_header();
+    bit [61:0] key;
+    if (model != null && model.held.size() > 0 && chance(header_match_percent)) begin
+      receive_t receive;
+      receive = model.held[random_below(model.held.size())];
+      key = receive.key;
+      if (receive.any_source) key[31:16] = source_pool[random_below(4)];
+      if (receive.any_tag) key[61:32] = tag_pool[random_below(6)];
+    end else begin
+      key[15:0] = context_pool[random_below(4)];
+      key[31:16] = source_pool[random_below(4)];
+      key[61:32] = tag_pool[random_below(6)];
+    end
+    return make_header_key(key);
+  endfunction
+
+  // AXI4-Lite master state
+
+  typedef struct {
+    int        id;
+    bit        write;
+    bit [7:0]  address;
+    bit [31:0] data;
+    bit [3:0]  strobe;
+    longint    accept_edge;
+    longint    response_edge;
+    bit        reset_hit;
+    bit        presented;
+  } axil_request_t;
+
+  axil_request_t write_queue[$];
+  axil_request_t read_queue[$];
+  axil_request_t write_current;
+  axil_request_t read_current;
+  int            write_state;
+  int            read_state;
+  int            axil_next_id;
+  int            bready_rate;
+  int            rready_rate;
+  bit            axil_done[int];
+  bit [1:0]      axil_resp[int];
+  bit [31:0]     axil_data[int];
+  bit            axil_dropped[int];
+  bit            aw_fired;
+  bit            ar_fired;
+  bit            b_fired;
+  bit            r_fired;
+  bit            axil_write_outstanding;
+  bit            axil_read_outstanding;
+  longint        flush_write_b_edge;
+
+  // Reset tracking and checks state
+
+  bit     rst_s0;
+  bit     rst_s1;
+  bit     rst_s2;
+  bit     axil_s0;
+  bit     axil_s1;
+  bit     axil_s2;
+  bit     core_reset_now;
+  bit     core_reset_prev;
+  bit     axil_reset_now;
+  bit     axil_reset_prev;
+  int     core_reset_edges;
+  int     axil_reset_edges;
+  bit     armed;
+  bit     axil_armed;
+  bit     phase_prev;
+  longint last_header_edge;
+  bit     cpl_valid_prev;
+  bit     cpl_taken_prev;
+  bit [175:0] cpl_data_prev;
+  longint completions_checked;
+  longint headers_accepted;
+  longint posts_accepted;
+  longint core_reset_release_edge;
+  longint axil_reset_release_edge;
+  realtime core_reset_time;
+  longint  core_reset_entry_edge;
+
+  // Flush and MBIST hold tracking
+  bit      flush_unresolved;
+  longint  flush_request_edge;
+  longint  flush_resolved_edge;
+  bit      mbist_unresolved;
+  realtime mbist_request_time;
+  longint  mbist_request_edge;
+  bit      hold_active;
+  bit      hold_is_mbist;
+  longint  hold_start_edge;
+  realtime hold_start_time;
+  longint  hold_release_edge;
+  realtime hold_release_time;
+  bit      hold_seen_since_request;
+  bit      mbist_aborted;
+  bit      mbist_abort_before_discard;
+  int      mbist_state;
+  realtime mbist_state_time;
+  longint  last_discard_edge;
+  longint  flush_discards;
+  longint  mbist_discards;
+
+  localparam int MBIST_CLEARED = 0;
+  localparam int MBIST_RUNNING = 1;
+  localparam int MBIST_PASSED = 2;
+  localparam int MBIST_ABORTED = 3;
+
+  // Register model
+  bit [1:0] events_expected;
+  longint   events_change_edge;
+  longint   match_read_sum;
+  longint   nomatch_read_sum;
+  bit       match_uncertain;
+  bit       nomatch_uncertain;
+  longint   matched_edges[$];
+  longint   unmatched_edges[$];
+  longint   last_transfer_edge;
+  longint   last_pending_edge;
+
+  // TAP
+  bit       test_mode;
+  bit       relaxed_streams;
+  bit       start_bit;
+  realtime  tck_fall_time;
+  realtime  trst_change_time;
+  bit       tdo_checking;
+
+  int       reset_errors_seen;
+
+  // Workload figure
+  longint   full_header_edges[$];
+
+  // Same-edge pairs
+  int       pairs_same_edge;
+
+  // Clock
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Drive inputs for the next rising edge, then judge that edge
+
+  always @(negedge clk) begin
+    drive_inputs();
+    #(period_ns / 4.0);
+    judge_edge();
+    -> cycle_done;
+  end
+
+  task automatic drive_inputs();
+    rst_n = rst_n_drive;
+    s_axil_aresetn = aresetn_drive;
+
+    // Post stream
+    if (post_fired) begin
+      post_valid = 1'b0;
+      post_fired = 1'b0;
+    end
+    if (!post_valid && pair_mode == 0) begin
+      if (post_queue.size() > 0) begin
+        post_data = post_queue.pop_front();
+        post_valid = 1'b1;
+      end else if (post_rate > 0 && chance(post_rate)) begin
+        post_data = make_post();
+        post_valid = 1'b1;
+      end
+    end
+
+    // Header stream
+    if (header_fired) begin
+      hdr_valid = 1'b0;
+      header_fired = 1'b0;
+    end
+    if (pair_mode != 0) begin
+      drive_pair();
+    end else if (!hdr_valid) begin
+      if (header_queue.size() > 0) begin
+        hdr_data = header_queue.pop_front();
+        hdr_valid = 1'b1;
+      end else if (header_rate > 0 && chance(header_rate)) begin
+        hdr_data = make_header();
+        hdr_valid = 1'b1;
+      end
+    end
+
+    // Completion stream
+    cpl_ready = !cpl_hold_low && chance(cpl_ready_rate);
+
+    // AXI4-Lite, changed only after an axil_clk edge
+    if (!s_axil_phase || !axil_armed || axil_reset_now || !aresetn_drive) begin
+      drive_axil();
+    end
+  endtask
+
+  // Post and header with one fresh key, offered for the edge at which hdr_ready rises, then a header that takes
+  // the post
+  task automatic drive_pair();
+    longint next_edge;
+    next_edge = edge_number + 1;
+    if (post_valid || hdr_valid || next_edge < last_header_edge + 11 || model.outstanding() >= 2) return;
+    if (pair_mode == 1) begin
+      bit [191:0] post;
+      unique_tag++;
+      pair_tag = unique_tag;
+      post = make_post_with(16'h5A5A, 16'h0101, pair_tag, 1'b0, 1'b0);
+      post_data = post;
+      post_valid = 1'b1;
+      hdr_data = make_header_key(post[61:0]);
+      hdr_valid = 1'b1;
+      pairs_offered++;
+      pair_mode = 2;
+    end else begin
+      hdr_data = make_header_key({pair_tag, 16'h0101, 16'h5A5A});
+      hdr_valid = 1'b1;
+      pair_mode = 1;
+    end
+  endtask
+
+  task automatic drive_axil();
+    // Write channel
+    if (write_state == 1 && aw_fired) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      write_state = 2;
+    end
+    if (write_state == 2 && b_fired) begin
+      write_state = 0;
+    end
+    if (write_state == 0 && write_queue.size() > 0) begin
+      write_current = write_queue.pop_front();
+      s_axil_awaddr = write_current.address;
+      s_axil_wdata = write_current.data;
+      s_axil_wstrb = write_current.strobe;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      write_state = 1;
+    end
+    s_axil_bready = chance(bready_rate);
+
+    // Read channel
+    if (read_state == 1 && ar_fired) begin
+      s_axil_arvalid = 1'b0;
+      read_state = 2;
+    end
+    if (read_state == 2 && r_fired) begin
+      read_state = 0;
+    end
+    if (read_state == 0 && read_queue.size() > 0) begin
+      read_current = read_queue.pop_front();
+      s_axil_araddr = read_current.address;
+      s_axil_arvalid = 1'b1;
+      read_state = 1;
+    end
+    s_axil_rready = chance(rready_rate);
+    aw_fired = 1'b0;
+    ar_fired = 1'b0;
+    b_fired = 1'b0;
+    r_fired = 1'b0;
+  endtask
+
+  // Judge one rising edge of clk
+
+  task automatic judge_edge();
+    bit post_fire;
+    bit header_fire;
+    bit cpl_fire;
+    int outstanding;
+    bit post_low_forced;
+    bit header_low_forced;
+    bit unresolved;
+
+    edge_number++;
+    rst_s2 = rst_s1;
+    rst_s1 = rst_s0;
+    rst_s0 = rst_n;
+    axil_s2 = axil_s1;
+    axil_s1 = axil_s0;
+    axil_s0 = s_axil_aresetn;
+    core_reset_prev = core_reset_now;
+    core_reset_now = !rst_s2;
+    axil_reset_prev = axil_reset_now;
+    axil_reset_now = !axil_s2;
+    core_reset_edges = core_reset_now ? core_reset_edges + 1 : 0;
+    axil_reset_edges = axil_reset_now ? axil_reset_edges + 1 : 0;
+    if (core_reset_edges >= 4) armed = 1'b1;
+    if (axil_reset_edges >= 4) axil_armed = 1'b1;
+    if (edge_number > watchdog_edges) fail("watchdog: run did not finish");
+
+    judge_axil();
+
+    if (!armed) begin
+      cpl_valid_prev = 1'b0;
+      return;
+    end
+
+    post_fire = post_valid && post_ready;
+    header_fire = hdr_valid && hdr_ready;
+    cpl_fire = cpl_valid && cpl_ready;
+
+    // Core reset
+    if (core_reset_now) begin
+      if (!core_reset_prev) enter_core_reset();
+      if (post_ready !== 1'b0) fail("post_ready high while the core is in reset");
+      if (hdr_ready !== 1'b0) fail("hdr_ready high while the core is in reset");
+      if (cpl_valid !== 1'b0) fail("cpl_valid high while the core is in reset");
+      cpl_valid_prev = 1'b0;
+      if (post_fire) post_fired = 1'b1;
+      if (header_fire) header_fired = 1'b1;
+      return;
+    end
+    if (core_reset_prev) core_reset_release_edge = edge_number;
+
+    model.advance(edge_number);
+    outstanding = model.outstanding();
+
+    // Completion stream
+    if (cpl_valid === 1'b1) begin
+      if (!cpl_valid_prev || cpl_taken_prev) begin
+        if (!model.present(edge_number, cpl_data)) fail(model.last_error);
+        last_pending_edge = edge_number;
+      end else if (cpl_data !== cpl_data_prev) begin
+        fail($sformatf("cpl_data changed while cpl_valid waited: %h then %h", cpl_data_prev, cpl_data));
+      end
+      if (cpl_fire) begin
+        model.take();
+        completions_checked++;
+      end
+    end else if (cpl_valid !== 1'b0) begin
+      fail("cpl_valid unknown");
+    end else if (cpl_valid_prev && !cpl_taken_prev) begin
+      fail("cpl_valid fell before the completion was taken");
+    end
+    cpl_valid_prev = cpl_valid;
+    cpl_taken_prev = cpl_fire;
+    cpl_data_prev = cpl_data;
+
+    // Ports held by a flush or an MBIST run
+    unresolved = flush_unresolved || mbist_unresolved;
+    if (hold_active && (post_ready === 1'b1 || hdr_ready === 1'b1)) begin
+      end_hold();
+    end else if (!hold_active && unresolved && !relaxed_streams) begin
+      bit post_explained;
+      bit header_explained;
+      post_explained = (edge_number == last_header_edge + 7) || model.ready_free_entries() == 0;
+      header_explained = (edge_number - last_header_edge <= 10) || outstanding >= 2;
+      if ((post_ready === 1'b0 && !post_explained) || (hdr_ready === 1'b0 && !header_explained)) begin
+        begin_hold();
+      end
+    end
+
+    // Ready conditions
+    post_low_forced = hold_active || (edge_number == last_header_edge + 7) || model.ready_free_entries() == 0;
+    header_low_forced = hold_active || (edge_number - last_header_edge <= 10) || outstanding >= 2;
+    if (post_ready !== 1'b0 && post_ready !== 1'b1) fail("post_ready unknown");
+    if (hdr_ready !== 1'b0 && hdr_ready !== 1'b1) fail("hdr_ready unknown");
+    if (post_low_forced && post_ready) begin
+      if (hold_active) fail("post_ready high while the ports are held");
+      if (edge_number == last_header_edge + 7) fail("post_ready high at n + 7 after a header");
+      fail($sformatf("post_ready high with every entry held or reserved (%0d receives, %0d entries not yet released)",
+                     model.held_count(), model.pending.size() + model.released.size()));
+    end
+    if (header_low_forced && hdr_ready) begin
+      if (hold_active) fail("hdr_ready high while the ports are held");
+      if (outstanding >= 2) fail($sformatf("hdr_ready high with %0d completions held or in flight", outstanding));
+      fail($sformatf("hdr_ready high %0d edges after a header", edge_number - last_header_edge));
+    end
+    if (!relaxed_streams) begin
+      if (!post_low_forced && !unresolved && !post_ready) begin
+        fail($sformatf("post_ready low with %0d entries free", model.ready_free_entries()));
+      end
+      if (!header_low_forced && !unresolved && !hdr_ready) begin
+        fail("hdr_ready low with no condition that lowers it");
+      end
+    end
+
+    if (trace) begin
+      $display("edge %0d: post %b/%b header %b/%b cpl %b/%b held %0d pending %0d outstanding %0d", edge_number,
+               post_valid, post_ready, hdr_valid, hdr_ready, cpl_valid, cpl_ready, model.held_count(),
+               model.pending.size(), outstanding);
+    end
+
+    // Transfers, headers first
+    if (header_fire) begin
+      completion_t completion;
+      if (model.held_count() >= model.capacity() - 1) full_header_edges.push_back(edge_number);
+      completion = model.header(edge_number, hdr_data);
+      if (completion.matched) matched_edges.push_back(edge_number);
+      else unmatched_edges.push_back(edge_number);
+      last_header_edge = edge_number;
+      headers_accepted++;
+      header_fired = 1'b1;
+      last_transfer_edge = edge_number;
+      if (post_fire && post_data[61:0] == hdr_data[61:0]) pairs_same_edge++;
+    end
+    if (post_fire) begin
+      if (!model.post(edge_number, post_data)) fail("post accepted with no entry free");
+      posts_accepted++;
+      post_fired = 1'b1;
+      last_transfer_edge = edge_number;
+    end
+  endtask
+
+  task automatic enter_core_reset();
+    core_reset_entry_edge = edge_number;
+    model.reset();
+    last_header_edge = -100;
+    hold_active = 1'b0;
+    flush_unresolved = 1'b0;
+    mbist_unresolved = 1'b0;
+    mbist_state = MBIST_CLEARED;
+    mbist_state_time = $realtime;
+    core_reset_time = $realtime;
+    events_expected = 2'b00;
+    events_change_edge = edge_number;
+    match_read_sum = 0;
+    nomatch_read_sum = 0;
+    match_uncertain = 1'b0;
+    nomatch_uncertain = 1'b0;
+    matched_edges.delete();
+    unmatched_edges.delete();
+    full_header_edges.delete();
+  endtask
+
+  task automatic begin_hold();
+    hold_active = 1'b1;
+    hold_start_edge = edge_number;
+    hold_start_time = $realtime;
+    hold_seen_since_request = 1'b1;
+    hold_is_mbist = mbist_unresolved && (!flush_unresolved || mbist_request_edge < flush_request_edge);
+    $display("hold of the ports begins at edge %0d (%s)", edge_number, hold_is_mbist ? "MBIST" : "flush");
+  endtask
+
+  task automatic end_hold();
+    int discarded;
+    hold_active = 1'b0;
+    hold_release_edge = edge_number;
+    hold_release_time = $realtime;
+    if (hold_is_mbist) begin
+      if (mbist_aborted && mbist_abort_before_discard) begin
+        discarded = 0;
+        mbist_state = MBIST_ABORTED;
+      end else begin
+        discarded = model.discard();
+        if (discarded > 0) events_expected[0] = 1'b1;
+        mbist_state = mbist_aborted ? MBIST_ABORTED : MBIST_PASSED;
+      end
+      mbist_discards += discarded;
+      mbist_state_time = $realtime;
+      mbist_unresolved = 1'b0;
+      $display("MBIST hold ends at edge %0d after %0d edges, %0d receives discarded%s", edge_number,
+               edge_number - hold_start_edge, discarded, mbist_aborted ? " (run cancelled)" : "");
+    end else begin
+      discarded = model.discard();
+      if (discarded > 0) events_expected[1] = 1'b1;
+      flush_discards += discarded;
+      flush_unresolved = 1'b0;
+      flush_resolved_edge = edge_number;
+      $display("flush hold ends at edge %0d after %0d edges, %0d receives discarded", edge_number,
+               edge_number - hold_start_edge, discarded);
+    end
+    last_discard_edge = edge_number;
+    events_change_edge = edge_number;
+  endtask
+
+  // AXI4-Lite checks at axil_clk edges
+
+  task automatic judge_axil();
+    bit axil_edge;
+    if (!axil_armed) begin
+      phase_prev = s_axil_phase;
+      return;
+    end
+    if (s_axil_phase !== 1'b0 && s_axil_phase !== 1'b1) fail("s_axil_phase unknown");
+    if (axil_reset_prev && !axil_reset_now) axil_reset_release_edge = edge_number;
+    if (axil_reset_prev && !s_axil_phase) fail("s_axil_phase low during the AXI4-Lite reset or at the edge after it");
+    if (!axil_reset_now && !axil_reset_prev && s_axil_phase == phase_prev) fail("s_axil_phase does not alternate");
+    phase_prev = s_axil_phase;
+    axil_edge = s_axil_phase;
+    if (trace && axil_edge) begin
+      $display("axil edge %0d: aw %b/%b w %b/%b b %b/%b %b ar %b/%b r %b/%b %b %h core_reset %b axil_reset %b",
+               edge_number, s_axil_awvalid, s_axil_awready, s_axil_wvalid, s_axil_wready, s_axil_bvalid, s_axil_bready,
+               s_axil_bresp, s_axil_arvalid, s_axil_arready, s_axil_rvalid, s_axil_rready, s_axil_rresp, s_axil_rdata,
+               core_reset_now, axil_reset_now);
+    end
+
+    // Transaction ended by the AXI4-Lite reset
+    if (axil_reset_now && !axil_reset_prev) begin
+        if (axil_write_outstanding) begin
+          axil_dropped[write_current.id] = 1'b1;
+          axil_done[write_current.id] = 1'b1;
+          axil_write_outstanding = 1'b0;
+          write_state = 0;
+        end
+        if (axil_read_outstanding) begin
+          axil_dropped[read_current.id] = 1'b1;
+          axil_done[read_current.id] = 1'b1;
+          axil_read_outstanding = 1'b0;
+          read_state = 0;
+        end
+    end
+    if (!axil_edge) return;
+
+    // Readies and valids in reset
+    if (axil_reset_now) begin
+      if (s_axil_awready || s_axil_wready || s_axil_arready) fail("AXI4-Lite ready high during the AXI4-Lite reset");
+      if (s_axil_bvalid || s_axil_rvalid) fail("AXI4-Lite response valid during the AXI4-Lite reset");
+      return;
+    end
+    if (core_reset_now && armed) begin
+      if (s_axil_awready || s_axil_wready || s_axil_arready) fail("AXI4-Lite ready high while the core is in reset");
+    end
+
+    // Ready rules
+    if (s_axil_awready !== s_axil_wready) fail("s_axil_awready and s_axil_wready differ");
+    if (s_axil_awready && !(s_axil_awvalid && s_axil_wvalid)) fail("s_axil_awready high without both write valids");
+    if ((axil_write_outstanding || axil_read_outstanding) && (s_axil_awready || s_axil_arready)) begin
+      fail("AXI4-Lite ready high while a transaction is outstanding");
+    end
+    if (s_axil_arready && s_axil_arvalid && s_axil_awvalid && s_axil_wvalid) fail("read taken while a write was waiting");
+
+    // Write response
+    if (s_axil_bvalid) begin
+      if (!axil_write_outstanding) fail("s_axil_bvalid with no write outstanding");
+      if (!write_current.presented) begin
+        write_current.presented = 1'b1;
+        write_current.response_edge = edge_number;
+        write_current.reset_hit = write_current.reset_hit || reset_hit_since(write_current.accept_edge);
+        axil_resp[write_current.id] = s_axil_bresp;
+        judge_write_response(write_current, s_axil_bresp);
+      end else if (s_axil_bresp !== axil_resp[write_current.id]) begin
+        fail("s_axil_bresp changed while s_axil_bvalid waited");
+      end
+      if (s_axil_bready) begin
+        b_fired = 1'b1;
+        axil_write_outstanding = 1'b0;
+        axil_done[write_current.id] = 1'b1;
+      end
+    end else if (axil_write_outstanding && write_current.presented) begin
+      fail("s_axil_bvalid fell before the response was taken");
+    end
+
+    // Read response
+    if (s_axil_rvalid) begin
+      if (!axil_read_outstanding) fail("s_axil_rvalid with no read outstanding");
+      if (!read_current.presented) begin
+        read_current.presented = 1'b1;
+        read_current.response_edge = edge_number;
+        read_current.reset_hit = read_current.reset_hit || reset_hit_since(read_current.accept_edge);
+        axil_resp[read_current.id] = s_axil_rresp;
+        axil_data[read_current.id] = s_axil_rdata;
+        judge_read_response(read_current, s_axil_rresp, s_axil_rdata);
+      end else if (s_axil_rresp !== axil_resp[read_current.id] || s_axil_rdata !== axil_data[read_current.id]) begin
+        fail("s_axil_rdata or s_axil_rresp changed while s_axil_rvalid waited");
+      end
+      if (s_axil_rready) begin
+        r_fired = 1'b1;
+        axil_read_outstanding = 1'b0;
+        axil_done[read_current.id] = 1'b1;
+      end
+    end else if (axil_read_outstanding && read_current.presented) begin
+      fail("s_axil_rvalid fell before the response was taken");
+    end
+
+    // Requests
+    if (s_axil_awvalid && s_axil_wvalid && s_axil_awready) begin
+      if (write_state != 1) fail("bench: write accepted with none offered");
+      aw_fired = 1'b1;
+      write_current.accept_edge = edge_number;
+      write_current.presented = 1'b0;
+      write_current.reset_hit = core_reset_now;
+      axil_write_outstanding = 1'b1;
+      apply_write(write_current);
+    end
+    if (s_axil_arvalid && s_axil_arready) begin
+      if (read_state != 1) fail("bench: read accepted with none offered");
+      ar_fired = 1'b1;
+      read_current.accept_edge = edge_number;
+      read_current.presented = 1'b0;
+      read_current.reset_hit = core_reset_now;
+      axil_read_outstanding = 1'b1;
+    end
+  endtask
+
+  // A response seen at an axil_clk edge was launched at the one before, so only a response seen two or more edges
+  // after the core entered reset must be the SLVERR of an interrupted request
+  function automatic bit reset_hit_since(longint accept_edge);
+    return accept_edge < core_reset_entry_edge && edge_number >= core_reset_entry_edge + 2;
+  endfunction
+
+  function automatic bit mapped(bit [7:0] address);
+    return address[7:2] <= 6'd6;
+  endfunction
+
+  function automatic bit writable(bit [7:0] address);
+    return address[7:2] == 6'd1 || address[7:2] == 6'd3;
+  endfunction
+
+  // Register file side effects of an accepted write
+  task automatic apply_write(axil_request_t request);
+    if (!mapped(request.address) || !writable(request.address) || request.strobe != 4'hF) return;
+    if (request.address[7:2] == 6'd1 && request.data[0]) begin
+      if (!flush_unresolved) begin
+        flush_unresolved = 1'b1;
+        flush_request_edge = edge_number;
+        hold_seen_since_request = hold_active;
+        flush_write_b_edge = -1;
+      end
+    end
+    if (request.address[7:2] == 6'd3 && request.data[1:0] != 2'b00) begin
+      events_expected = events_expected & ~request.data[1:0];
+      events_change_edge = edge_number;
+    end
+  endtask
+
+  task automatic judge_write_response(axil_request_t request, bit [1:0] response);
+    bit [1:0] wanted;
+    wanted = (mapped(request.address) && writable(request.address) && request.strobe == 4'hF) ? 2'b00 : 2'b10;
+    if (request.reset_hit) begin
+      wanted = 2'b10;
+      reset_errors_seen++;
+    end
+    if (response !== wanted) begin
+      fail($sformatf("write of %h data %h strobe %b: response %b, expected %b", request.address, request.data,
+                     request.strobe, response, wanted));
+    end
+    if (request.address[7:2] == 6'd1 && flush_unresolved) flush_write_b_edge = edge_number;
+  endtask
+
+  function automatic longint count_before(ref longint edges[$], input longint limit);
+    longint count;
+    count = 0;
+    foreach (edges[i]) begin
+      if (edges[i] < limit) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic judge_read_response(axil_request_t request, bit [1:0] response, bit [31:0] data);
+    bit [31:0] wanted;
+    bit [31:0] care;
+    bit quiet;
+    if (request.reset_hit) begin
+      if (response !== 2'b10) fail($sformatf("read of %h answered %b after a core reset, expected SLVERR", request.address, response));
+      reset_errors_seen++;
+      return;
+    end
+    if (!mapped(request.address)) begin
+      if (response !== 2'b10 || data !== 32'h0) begin
+        fail($sformatf("read of unmapped %h: response %b data %h", request.address, response, data));
+      end
+      return;
+    end
+    if (response !== 2'b00) fail($sformatf("read of %h: response %b", request.address, response));
+
+    // Answered just before a core reset, from the state that the reset then cleared
+    if (request.accept_edge < core_reset_entry_edge && request.address[7:2] != 6'd0 && request.address[7:2] != 6'd6) return;
+    wanted = 32'h0;
+    care = 32'hFFFF_FFFF;
+    quiet = (last_transfer_edge < request.accept_edge - 30) && (last_pending_edge < request.accept_edge - 30)
+         && model.pending.size() == 0 && !hold_active && !flush_unresolved && !mbist_unresolved
+         && last_discard_edge < request.accept_edge - 4;
+    case (request.address[7:2])
+      6'd0: wanted = ID_VALUE;
+      6'd1: begin
+        if (flush_unresolved) begin
+          if (!(flush_write_b_edge >= 0 && request.accept_edge > flush_write_b_edge && !hold_active
+                && !hold_seen_since_request)) begin
+            care[0] = 1'b0;
+          end else begin
+            wanted[0] = 1'b1;
+          end
+          if (!data[0] && !hold_active && hold_seen_since_request && request.accept_edge > hold_release_edge) begin
+            flush_unresolved = 1'b0;
+            flush_resolved_edge = edge_number;
+            $display("flush ended inside the previous hold");
+          end
+        end else if (flush_resolved_edge >= request.accept_edge) begin
+          care[0] = 1'b0;
+        end
+      end
+      6'd2: begin
+        wanted[18] = test_mode;
+        if (!quiet) care[8:0] = 9'h0;
+        else wanted[8:0] = 9'(model.status_held());
+        if (flush_unresolved || flush_resolved_edge >= request.accept_edge) care[16] = 1'b0;
+        if (mbist_unresolved || hold_release_edge >= request.accept_edge) care[17] = 1'b0;
+        if (hold_active && hold_is_mbist && hold_start_edge < request.accept_edge) begin
+          care[17] = 1'b1;
+          wanted[17] = 1'b1;
+        end
+        if (relaxed_streams) care[16:0] = '0;
+      end
+      6'd3: begin
+        wanted[1:0] = events_expected;
+        if (flush_unresolved || events_change_edge >= request.accept_edge - 2) care[1] = 1'b0;
+        if (mbist_unresolved || events_change_edge >= request.accept_edge - 2) care[0] = 1'b0;
+      end
+      6'd4: begin
+        judge_counter(request, data, matched_edges, match_read_sum, match_uncertain, "MATCH_COUNT");
+        return;
+      end
+      6'd5: begin
+        judge_counter(request, data, unmatched_edges, nomatch_read_sum, nomatch_uncertain, "NOMATCH_COUNT");
+        return;
+      end
+      6'd6: begin
+        wanted = {20'h0, 4'd8, 8'(tile_entries)};
+        if (tile_entries == 0) care[7:0] = 8'h0;
+      end
+      default: ;
+    endcase
+    if ((data & care) !== (wanted & care)) begin
+      fail($sformatf("read of %h: data %h, expected %h under mask %h", request.address, data, wanted, care));
+    end
+  endtask
+
+  // Counts of completions from headers accepted since the reset, less what earlier reads returned
+  task automatic judge_counter(axil_request_t request, bit [31:0] data, ref longint edges[$], ref longint read_sum,
+                               ref bit uncertain, input string name);
+    longint lowest;
+    longint highest;
+    highest = edges.size() - read_sum;
+    lowest = count_before(edges, request.accept_edge - 30) - read_sum;
+    if (lowest < 0) lowest = 0;
+    if (uncertain) begin
+      if (lowest != highest) fail($sformatf("bench: %s read after a dropped read must be quiet", name));
+      if (data != highest && data != 0) fail($sformatf("%s read %0d after a dropped read, expected %0d or 0", name, data, highest));
+      read_sum = edges.size();
+      uncertain = 1'b0;
+      return;
+    end
+    if (longint'(data) < lowest || longint'(data) > highest) begin
+      fail($sformatf("%s read %0d, expected between %0d and %0d", name, data, lowest, highest));
+    end
+    read_sum += data;
+  endtask
+
+  // AXI4-Lite tasks
+
+  task automatic axil_write(bit [7:0] address, bit [31:0] data, bit [3:0] strobe, output bit [1:0] response);
+    axil_request_t request;
+    request = '{default: 0};
+    request.id = axil_next_id++;
+    request.write = 1'b1;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    write_queue.push_back(request);
+    while (!axil_done.exists(request.id)) cycles(1);
+    response = axil_resp.exists(request.id) ? axil_resp[request.id] : 2'bxx;
+    cycles(1);
+  endtask
+
+  task automatic axil_read(bit [7:0] address, output bit [31:0] data, output bit [1:0] response);
+    axil_request_t request;
+    request = '{default: 0};
+    request.id = axil_next_id++;
+    request.address = address;
+    read_queue.push_back(request);
+    while (!axil_done.exists(request.id)) cycles(1);
+    response = axil_resp.exists(request.id) ? axil_resp[request.id] : 2'bxx;
+    data = axil_data.exists(request.id) ? axil_data[request.id] : 32'h0;
+    cycles(1);
+  endtask
+
+  // Request whose response only the checks look at
+  function automatic axil_request_t make_request(bit write, bit [7:0] address, bit [31:0] data);
+    axil_request_t request;
+    request = '{default: 0};
+    request.id = axil_next_id++;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.strobe = 4'hF;
+    return request;
+  endfunction
+
+  task automatic read_register(bit [7:0] address, output bit [31:0] data);
+    bit [1:0] response;
+    axil_read(address, data, response);
+  endtask
+
+  task automatic write_register(bit [7:0] address, bit [31:0] data);
+    bit [1:0] response;
+    axil_write(address, data, 4'hF, response);
+  endtask
+
+  // TAP tasks
+
+  always @(jtag_tdo) begin
+    if (trace) $display("jtag_tdo %b at %0t, tck %b", jtag_tdo, $realtime, jtag_tck);
+    if (tdo_checking && jtag_trst_n && $realtime != tck_fall_time && $realtime != trst_change_time) begin
+      fail("jtag_tdo changed away from a falling edge of jtag_tck");
+    end
+  end
+
+  always @(jtag_trst_n) trst_change_time = $realtime;
+
+  task automatic tck_cycle(bit tms, bit tdi, output bit tdo);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    #(TCK_HALF);
+    tdo = jtag_tdo;
+    if (trace) $display("tck rise at %0t: tms %b tdi %b tdo %b", $realtime, tms, tdi, tdo);
+    jtag_tck = 1'b1;
+    #(TCK_HALF);
+    jtag_tck = 1'b0;
+    tck_fall_time = $realtime;
+  endtask
+
+  task automatic tck_move(bit tms);
+    bit ignored;
+    tck_cycle(tms, 1'b0, ignored);
+  endtask
+
+  // Reset by TMS: five rising edges with TMS high, then Run-Test/Idle
+  task automatic tap_tms_reset();
+    repeat (5) tck_move(1'b1);
+    tap_reset_event();
+    tck_move(1'b0);
+    tap_in_reset = 1'b0;
+  endtask
+
+  bit tap_in_reset;
+
+  // Move from Test-Logic-Reset to Run-Test/Idle
+  task automatic tap_idle();
+    if (tap_in_reset) tck_move(1'b0);
+    tap_in_reset = 1'b0;
+  endtask
+
+  task automatic tap_trst(realtime width);
+    jtag_trst_n = 1'b0;
+    tap_reset_event();
+    tap_in_reset = 1'b1;
+    #(width);
+    jtag_trst_n = 1'b1;
+  endtask
+
+  task automatic tap_reset_event();
+    test_mode = 1'b0;
+    start_bit = 1'b0;
+    if (mbist_unresolved && !mbist_aborted) begin
+      mbist_aborted = 1'b1;
+      mbist_abort_before_discard = model.outstanding() > 0 || !hold_active;
+      $display("TAP reset during an MBIST run at edge %0d, %s", edge_number,
+               mbist_abort_before_discard ? "before the discard" : "after the discard");
+    end
+  endtask
+
+  // IR scan from Run-Test/Idle back to Run-Test/Idle, checks the captured 4'b0001
+  task automatic tap_ir_scan(bit [3:0] instruction);
+    bit [3:0] captured;
+    bit tdo;
+    tap_idle();
+    tck_move(1'b1);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    tck_move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tck_cycle(i == 3, instruction[i], tdo);
+      captured[i] = tdo;
+    end
+    tck_move(1'b1);
+    if (instruction == IR_SCAN) test_mode = 1'b1;
+    tck_move(1'b0);
+    if (captured !== 4'b0001) fail($sformatf("Capture-IR gave %b, expected 0001", captured));
+  endtask
+
+  // DR scan of up to 64 bits, least significant bit first
+  task automatic tap_dr_scan(int length, bit [63:0] shift_in, output bit [63:0] shift_out);
+    bit tdo;
+    shift_out = '0;
+    tap_idle();
+    tck_move(1'b1);
+    tck_move(1'b0);
+    tck_move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      tck_cycle(i == length - 1, shift_in[i], tdo);
+      shift_out[i] = tdo;
+    end
+    tck_move(1'b1);
+    tck_move(1'b0);
+  endtask
+
+  task automatic read_idcode_current();
+    bit [63:0] value;
+    tap_dr_scan(32, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %h, expected %h", value[31:0], IDCODE_VALUE));
+  endtask
+
+  task automatic write_start_bit(bit value);
+    bit [63:0] captured;
+    bit old_value;
+    tap_ir_scan(IR_MBIST_CTRL);
+    old_value = start_bit;
+
+    // Expect the run from before the scan, because it starts at Update-DR
+    if (value && !start_bit) begin
+      mbist_unresolved = 1'b1;
+      mbist_request_time = $realtime;
+      mbist_request_edge = edge_number;
+      mbist_aborted = 1'b0;
+      mbist_abort_before_discard = 1'b0;
+      mbist_state = MBIST_RUNNING;
+      mbist_state_time = $realtime;
+      hold_seen_since_request = 1'b0;
+      $display("MBIST start written at edge %0d", edge_number);
+    end
+    start_bit = value;
+    tap_dr_scan(1, {63'h0, value}, captured);
+    if (captured[0] !== old_value) fail($sformatf("MBIST_CTRL captured %b, expected %b", captured[0], old_value));
+  endtask
+
+  // Reads MBIST_STATUS (instruction already loaded) and checks done and fail
+  task automatic read_mbist_status(output bit [11:0] status);
+    bit [63:0] captured;
+    realtime capture_time;
+    tap_idle();
+    tck_move(1'b1);
+    tck_move(1'b0);
+    capture_time = $realtime;
+    tck_move(1'b0);
+    for (int i = 0; i < 12; i++) begin
+      bit tdo;
+      tck_cycle(i == 11, 1'b0, tdo);
+      captured[i] = tdo;
+    end
+    tck_move(1'b1);
+    tck_move(1'b0);
+    status = captured[11:0];
+    if (status[1]) fail("MBIST_STATUS reports a failure on fault-free macros");
+    case (mbist_state)
+      MBIST_CLEARED, MBIST_ABORTED: begin
+        if (capture_time > mbist_state_time + DONE_SETTLE && status[0]) fail("MBIST done set with no finished run");
+      end
+      MBIST_RUNNING: begin
+        if (hold_seen_since_request && capture_time > hold_start_time + DONE_SETTLE && status[0]) begin
+          fail("MBIST done set while the run holds the ports");
+        end
+      end
+      MBIST_PASSED: begin
+        if (capture_time > mbist_state_time + DONE_SETTLE && !status[0]) fail("MBIST done low after the run ended");
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic run_mbist_to_end();
+    bit [11:0] status;
+    write_start_bit(1'b0);
+    write_start_bit(1'b1);
+    tap_ir_scan(IR_MBIST_STATUS);
+    do begin
+      read_mbist_status(status);
+      if (edge_number > watchdog_edges) fail("watchdog: MBIST did not finish");
+    end while (!(status[0] && mbist_state == MBIST_PASSED));
+    $display("MBIST run passed, status %h", status);
+  endtask
+
+  // Common sequences
+
+  task automatic stop_traffic();
+    post_rate = 0;
+    header_rate = 0;
+    pair_mode = 0;
+  endtask
+
+  task automatic wait_idle();
+    int guard;
+    guard = 0;
+    while (post_valid || hdr_valid || post_queue.size() > 0 || header_queue.size() > 0 || model.outstanding() > 0) begin
+      // Free an entry for a post that waits on full tiles
+      if (post_valid && model.ready_free_entries() == 0 && !hdr_valid && header_queue.size() == 0 && model.held.size() > 0) begin
+        header_queue.push_back(make_header_key(model.held[0].key));
+      end
+      cycles(1);
+      guard++;
+      if (guard > 5000) fail("traffic did not drain");
+    end
+    cycles(2);
+  endtask
+
+  task automatic core_reset(int length);
+    rst_n_drive = 1'b0;
+    cycles(length);
+    rst_n_drive = 1'b1;
+    cycles(3);
+  endtask
+
+  task automatic axil_reset(int length);
+    aresetn_drive = 1'b0;
+    cycles(length);
+    aresetn_drive = 1'b1;
+    cycles(3);
+  endtask
+
+  // Posts until every entry holds a receive
+  task automatic fill_tiles(int style, int leave_free);
+    int guard;
+    post_style = style;
+    guard = 0;
+    while (model.held_count() + post_queue.size() + (post_valid && !post_fired) < model.capacity() - leave_free) begin
+      post_queue.push_back(make_post());
+      cycles(1);
+    end
+    while (post_valid || post_queue.size() > 0) begin
+      cycles(1);
+      guard++;
+      if (guard > 2000) fail("tiles did not fill");
+    end
+    cycles(2);
+  endtask
+
+  task automatic check_register(bit [7:0] address, bit [31:0] wanted);
+    bit [31:0] data;
+    read_register(address, data);
+    if (data !== wanted) fail($sformatf("register %h reads %h, expected %h", address, data, wanted));
+  endtask
+
+  task automatic drain_counters();
+    bit [31:0] data;
+    read_register(REG_MATCH_COUNT, data);
+    read_register(REG_NOMATCH_COUNT, data);
+  endtask
+
+  task automatic begin_run();
+    rst_n_drive = 1'b0;
+    aresetn_drive = 1'b0;
+    jtag_tck = 1'b0;
+    jtag_tms = 1'b1;
+    jtag_tdi = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // Lower TRST after time zero, so that the TAP sees a falling edge
+    cycles(1);
+    jtag_trst_n = 1'b0;
+    cycles(12);
+    jtag_trst_n = 1'b1;
+    tap_in_reset = 1'b1;
+    tdo_checking = 1'b1;
+    rst_n_drive = 1'b1;
+    aresetn_drive = 1'b1;
+    cycles(4);
+    read_register(REG_CONFIG, tile_entries_word);
+    tile_entries = int'(tile_entries_word[7:0]);
+    if (tile_entries < 32 || tile_entries > 48 || tile_entries_word[11:8] != 4'd8) begin
+      fail($sformatf("CONFIG reads %h", tile_entries_word));
+    end
+    model = new(tile_entries);
+    model.trace = trace;
+    $display("test %s: TILE_ENTRIES %0d, %0d entries, clk period %0.3f ns", test_name, tile_entries,
+             model.capacity(), period_ns);
+  endtask
+
+  bit [31:0] tile_entries_word;
+
+  task automatic finish_run();
+    stop_traffic();
+    cpl_hold_low = 1'b0;
+    cpl_ready_rate = 100;
+    wait_idle();
+    cycles(40);
+    drain_counters();
+    if (model.outstanding() != 0) fail("completions still expected at the end");
+    $display("test %s: %0d posts, %0d headers, %0d completions checked, %0d edges", test_name, posts_accepted,
+             headers_accepted, completions_checked, edge_number);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    bit [31:0] data;
+    longint first;
+    longint last;
+    real interval;
+    post_style = STYLE_POOL;
+    any_percent = 15;
+    fill_tiles(STYLE_POOL, 0);
+    $display("test workload: %0d receives held", model.held_count());
+    full_header_edges.delete();
+    header_rate = 100;
+    header_match_percent = 92;
+    post_rate = 100;
+    cpl_ready_rate = 100;
+    for (int block = 0; block < 6; block++) begin
+      cycles(450);
+      read_register(block % 2 ? REG_NOMATCH_COUNT : REG_MATCH_COUNT, data);
+      $display("test workload: %0d headers, %0d completions checked, %0d receives held", headers_accepted,
+               completions_checked, model.held_count());
+    end
+    if (full_header_edges.size() < 50) fail($sformatf("only %0d headers with full tiles", full_header_edges.size()));
+    first = full_header_edges[0];
+    last = full_header_edges[full_header_edges.size() - 1];
+    interval = real'(last - first) / real'(full_header_edges.size() - 1);
+    $display("FIGURE header_interval_cycles %0.2f", interval);
+    if (interval > 11.0) fail("header interval above 11 cycles");
+  endtask
+
+  task automatic test_match();
+    // Specific, any-source and any-tag posts spread over every tile
+    post_style = STYLE_WIDE;
+    any_percent = 30;
+    post_rate = 60;
+    header_rate = 100;
+    header_match_percent = 85;
+    cpl_ready_rate = 100;
+    cycles(1500);
+    $display("test match: %0d completions checked across tiles", completions_checked);
+
+    // Posts at every edge with headers at full rate, same-edge pairs on one key
+    post_style = STYLE_POOL;
+    any_percent = 10;
+    stop_traffic();
+    wait_idle();
+    fill_tiles(STYLE_POOL, 120);
+    pair_mode = 1;
+    header_match_percent = 80;
+    cycles(1200);
+    pair_mode = 0;
+    if (pairs_same_edge < 20) fail($sformatf("only %0d posts accepted with a matching header", pairs_same_edge));
+    $display("test match: %0d same-edge post and header pairs", pairs_same_edge);
+    post_rate = 100;
+    header_rate = 100;
+    cycles(600);
+    stop_traffic();
+    wait_idle();
+
+    // One entry left, every post homed to tile 7
+    core_reset(12);
+    fill_tiles(STYLE_TILE7, 1);
+    $display("test match: %0d receives held, all homed to tile 7", model.held_count());
+    post_style = STYLE_TILE7;
+    any_percent = 20;
+    post_rate = 100;
+    header_rate = 100;
+    header_match_percent = 90;
+    cycles(1500);
+    $display("test match: %0d completions checked with wrapped placement", completions_checked);
+  endtask
+
+  task automatic test_backpressure();
+    post_style = STYLE_POOL;
+    any_percent = 15;
+    post_rate = 70;
+    header_rate = 100;
+    header_match_percent = 70;
+    cpl_ready_rate = 100;
+    cycles(300);
+    for (int round = 0; round < 3; round++) begin
+      longint headers_before;
+      headers_before = headers_accepted;
+      cpl_hold_low = 1'b1;
+      cycles(200);
+      if (headers_accepted - headers_before > 3) fail("more than two headers accepted with cpl_ready low");
+      cpl_hold_low = 1'b0;
+      cycles(150);
+      $display("test backpressure: round %0d, %0d completions checked", round, completions_checked);
+    end
+    cpl_ready_rate = 30;
+    cycles(1500);
+    cpl_ready_rate = 85;
+    fill_tiles(STYLE_POOL, 0);
+    post_rate = 100;
+    cycles(1000);
+    $display("test backpressure: %0d completions checked", completions_checked);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [1:0] response;
+
+    // Constants and reset values
+    check_register(REG_ID, ID_VALUE);
+    check_register(8'h03, ID_VALUE);
+    check_register(REG_CONTROL, 32'h0);
+    check_register(REG_STATUS, 32'h0);
+    check_register(REG_EVENTS, 32'h0);
+    check_register(REG_MATCH_COUNT, 32'h0);
+    check_register(REG_NOMATCH_COUNT, 32'h0);
+
+    // Errors
+    for (int address = 'h1C; address < 256; address += 'h14) begin
+      axil_read(8'(address), data, response);
+      axil_write(8'(address), 32'hFFFF_FFFF, 4'hF, response);
+    end
+    axil_write(REG_ID, 32'h0, 4'hF, response);
+    axil_write(REG_STATUS, 32'hFFFF_FFFF, 4'hF, response);
+    axil_write(REG_MATCH_COUNT, 32'h5, 4'hF, response);
+    axil_write(REG_NOMATCH_COUNT, 32'h5, 4'hF, response);
+    axil_write(REG_CONFIG, 32'h0, 4'hF, response);
+    axil_write(REG_CONTROL, 32'h1, 4'b0001, response);
+    axil_write(REG_CONTROL, 32'h1, 4'b0111, response);
+    axil_write(REG_EVENTS, 32'h3, 4'b1110, response);
+    axil_write(REG_CONTROL, 32'h0, 4'hF, response);
+    check_register(REG_ID, ID_VALUE);
+    check_register(REG_CONTROL, 32'h0);
+    $display("test registers: error responses checked");
+
+    // Exact counts, then cleared by the read
+    post_style = STYLE_UNIQUE;
+    repeat (12) post_queue.push_back(make_post());
+    cycles(30);
+    for (int i = 0; i < 7; i++) header_queue.push_back(make_header_key(model.held[i].key));
+    repeat (5) header_queue.push_back(make_header_key({30'h3FFF_FFFF, 32'h0}));
+    wait_idle();
+    cycles(40);
+    check_register(REG_STATUS, 32'd5);
+    check_register(REG_MATCH_COUNT, 32'd7);
+    check_register(REG_NOMATCH_COUNT, 32'd5);
+    check_register(REG_MATCH_COUNT, 32'd0);
+    check_register(REG_NOMATCH_COUNT, 32'd0);
+
+    // Flush with receives held, then a header for one of them
+    flush_and_check(1);
+    check_register(REG_EVENTS, 32'h2);
+    axil_write(REG_EVENTS, 32'h1, 4'hF, response);
+    check_register(REG_EVENTS, 32'h2);
+    axil_write(REG_EVENTS, 32'h2, 4'hF, response);
+    check_register(REG_EVENTS, 32'h0);
+    flush_and_check(0);
+    check_register(REG_EVENTS, 32'h0);
+
+    // Flush of full idle tiles
+    fill_tiles(STYLE_UNIQUE, 0);
+    cycles(60);
+    flush_and_check(1);
+    header_queue.push_back(make_header_key({unique_tag, 32'h0}));
+    wait_idle();
+
+    // Flush under traffic with a completion waiting
+    post_style = STYLE_POOL;
+    any_percent = 15;
+    post_rate = 100;
+    header_rate = 100;
+    header_match_percent = 80;
+    cycles(200);
+    cpl_hold_low = 1'b1;
+    cycles(30);
+    fork
+      begin
+        cycles(60);
+        cpl_hold_low = 1'b0;
+      end
+    join_none
+    axil_write(REG_CONTROL, 32'h1, 4'hF, response);
+    repeat (6) read_register(REG_CONTROL, data);
+    wait_flush_end();
+    cycles(300);
+
+    // Read and write waiting at the same edge, counters read under traffic
+    for (int i = 0; i < 30; i++) begin
+      bit [31:0] read_data;
+      bit [1:0] read_response;
+      bit [1:0] write_response;
+      fork
+        axil_read(i % 2 ? REG_MATCH_COUNT : REG_NOMATCH_COUNT, read_data, read_response);
+        axil_write(REG_EVENTS, 32'h0, 4'hF, write_response);
+      join
+      cycles(random_below(20));
+    end
+    bready_rate = 40;
+    rready_rate = 40;
+    for (int i = 0; i < 40; i++) begin
+      read_register(i % 3 == 0 ? REG_STATUS : (i % 3 == 1 ? REG_MATCH_COUNT : REG_NOMATCH_COUNT), data);
+    end
+    bready_rate = 100;
+    rready_rate = 100;
+    stop_traffic();
+    wait_idle();
+    cycles(40);
+    drain_counters();
+    check_register(REG_MATCH_COUNT, 32'd0);
+    $display("test registers: counters and flush checked, %0d completions", completions_checked);
+  endtask
+
+  task automatic wait_hold();
+    int guard;
+    guard = 0;
+    while (!hold_active) begin
+      cycles(1);
+      guard++;
+      if (guard > 2000) fail("MBIST did not hold the ports");
+    end
+  endtask
+
+  task automatic wait_flush_end();
+    int guard;
+    bit [31:0] data;
+    guard = 0;
+    do begin
+      read_register(REG_CONTROL, data);
+      guard++;
+      if (guard > 1000) fail("flush did not end");
+    end while (data[0] || flush_unresolved);
+  endtask
+
+  // Flush with no traffic; when asked, checks that a header for the newest receive no longer matches
+  task automatic flush_and_check(bit probe);
+    bit [1:0] response;
+    bit [61:0] key;
+    bit had;
+    had = model.held_count() > 0;
+    if (had) key = model.held[model.held.size() - 1].key;
+    axil_write(REG_CONTROL, 32'h1, 4'hF, response);
+    wait_flush_end();
+    check_register(REG_STATUS, 32'h0);
+    if (!hold_seen_since_request) fail("flush ended with no hold of the ports seen");
+    if (probe && had) begin
+      header_queue.push_back(make_header_key(key));
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] data;
+    bit [1:0] response;
+    bit [61:0] key;
+
+    // Core reset of an idle unit with full tiles
+    fill_tiles(STYLE_UNIQUE, 0);
+    key = model.held[5].key;
+    cycles(80);
+    core_reset(14);
+    header_queue.push_back(make_header_key(key));
+    wait_idle();
+    $display("test resets: header after a core reset of full idle tiles checked");
+
+    // Core reset in mid-traffic, transfers offered through it, at assorted read offsets
+    post_style = STYLE_POOL;
+    any_percent = 15;
+    header_match_percent = 70;
+    for (int offset = 0; offset < 6; offset++) begin
+      post_rate = 100;
+      header_rate = 100;
+      cpl_ready_rate = 70;
+      cycles(150 + 7 * offset);
+      fork
+        read_register(offset % 2 ? REG_MATCH_COUNT : REG_ID, data);
+        begin
+          while (read_state != 1) cycles(1);
+          cycles(offset);
+          rst_n_drive = 1'b0;
+          cycles(3);
+          write_queue.push_back(make_request(1'b1, REG_EVENTS, 32'h3));
+          read_queue.push_back(make_request(1'b0, REG_STATUS, 32'h0));
+          cycles(10 + offset);
+          rst_n_drive = 1'b1;
+        end
+      join
+      cycles(20);
+    end
+    $display("test resets: core resets in mid-traffic, %0d completions checked, %0d requests ended by SLVERR",
+             completions_checked, reset_errors_seen);
+
+    // AXI reset in mid-traffic with a counter read outstanding
+    stop_traffic();
+    wait_idle();
+    header_queue.push_back(make_header_key({30'h2AAA_AAAA, 32'h1}));
+    wait_idle();
+    cycles(40);
+    for (int offset = 0; offset < 4; offset++) begin
+      post_rate = 100;
+      header_rate = 100;
+      fork
+        read_register(REG_NOMATCH_COUNT, data);
+        begin
+          while (read_state != 1) cycles(1);
+          cycles(2 * offset);
+          aresetn_drive = 1'b0;
+          cycles(3);
+          read_queue.push_back(make_request(1'b0, REG_ID, 32'h0));
+          cycles(9);
+          aresetn_drive = 1'b1;
+        end
+      join
+      stop_traffic();
+      wait_idle();
+      while (read_state != 0 || read_queue.size() > 0 || write_state != 0 || write_queue.size() > 0) cycles(1);
+      cycles(40);
+      nomatch_uncertain = 1'b1;
+      match_uncertain = 1'b1;
+      read_register(REG_NOMATCH_COUNT, data);
+      read_register(REG_MATCH_COUNT, data);
+    end
+    $display("test resets: AXI4-Lite resets in mid-request checked");
+
+    // Core reset held while the AXI4-Lite side runs
+    post_rate = 100;
+    header_rate = 100;
+    cycles(100);
+    rst_n_drive = 1'b0;
+    cycles(4);
+    fork
+      begin
+        check_register(REG_ID, ID_VALUE);
+        read_register(REG_STATUS, data);
+      end
+      begin
+        cycles(60);
+        rst_n_drive = 1'b1;
+      end
+    join
+    if (edge_number < core_reset_release_edge) fail("AXI4-Lite read finished during the core reset");
+    $display("test resets: AXI4-Lite reads waited for the core reset");
+
+    // Both resets together, then the TAP reset alone in mid-traffic
+    cycles(200);
+    rst_n_drive = 1'b0;
+    aresetn_drive = 1'b0;
+    cycles(15);
+    rst_n_drive = 1'b1;
+    aresetn_drive = 1'b1;
+    read_register(REG_MATCH_COUNT, data);
+    cycles(200);
+    tap_trst(37.0);
+    tap_ir_scan(IR_IDCODE);
+    read_idcode_current();
+    cycles(300);
+    tap_tms_reset();
+    read_idcode_current();
+    cycles(200);
+  endtask
+
+  task automatic test_tap();
+    bit [63:0] value;
+    bit [31:0] data;
+
+    // IDCODE after the reset, and by instruction
+    read_idcode_current();
+    tap_ir_scan(IR_IDCODE);
+    read_idcode_current();
+
+    // Bypass for BYPASS and for unused codes
+    for (int code = 0; code < 16; code++) begin
+      bit [63:0] pattern;
+      if (code == IR_IDCODE || code == IR_SCAN || code == IR_MBIST_CTRL || code == IR_MBIST_STATUS) continue;
+      tap_ir_scan(4'(code));
+      pattern = {random32(), random32()};
+      tap_dr_scan(12, pattern, value);
+      if (value[11:0] !== {pattern[10:0], 1'b0}) fail($sformatf("code %b does not act as a 1-bit bypass", code));
+    end
+    tap_tms_reset();
+    $display("test tap: IDCODE and bypass checked");
+
+    // MBIST_CTRL capture
+    tap_ir_scan(IR_MBIST_CTRL);
+    tap_dr_scan(1, 64'h0, value);
+    if (value[0] !== 1'b0) fail("MBIST_CTRL not zero after the TAP reset");
+    tap_tms_reset();
+
+    // Traffic while the TAP runs
+    post_style = STYLE_POOL;
+    any_percent = 15;
+    post_rate = 60;
+    header_rate = 100;
+    header_match_percent = 70;
+    tap_ir_scan(IR_BYPASS);
+    tap_ir_scan(IR_IDCODE);
+    read_idcode_current();
+
+    // Test mode entered under the core and AXI4-Lite resets
+    stop_traffic();
+    wait_idle();
+    rst_n_drive = 1'b0;
+    aresetn_drive = 1'b0;
+    cycles(12);
+    tap_ir_scan(IR_SCAN);
+    relaxed_streams = 1'b1;
+    tap_dr_scan(8, 64'hA5, value);
+    if (value[7:0] !== 8'h4A) fail("SCAN data register is not a 1-bit bypass");
+    cycles(12);
+    rst_n_drive = 1'b1;
+    aresetn_drive = 1'b1;
+    cycles(4);
+    read_register(REG_STATUS, data);
+    if (!data[18]) fail("STATUS bit 18 low in test mode");
+    $display("test tap: test mode entered, STATUS %h", data);
+
+    // Leave by TAP reset, then all three resets
+    rst_n_drive = 1'b0;
+    aresetn_drive = 1'b0;
+    cycles(12);
+    tap_trst(25.0);
+    cycles(12);
+    rst_n_drive = 1'b1;
+    aresetn_drive = 1'b1;
+    relaxed_streams = 1'b0;
+    cycles(4);
+    check_register(REG_STATUS, 32'h0);
+    post_rate = 80;
+    header_rate = 100;
+    cycles(800);
+
+    // Test mode left by a TMS reset
+    stop_traffic();
+    wait_idle();
+    rst_n_drive = 1'b0;
+    aresetn_drive = 1'b0;
+    cycles(12);
+    tap_ir_scan(IR_SCAN);
+    relaxed_streams = 1'b1;
+    cycles(4);
+    tap_tms_reset();
+    cycles(12);
+    rst_n_drive = 1'b1;
+    aresetn_drive = 1'b1;
+    relaxed_streams = 1'b0;
+    cycles(4);
+    check_register(REG_STATUS, 32'h0);
+    post_rate = 80;
+    header_rate = 100;
+    cycles(500);
+    $display("test tap: test mode entry and exit checked, %0d completions", completions_checked);
+  endtask
+
+  task automatic test_mbist();
+    bit [31:0] data;
+    bit [11:0] status;
+    bit [61:0] keys[$];
+
+    // Run with live entries, then headers for pre-run receives
+    fill_tiles(STYLE_UNIQUE, 200);
+    repeat (4) keys.push_back(model.held[random_below(model.held.size())].key);
+    cycles(50);
+    run_mbist_to_end();
+    check_register(REG_EVENTS, 32'h1);
+    foreach (keys[i]) header_queue.push_back(make_header_key(keys[i]));
+    wait_idle();
+    write_register(REG_EVENTS, 32'h1);
+    check_register(REG_EVENTS, 32'h0);
+
+    // No second run with the start bit still set
+    post_style = STYLE_POOL;
+    any_percent = 15;
+    post_rate = 70;
+    header_rate = 100;
+    header_match_percent = 70;
+    cycles(3000);
+    tap_ir_scan(IR_MBIST_CTRL);
+    begin
+      bit [63:0] captured;
+      tap_dr_scan(1, 64'h1, captured);
+      if (captured[0] !== 1'b1) fail("MBIST_CTRL does not hold the start bit");
+    end
+    tap_ir_scan(IR_MBIST_STATUS);
+    read_mbist_status(status);
+    if (!status[0]) fail("MBIST done lost");
+
+    // TAP reset after the finished run, receives kept
+    keys.delete();
+    stop_traffic();
+    wait_idle();
+    fill_tiles(STYLE_UNIQUE, 250);
+    repeat (4) keys.push_back(model.held[random_below(model.held.size())].key);
+    tap_trst(30.0);
+    cycles(3000);
+    foreach (keys[i]) header_queue.push_back(make_header_key(keys[i]));
+    wait_idle();
+    tap_ir_scan(IR_MBIST_STATUS);
+    read_mbist_status(status);
+    if (!status[0]) fail("MBIST done lost by the TAP reset");
+
+    // Core reset with the start bit set
+    write_start_bit(1'b0);
+    write_start_bit(1'b1);
+    tap_ir_scan(IR_MBIST_STATUS);
+    do read_mbist_status(status); while (!(status[0] && mbist_state == MBIST_PASSED));
+    core_reset(12);
+    post_rate = 70;
+    header_rate = 100;
+    cycles(3000);
+    tap_ir_scan(IR_MBIST_STATUS);
+    read_mbist_status(status);
+    if (status[1:0] != 2'b00) fail("MBIST result not cleared by the core reset");
+    $display("test mbist: no second run after the status read, the TAP reset or the core reset");
+
+    // Started under saturating traffic with full tiles
+    fill_tiles(STYLE_POOL, 0);
+    post_rate = 100;
+    header_rate = 100;
+    header_match_percent = 80;
+    cycles(100);
+    keys.delete();
+    foreach (model.held[i]) if (i < 6) keys.push_back(model.held[i].key);
+    run_mbist_to_end();
+    stop_traffic();
+    wait_idle();
+    foreach (keys[i]) header_queue.push_back(make_header_key(keys[i]));
+    wait_idle();
+
+    // Status with the TCK phase swept against clk
+    for (int sweep = 1; sweep <= 3; sweep++) begin
+      post_rate = 40;
+      header_rate = 100;
+      #(period_ns * sweep * 0.29);
+      write_start_bit(1'b0);
+      write_start_bit(1'b1);
+      tap_ir_scan(IR_MBIST_STATUS);
+      do begin
+        #(period_ns * 0.37);
+        read_mbist_status(status);
+      end while (!(status[0] && mbist_state == MBIST_PASSED));
+      $display("test mbist: status sweep %0d done", sweep);
+    end
+    read_register(REG_EVENTS, data);
+  endtask
+
+  task automatic test_mbist_abort();
+    bit [31:0] data;
+    bit [11:0] status;
+    bit [61:0] keys[$];
+    int guard;
+
+    // TAP reset during the drain with a completion waiting
+    post_style = STYLE_UNIQUE;
+    fill_tiles(STYLE_UNIQUE, 150);
+    repeat (5) keys.push_back(model.held[random_below(model.held.size())].key);
+    cpl_hold_low = 1'b1;
+    header_queue.push_back(make_header_key(keys[0]));
+    keys.delete(0);
+    cycles(40);
+    write_start_bit(1'b0);
+    write_start_bit(1'b1);
+    guard = 0;
+    while (!hold_active) begin
+      cycles(1);
+      guard++;
+      if (guard > 2000) fail("MBIST did not hold the ports");
+    end
+    cycles(200);
+    tap_trst(33.0);
+    guard = 0;
+    while (mbist_unresolved) begin
+      cycles(1);
+      guard++;
+      if (guard > 2000) fail("ports not released after the TAP reset");
+    end
+    cpl_hold_low = 1'b0;
+    wait_idle();
+    foreach (keys[i]) header_queue.push_back(make_header_key(keys[i]));
+    wait_idle();
+    check_register(REG_EVENTS, 32'h0);
+    tap_ir_scan(IR_MBIST_STATUS);
+    read_mbist_status(status);
+    $display("test mbist_abort: cancelled drain lost nothing");
+
+    // TRST with TCK stopped during the March test, then an IR scan from the first TCK
+    keys.delete();
+    repeat (3) keys.push_back(model.held[random_below(model.held.size())].key);
+    write_start_bit(1'b0);
+    write_start_bit(1'b1);
+    guard = 0;
+    while (!hold_active) begin
+      cycles(1);
+      guard++;
+      if (guard > 2000) fail("MBIST did not hold the ports");
+    end
+    cycles(900);
+    tap_trst(41.0);
+    tap_ir_scan(IR_MBIST_STATUS);
+    read_mbist_status(status);
+    guard = 0;
+    while (mbist_unresolved) begin
+      cycles(1);
+      guard++;
+      if (guard > 2000) fail("ports not released after the TAP reset");
+    end
+    check_register(REG_EVENTS, 32'h1);
+    foreach (keys[i]) header_queue.push_back(make_header_key(keys[i]));
+    wait_idle();
+    read_mbist_status(status);
+    if (status[0]) fail("MBIST done set after a cancelled run");
+    $display("test mbist_abort: March test stopped by TRST");
+
+    // Core reset during a run
+    post_style = STYLE_POOL;
+    post_rate = 50;
+    header_rate = 100;
+    cycles(200);
+    write_start_bit(1'b0);
+    write_start_bit(1'b1);
+    wait_hold();
+    cycles(700);
+    core_reset(16);
+    cycles(3200);
+    tap_ir_scan(IR_MBIST_STATUS);
+    read_mbist_status(status);
+    if (status[1:0] != 2'b00) fail("MBIST done or fail set after a core reset during the run");
+    $display("test mbist_abort: core reset during a run");
+
+    // Flush written during a run
+    stop_traffic();
+    wait_idle();
+    fill_tiles(STYLE_POOL, 250);
+    write_start_bit(1'b0);
+    write_start_bit(1'b1);
+    wait_hold();
+    cycles(100);
+    write_register(REG_CONTROL, 32'h1);
+    check_register(REG_CONTROL, 32'h1);
+    wait_flush_end();
+    tap_ir_scan(IR_MBIST_STATUS);
+    read_mbist_status(status);
+    if (!status[0]) fail("MBIST done low after a run with a flush written");
+    post_rate = 70;
+    header_rate = 100;
+    cycles(400);
+    $display("test mbist_abort: flush during a run carried out after it");
+  endtask
+
+  task automatic test_random();
+    bit [31:0] data;
+    bit [1:0] response;
+    int blocks;
+    blocks = 16;
+    for (int block = 0; block < blocks; block++) begin
+      post_style = random_below(4);
+      any_percent = random_below(40);
+      post_rate = 20 + random_below(81);
+      header_rate = 30 + random_below(71);
+      header_match_percent = random_below(101);
+      cpl_ready_rate = 10 + random_below(91);
+      bready_rate = 30 + random_below(71);
+      rready_rate = 30 + random_below(71);
+      cpl_hold_low = 1'b0;
+      for (int step = 0; step < 12; step++) begin
+        int choice;
+        cycles(20 + random_below(60));
+        choice = random_below(20);
+        if (choice < 8) begin
+          read_register(8'(random_below(8) * 4 + (random32() & 3)), data);
+        end else if (choice < 10) begin
+          axil_write(8'(random_below(8) * 4), random32() & 32'h2, random_below(3) == 0 ? 4'(random32()) : 4'hF, response);
+        end else if (choice == 10 && block % 3 == 2) begin
+          axil_write(REG_CONTROL, 32'h1, 4'hF, response);
+          wait_flush_end();
+        end else if (choice == 11) begin
+          cpl_hold_low = 1'b1;
+          cycles(random_below(120));
+          cpl_hold_low = 1'b0;
+        end
+      end
+      $display("test random: block %0d, %0d completions checked, %0d receives held", block, completions_checked,
+               model.held_count());
+    end
+  endtask
+
+  // Main
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    if (random_state == 0) random_state = 32'h1;
+    edge_number = 0;
+    watchdog_edges = 60000;
+    rst_n_drive = 1'b0;
+    aresetn_drive = 1'b0;
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    jtag_trst_n = 1'b1;
+    jtag_tck = 1'b0;
+    jtag_tms = 1'b1;
+    jtag_tdi = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    hdr_valid = 1'b0;
+    hdr_data = '0;
+    post_valid = 1'b0;
+    post_data = '0;
+    cpl_ready = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_rready = 1'b0;
+    rst_s0 = 1'b0;
+    rst_s1 = 1'b0;
+    rst_s2 = 1'b0;
+    axil_s0 = 1'b0;
+    axil_s1 = 1'b0;
+    axil_s2 = 1'b0;
+    armed = 1'b0;
+    axil_armed = 1'b0;
+    core_reset_now = 1'b1;
+    axil_reset_now = 1'b1;
+    core_reset_entry_edge = -100;
+    last_header_edge = -100;
+    cpl_ready_rate = 100;
+    bready_rate = 100;
+    rready_rate = 100;
+    header_match_percent = 70;
+    any_percent = 15;
+    flush_resolved_edge = -1;
+    hold_release_edge = -1;
+    last_discard_edge = -100;
+    last_transfer_edge = -100;
+    last_pending_edge = -100;
+    events_change_edge = -100;
+    tck_fall_time = -1.0;
+    trst_change_time = -1.0;
+    unique_tag = 30'h1000;
+    context_pool = '{16'h3A51, 16'h0005, 16'hC0DE, 16'h1F27};
+    source_pool = '{16'h0001, 16'h00F0, 16'h7777, 16'hBEEF};
+    tag_pool = '{30'h0, 30'h1, 30'h2A, 30'h3FFF_0000, 30'h1234_567, 30'h3FFF_FFFF};
+    model = new(64);
+    case (test_name)
+      "workload": watchdog_edges = 12000;
+      "mbist", "mbist_abort": watchdog_edges = 90000;
+      default: watchdog_edges = 60000;
+    endcase
+    begin_run();
+    case (test_name)
+      "workload": test_workload();
+      "match": test_match();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "resets": test_resets();
+      "tap": test_tap();
+      "mbist": test_mbist();
+      "mbist_abort": test_mbist_abort();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
