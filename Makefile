@@ -1,0 +1,54 @@
+# Zeya-TMU build
+
+SHELL := /bin/bash
+THREADS := 4
+SIGNOFF := signoff
+
+.PHONY: all tile top ci ci-function ci-tile ci-top model install bench early clean
+
+all: top
+
+# Tools from the distribution
+install:
+	@echo "install: checking tools"
+	@command -v apt-get >/dev/null && { apt-get update -qq && apt-get install -y -qq make util-linux rumur >/dev/null; } || true
+	@for tool in yosys openroad verilator iverilog $(SIGNOFF) flock; do \
+	  command -v $$tool >/dev/null || { echo "install: $$tool missing"; exit 1; }; done
+	@echo "install: all tools present"
+
+# Match tile through placement, with its abstract views
+tile:
+	$(MAKE) -f flow/flow.mk LEVEL=tmu_tile place check abstract
+
+# Top level through placement
+top: tile
+	$(MAKE) -f flow/flow.mk LEVEL=tmu_top place
+
+# Protocol models
+include protocol/model.mk
+
+# Specification checks of the RTL and bench
+bench:
+	$(SIGNOFF) run signoff/tmu_top.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function
+
+# Constraints and taps of both levels before routing
+early: tile
+	$(MAKE) -f flow/flow.mk LEVEL=tmu_top synth
+	$(SIGNOFF) run signoff/tmu_tile.toml --early build/tmu_tile/5_4_place.odb --out build/signoff/tmu_tile.early
+	$(SIGNOFF) run signoff/tmu_top.toml --early build/tmu_top/1_synth.v --out build/signoff/tmu_top.early
+
+# Continuous integration
+ci: install
+	@echo "ci: function checks and the flow run side by side"
+	@$(MAKE) ci-function > build/ci-function.log 2>&1 & pid=$$!; \
+	  $(MAKE) early; flow=$$?; \
+	  wait $$pid; function=$$?; \
+	  cat build/ci-function.log; \
+	  echo "ci: flow and early sign-off exit $$flow, function checks exit $$function"; \
+	  test $$flow -eq 0 -a $$function -eq 0
+
+ci-function:
+	$(SIGNOFF) run signoff/tmu_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+clean:
+	rm -rf build/*
