@@ -47,7 +47,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
    * - R7
      - Clearing the divider with the core reset stopped ``axil_clk``, so an AXI4-Lite access during a core reset hung, and leaving the divider without reset made the four-state simulation unknown.
      - Serious
-     - The divider and ``s_axil_phase`` are reset by the AXI4-Lite reset synchronized on ``clk``, never by the core reset.
+     - The divider and ``s_axil_phase`` are reset by the AXI4-Lite reset, never by the core reset.
      - ``+test=resets`` (``rst_n`` held low while ``s_axil_aresetn`` is released, with AXI4-Lite reads). Four-state simulation with the same resets, not run yet
    * - R8
      - A TRST pulse with TCK stopped, which IEEE 1149.1 allows, did not reset a TAP built from synchronous-reset flops.

@@ -253,7 +253,9 @@ AXI4-Lite protocol
 
 The slave runs on ``axil_clk``, which is ``clk`` divided by two. A rising edge of ``axil_clk`` falls on the rising edge of ``clk`` that ends each cycle in which ``s_axil_phase`` is high. Drive and sample the AXI4-Lite signals at those edges only.
 
-The slave handles one transaction at a time. It chooses a request at the first ``axil_clk`` edge at which it is idle, the core is out of reset and a request is waiting, and takes it at the next ``axil_clk`` edge. A write waits when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and ``s_axil_awready`` and ``s_axil_wready`` rise together. When a write and a read are both waiting at the edge of the choice, the write is chosen. A read chosen before a write arrives is taken first, unless a core reset comes between, because a core reset cancels the choice. Every access acts on the register file exactly once.
+The AXI4-Lite outputs are driven from registers on ``axil_clk`` and change only at ``axil_clk`` edges.
+
+The slave handles one transaction at a time. It chooses a request at the first ``axil_clk`` edge at which it is idle, the core is out of reset and a request is waiting, and takes it at the next ``axil_clk`` edge. A write waits when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and ``s_axil_awready`` and ``s_axil_wready`` rise together. When a write and a read are both waiting at the edge of the choice, the write is chosen. A read chosen before a write arrives is taken first. Every access acts on the register file exactly once, except a request taken in a core reset, which has no effect (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +287,9 @@ A write of 1 to CONTROL.FLUSH holds both input ports not ready. The unit then wa
 Resets
 ------
 
-Each clock domain has its own reset. ``rst_n`` and ``s_axil_aresetn`` each pass through a two-flop synchronizer on ``clk``. The core is in reset from edge k + 2 through edge m + 1, where ``rst_n`` is first sampled low at edge k and first sampled high again at edge m. The same holds for the AXI4-Lite reset and ``s_axil_aresetn``. A transfer accepted at edge k or k + 1 is discarded by the reset.
+Each clock domain has its own reset. ``rst_n`` passes through a two-flop synchronizer on ``clk``. The core is in reset from edge k + 2 through edge m + 1, where ``rst_n`` is first sampled low at edge k and first sampled high again at edge m. A transfer accepted on the post or header stream at edge k or k + 1 is discarded by the reset.
+
+``s_axil_aresetn`` passes through a two-flop synchronizer on ``axil_clk``, so it is sampled only at ``axil_clk`` edges. Hold it low for at least four ``clk`` cycles, so that it is sampled low at two ``axil_clk`` edges. Let a be the first ``axil_clk`` edge at which ``s_axil_aresetn`` is sampled low, and b the first ``axil_clk`` edge after it at which it is sampled high again. The slave is in reset from edge a + 4 through edge b + 1. Edge a + 2 is the last ``axil_clk`` edge before the reset, and edge a + 3 is not an ``axil_clk`` edge. From edge a + 4 through edge b + 2 ``axil_clk`` pulses at every ``clk`` edge, so ``s_axil_phase`` is high in every cycle from the one that ends with edge a + 4 to the one that ends with edge b + 2. Edge b + 2 is the first ``axil_clk`` edge after the reset, ``s_axil_phase`` is low in the cycle that follows it, and it alternates from then on.
 
 .. list-table::
    :header-rows: 1
@@ -293,13 +297,17 @@ Each clock domain has its own reset. ``rst_n`` and ``s_axil_aresetn`` each pass 
    * - Reset
      - Effect
    * - Core reset alone
-     - Discards every receive, the header in flight and the completion buffer. Clears the sequence number, the register file and the MBIST result, and aborts an MBIST run or a flush. ``post_ready``, ``hdr_ready`` and ``cpl_valid`` are low while the core is in reset. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low too, and a request that the slave has accepted and not yet answered is answered with SLVERR. ``axil_clk`` and ``s_axil_phase`` keep running.
+     - Discards every receive, the header in flight and the completion buffer. Clears the sequence number, the register file and the MBIST result, and aborts an MBIST run or a flush. ``post_ready``, ``hdr_ready`` and ``cpl_valid`` are low while the core is in reset. The AXI4-Lite slave answers a request in progress or taken during the reset with SLVERR, as described below. ``axil_clk`` and ``s_axil_phase`` keep running.
    * - AXI4-Lite reset alone
-     - Ends the slave's transaction. A request that has already reached the register file takes effect, and its response is dropped. ``s_axil_bvalid`` and ``s_axil_rvalid`` are low, and the ready outputs are low. While this reset is in effect ``s_axil_phase`` is high and ``axil_clk`` pulses at every ``clk`` edge. Edge m + 2, the first edge after the reset, is an ``axil_clk`` edge, ``s_axil_phase`` is low in the cycle that follows it, and it alternates from then on.
+     - Ends the slave's transaction. A request taken at edge a + 2 or earlier reaches the register file and takes effect, and a response not taken by edge a + 2 is dropped. ``s_axil_bvalid``, ``s_axil_rvalid`` and the ready outputs are low from edge a + 4 through edge b + 1. The core is not affected.
    * - TAP reset alone
      - Resets the TAP to Test-Logic-Reset, leaves test mode and clears the MBIST start bit. It cancels an MBIST run (see MBIST) and changes nothing else in the core.
 
-A new transfer may be offered at the first edge after a reset ends. For AXI4-Lite that is edge m + 2, but because ``axil_clk`` pulses at edge m + 1 as well, a request taken at edge m + 2 must already be stable at edge m + 1. A master that drives its first request only after the release should present it for edge m + 4. Test mode changes only while both ``rst_n`` and ``s_axil_aresetn`` are asserted, and traffic resumes only after all three resets have been applied since the last change of test mode.
+The slave sees the core reset only at ``axil_clk`` edges. At every ``axil_clk`` edge at which the core is in reset, the slave chooses no request, and a request that it has taken and not yet answered is answered with SLVERR and read data zero. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low at every ``axil_clk`` edge that follows an ``axil_clk`` edge at which the core is in reset. At the first ``axil_clk`` edge of a core reset they can still be high, because they were set at the edge before, and a request chosen at that edge is then taken. A request taken at an ``axil_clk`` edge at which the core is in reset is answered with SLVERR and read data zero, and it has no effect.
+
+Hold ``rst_n`` low for at least two ``clk`` cycles whenever an AXI4-Lite request may be in progress, so that the core reset covers at least one ``axil_clk`` edge. The slave does not see a one-cycle core reset that falls between two ``axil_clk`` edges, and a request in progress can then act on the register file again after the reset.
+
+A new transfer may be offered at the first edge after a reset ends. For AXI4-Lite that is edge b + 2, but because ``axil_clk`` pulses at edge b + 1 as well, a request offered at edge b + 2 must already be stable at edge b + 1. A master that drives its first request only after the release should present it for edge b + 4. Test mode changes only while both ``rst_n`` and ``s_axil_aresetn`` are asserted, and traffic resumes only after all three resets have been applied since the last change of test mode.
 
 TAP
 ---

@@ -67,7 +67,7 @@ Units
      - both
      - Clock gate wrapper (``ICGx1_ASAP7_75t_R``), two-flop synchronizer and reset synchronizer
 
-The tile depth ``TILE_ENTRIES`` may lie between 32 and 48. It starts at 40 and is then set to the value whose synthesized tile comes nearest to 23,000 cells. Shared constants are kept in the package ``tmu_pkg``.
+The tile depth ``TILE_ENTRIES`` may lie between 32 and 48, and it is set to 48, the value whose synthesized tile comes nearest to 23,000 cells (see Derived sizes). Shared constants are kept in the package ``tmu_pkg``.
 
 Formats
 -------
@@ -88,6 +88,14 @@ The sequence counter is 64 bits wide and does not wrap within the life of the pa
 A post whose home tile is full goes to the next tile that has a free entry, with tile 7 followed by tile 0. The entry is reserved when the port accepts the post, so an accepted post never waits for an entry and never blocks the headers behind it. Placement changes only the descriptor index, never which receive matches.
 
 One header is in flight at a time. ``hdr_ready`` is raised only when the loop can take a header and the completion buffer has a free slot for its completion, counting the completions held and the header in flight. The retire and the descriptor read happen only for a header that already owns a slot, so a completion is never lost to back-pressure. Every condition that lowers a ready output is listed in the section "Ready conditions" of *Zeya-TMU interface*.
+
+The ordering rules were model-checked in Murphi before the steering and tile RTL was written, at two tiles of two entries, with one model of the messages and one of the pipeline cycle by cycle. Both check the oldest match, descriptor data, header order, entry ownership and freedom from deadlock, and both pass. Each rule was also broken on purpose, and every broken variant gave a counterexample, which the bench repeats as a directed case. The models reduce the key to one context and one tag, so only the source and the any-source flag decide the match, and the pipeline model leaves the flush and the MBIST drain to the message model. Run them with ``make model``. The decisions that the models fixed are these:
+
+- a post accepted at the same edge as a header is ordered after it;
+- the earliest reuse of a matched entry meets its retire in the same tile cycle, and the order retire before post keeps it;
+- ``post_ready`` is a register loaded from the free count that is left after the reservations and releases of its own edge, which is how it falls one cycle before the entries run out;
+- the completion credit counts held completions and headers in flight, and a completion taken in the same cycle frees its slot only at the next edge;
+- a flush is sent to the tiles only after the ports, the command lanes, the header loop and the completion buffer are empty.
 
 Header loop
 -----------
@@ -187,7 +195,7 @@ Clocks
      - 40 ns (25 MHz), asynchronous
      - TAP
 
-``axil_clk`` is ``clk`` gated by the divider register, and it is defined on the output of that gate. Paths between ``clk`` and ``axil_clk`` are timed, not synchronized. The divider and the ``s_axil_phase`` register are reset by the AXI4-Lite reset synchronized on ``clk``, never by the core reset, so the AXI engine keeps its clock while the core is in reset. During the AXI4-Lite reset the gate is held open, so ``axil_clk`` pulses at every ``clk`` edge and the synchronous reset of the engine takes effect.
+``axil_clk`` is ``clk`` gated by the divider register, and it is defined on the output of that gate. Paths between ``clk`` and ``axil_clk`` are timed, not synchronized. The divider and the ``s_axil_phase`` register are reset by the AXI4-Lite reset, never by the core reset, so the AXI engine keeps its clock while the core is in reset. The AXI4-Lite reset is synchronized on ``axil_clk`` itself, and every AXI4-Lite output comes from an ``axil_clk`` register, so that no output path is launched by a ``clk`` edge that falls between two ``axil_clk`` edges. Such a path would have only 1176 - 940 - 35 = 201 ps to the pin. During the AXI4-Lite reset the gate is held open, so ``axil_clk`` pulses at every ``clk`` edge and the synchronous reset of the engine takes effect.
 
 The register file stays in the ``clk`` domain. The AXI engine presents each request for exactly one ``clk`` cycle, the one that ends with a rising edge of ``axil_clk``, and the register file holds the response until the engine takes it. That is why every access acts once. ``s_axil_phase`` is a ``clk`` register at its pin that is high in the cycle that ends with a rising edge of ``axil_clk``, so that the register master of the NIC can align to it.
 
@@ -196,9 +204,9 @@ The register file stays in the ``clk`` domain. The AXI engine presents each requ
 Resets
 ------
 
-Each domain has its own reset. ``rst_n`` (core) and ``s_axil_aresetn`` (AXI4-Lite) are synchronized on ``clk``, and every flop that they reset has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The TAP is not scanned, and its flops take ``jtag_trst_n`` as an asynchronous reset because IEEE 1149.1 allows TCK to stop while TRST is asserted.
+Each domain has its own reset. ``rst_n`` (core) is synchronized on ``clk`` and ``s_axil_aresetn`` (AXI4-Lite) on ``axil_clk``, and every flop that they reset has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The TAP is not scanned, and its flops take ``jtag_trst_n`` as an asynchronous reset because IEEE 1149.1 allows TCK to stop while TRST is asserted.
 
-Every clock gate is held open while the synchronized reset of its domain or a flush is asserted. The reset synchronizers and the gate enables run on the ungated clock, so a synchronous reset reaches every flop even in an idle unit with full tiles. Each ready output is forced low by the synchronized reset of the logic behind its port, so no port accepts a transfer in any cycle of a reset. What each reset does alone is given in the section "Resets" of *Zeya-TMU interface*.
+Every clock gate is held open while the synchronized reset of its domain or a flush is asserted. The reset synchronizers and the gate enables run on the ungated clock, so a synchronous reset reaches every flop even in an idle unit with full tiles. Each ready output is forced low by the synchronized reset of the logic behind its port, so no port accepts a transfer in any cycle of a reset. The AXI4-Lite slave sees the core reset only at its own clock edges, so it answers a request taken at the first such edge with SLVERR and lets it have no effect. What each reset does alone is given in the section "Resets" of *Zeya-TMU interface*.
 
 Modes
 -----

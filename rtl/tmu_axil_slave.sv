@@ -45,20 +45,21 @@ module tmu_axil_slave (
   logic write_response;
   logic read_response;
   logic error;
-  logic port_enable;
   logic write_waiting;
   logic write_accept;
   logic read_accept;
+  logic accept;
+  logic refuse;
   logic request_done;
   logic idle;
   logic choose;
 
-  // Hold the readys low in either reset
-  // The synchronized resets gate the registered readys directly, so no transfer is taken at the first edge of a reset.
-  assign port_enable = axil_reset_n & core_reset_n;
-  assign s_axil_awready = write_ready & port_enable;
-  assign s_axil_wready = write_ready & port_enable;
-  assign s_axil_arready = read_ready & port_enable;
+  // Hold the readies and valids low in the AXI4-Lite reset
+  // Every output comes from axil_clk flops alone, because the port budget leaves no time for a clk launch between two
+  // axil_clk edges. The core reset therefore reaches the readies only through their registers, one axil_clk edge late.
+  assign s_axil_awready = write_ready & axil_reset_n;
+  assign s_axil_wready = write_ready & axil_reset_n;
+  assign s_axil_arready = read_ready & axil_reset_n;
   assign s_axil_bvalid = write_response & axil_reset_n;
   assign s_axil_rvalid = read_response & axil_reset_n;
   assign s_axil_bresp = {error, 1'b0};
@@ -68,11 +69,16 @@ module tmu_axil_slave (
   assign write_waiting = s_axil_awvalid & s_axil_wvalid;
   assign write_accept = write_waiting & s_axil_awready;
   assign read_accept = s_axil_arvalid & s_axil_arready;
+  assign accept = write_accept | read_accept;
   assign request_done = request_valid & (response_valid | ~core_reset_n);
   assign idle = ~(write_ready | read_ready | request_valid | write_response | read_response);
 
-  // Drop a choice and make none during a core reset, so that a write waiting at its end still goes first
+  // Make no choice during a core reset
   assign choose = idle & core_reset_n;
+
+  // Refuse a request taken at the first axil_clk edge of a core reset
+  // Answer it with SLVERR and keep it from the register file, which may leave its reset before it would act.
+  assign refuse = accept & ~core_reset_n;
 
   // Gate the slave clocks
   tmu_clock_gate u_control_gate (
@@ -84,14 +90,14 @@ module tmu_axil_slave (
 
   tmu_clock_gate u_request_gate (
     .clk         (axil_clk),
-    .enable      (write_accept | read_accept),
+    .enable      (accept),
     .test_enable (test_enable),
     .gated_clk   (request_clk)
   );
 
   tmu_clock_gate u_response_gate (
     .clk         (axil_clk),
-    .enable      (request_done),
+    .enable      (request_done | refuse),
     .test_enable (test_enable),
     .gated_clk   (response_clk)
   );
@@ -108,9 +114,9 @@ module tmu_axil_slave (
     end else begin
       write_ready <= (choose & write_waiting) | (write_ready & ~write_accept & core_reset_n);
       read_ready <= (choose & ~write_waiting & s_axil_arvalid) | (read_ready & ~read_accept & core_reset_n);
-      request_valid <= write_accept | read_accept | (request_valid & ~request_done);
-      write_response <= (request_done & request_write) | (write_response & ~s_axil_bready);
-      read_response <= (request_done & ~request_write) | (read_response & ~s_axil_rready);
+      request_valid <= (accept & core_reset_n) | (request_valid & ~request_done);
+      write_response <= (request_done & request_write) | (write_accept & refuse) | (write_response & ~s_axil_bready);
+      read_response <= (request_done & ~request_write) | (read_accept & refuse) | (read_response & ~s_axil_rready);
     end
   end
 
@@ -123,7 +129,7 @@ module tmu_axil_slave (
   end
 
   // Capture the response
-  // A request still outstanding when the core enters reset ends with SLVERR and zero data.
+  // A request taken or still outstanding in a core reset ends with SLVERR and zero data.
   always_ff @(posedge response_clk) begin
     error <= response_error | ~core_reset_n;
     s_axil_rdata <= response_data & {32{core_reset_n}};
