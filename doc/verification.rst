@@ -46,7 +46,7 @@ The flush and MBIST hold of the input ports has no fixed start edge, so the benc
 Runs
 ----
 
-All runs together take about 5 s on the RTL with Verilator.
+All runs together take about 6 s on the RTL with Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -58,22 +58,22 @@ All runs together take about 5 s on the RTL with Verilator.
      - All ``8 * TILE_ENTRIES`` entries filled, then a header offered at every edge, completions always taken and posts refilling every freed entry, for about 3,200 edges. Prints ``FIGURE header_interval_cycles``, the mean interval between headers accepted with full tiles, which must not exceed 11. Its activity is the one used for power.
      -
    * - ``+test=match``
-     - Specific, any-source and any-tag posts spread over all tiles. A post and a matching header accepted at the same edge (at least 20 times), where the header must not see the post, with posts at every edge and headers at full rate. All entries but one filled with posts whose home tile is 7, then posts and headers at every edge, so that placement wraps to tile 0.
+     - Specific, any-source and any-tag posts spread over all tiles. A post and a matching header accepted at the same edge (at least 20 times), where the header must not see the post, with posts at every edge and headers at full rate. All entries but one filled with posts whose home tile is 7, then posts and headers at every edge, so that placement wraps to tile 0. Age order inside every tile (see below). The counterexamples of the protocol model check, each replayed from an empty unit (see below).
      - R1, R5
    * - ``+test=backpressure``
      - ``cpl_ready`` held low for 200 cycles under header traffic three times, then random back-pressure with full and partly full tiles. Every header gets one completion in order, and no more than two headers are accepted while completions wait.
      - R2
    * - ``+test=registers``
-     - Constant registers, reset values, SLVERR for unmapped offsets, read-only registers and partial strobes with no side effect, a read and a write waiting at the same edge, exact counts then zero after the clearing read, counters read under traffic with back-pressure on the responses, EVENTS.FLUSH_DISCARD set and cleared bit by bit, a flush of full idle tiles followed by a header that matches only a flushed receive, a flush with no receives, and a flush under traffic with a completion waiting on ``cpl_ready``.
+     - Constant registers, reset values, SLVERR for unmapped offsets, read-only registers and partial strobes with no side effect, a read and a write waiting at the same edge, exact counts then zero after the clearing read, counters read under traffic with back-pressure on the responses, EVENTS.FLUSH_DISCARD set and cleared bit by bit, a flush of full idle tiles followed by a header for every flushed receive, none of which may match, a flush with no receives, and a flush under traffic with a completion waiting on ``cpl_ready``.
      - R3, R4
    * - ``+test=resets``
-     - A core reset of full idle tiles followed by a header for a pre-reset receive. Core resets in mid-traffic at six offsets from an AXI4-Lite read, with transfers offered on every port through each reset and at its first edge after, and requests queued during the reset. AXI4-Lite resets in mid-request with counter reads that check the request acted at most once. ``rst_n`` held low while ``s_axil_aresetn`` is released, so that reads wait for the core. Both resets together, then TRST and a TMS reset alone in mid-traffic, each followed by a scan from the first TCK.
+     - A core reset of full idle tiles followed by a header for every receive from before it, none of which may match. One-cycle core resets at 12 offsets from a header whose receive is in each tile in turn. Core resets in mid-traffic at six offsets from an AXI4-Lite read, with transfers offered on every port through each reset and at its first edge after, and requests queued during the reset. AXI4-Lite resets in mid-request with counter reads that check the request acted at most once. ``rst_n`` held low while ``s_axil_aresetn`` is released, so that reads wait for the core. Both resets together, then TRST and a TMS reset alone in mid-traffic, each followed by a scan from the first TCK.
      - R3, R4, R6, R7, R8
    * - ``+test=tap``
-     - IDCODE after Test-Logic-Reset and by instruction, the 4'b0001 capture of every IR scan, BYPASS and every unused code as a 1-bit bypass, MBIST_CTRL capture, TAP scans under traffic, SCAN entered under the core and AXI4-Lite resets with STATUS bit 18 set, and test mode left by TRST and by a TMS reset, followed by all three resets and checked traffic.
+     - IDCODE after Test-Logic-Reset and by instruction, the 4'b0001 capture of every IR scan, BYPASS and every unused code as a 1-bit bypass, IR and DR scans that go from Capture straight to Exit1 and pass through Pause-IR, Pause-DR and both Exit2 exits, with the captured and shifted data checked, an IR scan with no shift that loads IDCODE, MBIST_CTRL capture, TAP scans under traffic, SCAN entered under the core and AXI4-Lite resets with STATUS bit 18 set, and test mode left by TRST and by a TMS reset, followed by all three resets and checked traffic.
      - R14
    * - ``+test=mbist``
-     - A run with live entries that sets EVENTS.MBIST_DISCARD, followed by headers for discarded receives. No second run after the status read, after a TRST with the start bit set (receives kept) and after a core reset (result cleared). A run started under saturating traffic with full tiles. Three runs with the status polled as the TCK phase is swept against ``clk``.
+     - A run with full idle tiles that sets EVENTS.MBIST_DISCARD, followed by a header for every discarded receive, none of which may match. No second run after the status read, after a TRST with the start bit set (receives kept) and after a core reset (result cleared). A run started under saturating traffic with full tiles. Three runs with the status polled as the TCK phase is swept against ``clk``.
      - R4, R9, R10, R11, R12
    * - ``+test=mbist_abort``
      - TRST during the drain with a completion waiting on ``cpl_ready``, which must lose no completion and no receive. TRST with TCK stopped during the March test, then an IR scan from the first TCK, with EVENTS.MBIST_DISCARD kept and done low. A core reset during a run. A flush written during a run, carried out after it.
@@ -82,9 +82,88 @@ All runs together take about 5 s on the RTL with Verilator.
      - Sixteen blocks of random rates, key styles, any flags, completion and response back-pressure, register accesses with random strobes, flushes and long ``cpl_ready`` stalls, all against the model.
      -
 
+Directed cases in ``+test=match``
+---------------------------------
+
+The age order case fills every tile with one key of its own, so each tile holds ``TILE_ENTRIES`` receives that all match the same header. The bench then sends that header to each tile ``TILE_ENTRIES`` times, and after each one it posts the key again once the matched entry is released, so the post lands in that entry and makes it the youngest. In this way every pair of entries in a tile is compared both with the lower entry older and with it younger, each time after a post to a third entry of the same tile. Entry 0 against the last entry is the one pair left. After a flush it is set up with a second key in entries 1 to ``TILE_ENTRIES`` - 2, a header and a new post for that key in entry 1, and a header for the first key, which must take entry 0.
+
+The protocol model check (*Matching protocol model check*, section "Counterexamples") gives one sequence for each broken variant of its two models. The bench replays each one from an empty unit after a core reset, with source 0 homed to tile 0, source 1 homed to tile 1 and any-source posts homed to tile 0, on one context and one tag. ``cpl_ready`` is low except where a case raises it. A header is offered from its cycle and held until accepted, so it waits for ``hdr_ready`` where the header loop of the RTL is longer than the model's. After each case the bench takes the completions and sends a header for every receive left, oldest first, so ownership and descriptors are read back. Where the model's timing has no counterpart in the RTL, a sweep is added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Added to the model's sequence
+   * - Pipeline 2, message 3
+     - A post for the released entry at edges n + 8 to n + 12 of the header, so that it lands in the next entry, then in the released one at n + 10
+   * - Pipeline 3, pipeline 4, message 2
+     - After 60 cycles with ``cpl_ready`` low, no more than two headers may have been accepted
+   * - Pipeline 5
+     - ``8 * TILE_ENTRIES`` + 1 posts, one at every edge, of which the last must still be waiting
+   * - Pipeline 6
+     - Posts at every edge for 12 edges after a header, so that one falls on edge n + 7
+   * - Pipeline 7
+     - ``TILE_ENTRIES`` + 1 posts homed to tile 7, of which the last is read back from tile 0
+   * - Message 4
+     - The header offered 0 to 7 cycles after the flush write, so that it is in flight during the hold
+
+Fault bench
+-----------
+
+A fault in a descriptor SRAM cannot be inserted from the ports, so a second build of ``tmu_tb`` replaces the macro's behavioural model with ``tests/cases/fakeram_256x64_stuck.sv``. The replacement behaves like the model it replaces, except for one cell. Each macro finds its number (0 to 3, as in the macro table of *Zeya-TMU specification*) from the index in its instance path. The fault is chosen by plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+fault_macro=M``
+     - Macro that holds the faulty cell. Without it no cell is faulty.
+   * - ``+fault_address=A``, ``+fault_bit=B``
+     - Address and bit of the faulty cell (255 and 63 by default)
+   * - ``+fault_value=V``
+     - Value at which the cell is stuck (1 by default)
+   * - ``+fault_aggressor=G``
+     - Makes the fault a coupling fault instead: a write that makes bit B of address G fall from 1 to 0 sets the faulty cell to V. March C- first finds this fault in its last element, so with A = 255 and G below it the first failure is the last read of the run.
+
+The run ``+test=mbist_fault`` reads the same plusargs. For a stuck cell at an address that an entry uses, the reference model gives that bit its stuck value in every descriptor read back from the cell, and the bench posts a receive whose bit differs and reads it back. A coupled cell must lie at an address that no entry uses. The bench then makes ``+sweep=N`` + 1 MBIST runs (three by default). Every MBIST_STATUS capture that shows done must show fail with the faulty macro and address. The first run is polled from the start, which brackets the rise of done between two captures. Each later run places its first capture in the middle of the narrowest bracket found so far, shifted by 0.29 ``clk`` periods times the run number modulo 4, so the captures close in on the rise of done from both sides. A core reset must then clear done and fail.
+
+Build the fault bench as the main bench, with the test file in place of ``model/fakeram_256x64.sv``:
+
+.. code-block:: sh
+
+   verilator --binary --timing --top tmu_tb rtl/tmu_pkg.sv rtl/*.sv tests/cases/fakeram_256x64_stuck.sv \
+       model/tmu_ref_model.sv tb/tmu_tb.sv
+   obj_dir/Vtmu_tb +test=mbist_fault +fault_macro=3 +fault_address=255 +fault_bit=63 +fault_value=1 \
+       +fault_aggressor=254 +sweep=8 +period_ns=1.176
+
+Every run of the fault bench takes ``+test=mbist_fault`` and the plusargs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Review finding
+   * - ``+fault_macro=0 +fault_address=0 +fault_bit=0 +fault_value=0``
+     - Stuck-at-0 in macro 0, found by the first read of up(r1,w0), and the descriptor of tile 0 entry 0
+     -
+   * - ``+fault_macro=1 +fault_address=100 +fault_bit=37 +fault_value=1``
+     - Stuck-at-1 in macro 1, and the descriptor of tile 1 entry 36
+     -
+   * - ``+fault_macro=2 +fault_address=200 +fault_bit=5 +fault_value=0``
+     - Stuck-at-0 in macro 2, and the descriptor of tile 7 entry 8
+     -
+   * - ``+fault_macro=3 +fault_address=255 +fault_bit=63 +fault_value=1 +sweep=8``
+     - Stuck-at-1 at the last address of the last macro, with the captures swept onto the rise of done
+     - R11
+   * - ``+fault_macro=3 +fault_address=255 +fault_bit=63 +fault_value=1 +fault_aggressor=254 +sweep=8``
+     - Coupling fault at the last address of the last macro, first seen at the last read of the run, with the captures swept onto the rise of done
+     - R11
+
 What is not covered
 -------------------
 
-A fault in a descriptor SRAM cannot be inserted from the ports, so the fail bit, the first failing macro and address, and the R11 case of a fault at the last address of the last macro are not exercised. The bench checks that fail stays low, that done rises only after the ports are released and stays set, and that no status capture in the phase sweep shows done without the run having ended.
+The first failing macro when several macros fail at the same read is not exercised, because the fault bench places one faulty cell.
 
-Scan shift and capture are covered by the chain shift simulation, not by this bench, because the chain order comes with the layout. Saturation of MATCH_COUNT and NOMATCH_COUNT at ``32'hFFFF_FFFF`` would take four billion headers and is not run. A write that a W1C clear and a new event reach in the same cycle is not forced.
+Scan shift and capture are covered by the chain shift simulation, not by this bench, because the chain order comes with the layout. ``scan_en`` stays low in every run, so clock gates opened only by test mode with ``scan_en`` high are not exercised here. Saturation of MATCH_COUNT and NOMATCH_COUNT at ``32'hFFFF_FFFF`` would take four billion headers and is not run. A write that a W1C clear and a new event reach in the same cycle is not forced.

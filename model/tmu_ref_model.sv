@@ -99,6 +99,12 @@ package tmu_ref_model;
     string            last_error;
     bit               trace;
 
+    // Stuck descriptor bit, macro -1 for none
+    int               fault_macro = -1;
+    int               fault_address;
+    int               fault_bit;
+    bit               fault_value;
+
     function new(int entries);
       tile_entries = entries;
       placement = new(entries);
@@ -213,9 +219,12 @@ package tmu_ref_model;
       head = expected[0];
       wanted = head.data;
       wanted[171:163] = data[171:163];
+      if (head.matched && placement.index_of.exists(head.receive_id)) begin
+        wanted[127:0] = descriptor_as_read(placement.index_of[head.receive_id], wanted[127:0]);
+      end
       if (data !== wanted) begin
         $sformat(last_error, "completion for header of edge %0d: expected payload %h handle %h matched %b, seen payload %h handle %h matched %b reserved %h",
-                 head.header_edge, head.data[127:0], head.data[161:128], head.data[162],
+                 head.header_edge, wanted[127:0], wanted[161:128], wanted[162],
                  data[127:0], data[161:128], data[162], data[175:172]);
         return 0;
       end
@@ -238,6 +247,18 @@ package tmu_ref_model;
       end
       placement.index_of.delete(head.receive_id);
       return 1;
+    endfunction
+
+    // Descriptor read back from the macros, bank tile[2] and address {tile[1:0], entry}
+    function bit [127:0] descriptor_as_read(int index, bit [127:0] descriptor);
+      int tile;
+      int address;
+      tile = index / TILE_SLOTS;
+      address = (tile % 4) * TILE_SLOTS + index % TILE_SLOTS;
+      if (fault_macro >= 0 && fault_macro / 2 == tile / 4 && fault_address == address) begin
+        descriptor[64 * (fault_macro % 2) + fault_bit] = fault_value;
+      end
+      return descriptor;
     endfunction
 
     function void take();

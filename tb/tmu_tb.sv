@@ -234,6 +234,14 @@ module tmu_tb;
     return make_post_with(context_field, source, tag, any_source, any_tag);
   endfunction
 
+  // Context that homes a key with this source to the given tile
+  function automatic bit [15:0] context_for_tile(bit [15:0] base, bit [15:0] source, int tile);
+    bit [15:0] context_field;
+    context_field = base;
+    context_field[2:0] = context_field[2:0] ^ 3'(key_fold(context_field ^ source)) ^ 3'(tile);
+    return context_field;
+  endfunction
+
   function automatic bit [95:0] make_header_key(bit [61:0] key);
     bit [95:0] data;
     data[61:0] = key;
@@ -301,6 +309,7 @@ module tmu_tb;
   bit     axil_s1;
   bit     axil_s2;
   bit     core_reset_now;
+  bit     core_reset_last_axil;
   bit     core_reset_prev;
   bit     axil_reset_now;
   bit     axil_reset_prev;
@@ -345,7 +354,7 @@ module tmu_tb;
 
   localparam int MBIST_CLEARED = 0;
   localparam int MBIST_RUNNING = 1;
-  localparam int MBIST_PASSED = 2;
+  localparam int MBIST_FINISHED = 2;
   localparam int MBIST_ABORTED = 3;
 
   // Register model
@@ -369,6 +378,14 @@ module tmu_tb;
   bit       tdo_checking;
 
   int       reset_errors_seen;
+
+  // Faulty macro, from the same plusargs as the fault model
+  bit       fault_expected;
+  int       fault_macro;
+  int       fault_address;
+  int       fault_bit;
+  int       fault_value;
+  int       fault_aggressor;
 
   // Workload figure
   longint   full_header_edges[$];
@@ -522,13 +539,15 @@ module tmu_tb;
     rst_s2 = rst_s1;
     rst_s1 = rst_s0;
     rst_s0 = rst_n;
-    axil_s2 = axil_s1;
-    axil_s1 = axil_s0;
-    axil_s0 = s_axil_aresetn;
     core_reset_prev = core_reset_now;
     core_reset_now = !rst_s2;
     axil_reset_prev = axil_reset_now;
-    axil_reset_now = !axil_s2;
+    // Synchronize the AXI4-Lite reset at axil_clk edges only, as the slave does
+    if (s_axil_phase) begin
+      axil_reset_now = !axil_s1;
+      axil_s1 = axil_s0;
+      axil_s0 = s_axil_aresetn;
+    end
     core_reset_edges = core_reset_now ? core_reset_edges + 1 : 0;
     axil_reset_edges = axil_reset_now ? axil_reset_edges + 1 : 0;
     if (core_reset_edges >= 4) armed = 1'b1;
@@ -691,7 +710,7 @@ module tmu_tb;
       end else begin
         discarded = model.discard();
         if (discarded > 0) events_expected[0] = 1'b1;
-        mbist_state = mbist_aborted ? MBIST_ABORTED : MBIST_PASSED;
+        mbist_state = mbist_aborted ? MBIST_ABORTED : MBIST_FINISHED;
       end
       mbist_discards += discarded;
       mbist_state_time = $realtime;
@@ -753,11 +772,14 @@ module tmu_tb;
     if (axil_reset_now) begin
       if (s_axil_awready || s_axil_wready || s_axil_arready) fail("AXI4-Lite ready high during the AXI4-Lite reset");
       if (s_axil_bvalid || s_axil_rvalid) fail("AXI4-Lite response valid during the AXI4-Lite reset");
+      core_reset_last_axil = core_reset_now;
       return;
     end
-    if (core_reset_now && armed) begin
+    // The slave sees the core reset at its own edges, so the readies fall one axil_clk edge into the reset
+    if (core_reset_now && core_reset_last_axil && armed) begin
       if (s_axil_awready || s_axil_wready || s_axil_arready) fail("AXI4-Lite ready high while the core is in reset");
     end
+    core_reset_last_axil = core_reset_now;
 
     // Ready rules
     if (s_axil_awready !== s_axil_wready) fail("s_axil_awready and s_axil_wready differ");
@@ -1132,6 +1154,77 @@ module tmu_tb;
     tck_move(1'b0);
   endtask
 
+  // IR scan that enters Exit1-IR straight from Capture-IR, then shifts in two halves with Pause-IR between them
+  // and leaves from Exit2-IR
+  task automatic tap_ir_scan_paused(bit [3:0] instruction);
+    bit [3:0] captured;
+    bit tdo;
+    tap_idle();
+    tck_move(1'b1);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    tck_move(1'b0);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tck_cycle(i == 1 || i == 3, instruction[i], tdo);
+      captured[i] = tdo;
+      if (i == 1) begin
+        tck_move(1'b0);
+        tck_move(1'b1);
+        tck_move(1'b0);
+      end
+    end
+    tck_move(1'b0);
+    tck_move(1'b0);
+    tck_move(1'b1);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    if (captured !== 4'b0001) fail($sformatf("Capture-IR through Pause-IR gave %b, expected 0001", captured));
+  endtask
+
+  // IR scan from Capture-IR through Exit1-IR to Update-IR with no shift, which loads the captured 4'b0001
+  task automatic tap_ir_capture_update();
+    tap_idle();
+    tck_move(1'b1);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    tck_move(1'b1);
+    tck_move(1'b1);
+    tck_move(1'b0);
+  endtask
+
+  // DR scan that enters Exit1-DR straight from Capture-DR, visits Pause-DR before and in the middle of the shift,
+  // and leaves through Pause-DR and Exit2-DR
+  task automatic tap_dr_scan_paused(int length, int split, bit [63:0] shift_in, output bit [63:0] shift_out);
+    bit tdo;
+    shift_out = '0;
+    tap_idle();
+    tck_move(1'b1);
+    tck_move(1'b0);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    tck_move(1'b0);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      tck_cycle(i == split - 1 || i == length - 1, shift_in[i], tdo);
+      shift_out[i] = tdo;
+      if (i == split - 1 && i != length - 1) begin
+        tck_move(1'b0);
+        repeat (3) tck_move(1'b0);
+        tck_move(1'b1);
+        tck_move(1'b0);
+      end
+    end
+    tck_move(1'b0);
+    tck_move(1'b1);
+    tck_move(1'b1);
+    tck_move(1'b0);
+  endtask
+
   task automatic read_idcode_current();
     bit [63:0] value;
     tap_dr_scan(32, 64'h0, value);
@@ -1178,7 +1271,11 @@ module tmu_tb;
     tck_move(1'b1);
     tck_move(1'b0);
     status = captured[11:0];
-    if (status[1]) fail("MBIST_STATUS reports a failure on fault-free macros");
+    if (!fault_expected && status[1]) fail("MBIST_STATUS reports a failure on fault-free macros");
+    if (fault_expected && status[0] && status[11:1] !== {8'(fault_address), 2'(fault_macro), 1'b1}) begin
+      fail($sformatf("MBIST_STATUS %h with done set, expected fail in macro %0d at address %0d", status, fault_macro,
+                     fault_address));
+    end
     case (mbist_state)
       MBIST_CLEARED, MBIST_ABORTED: begin
         if (capture_time > mbist_state_time + DONE_SETTLE && status[0]) fail("MBIST done set with no finished run");
@@ -1188,7 +1285,7 @@ module tmu_tb;
           fail("MBIST done set while the run holds the ports");
         end
       end
-      MBIST_PASSED: begin
+      MBIST_FINISHED: begin
         if (capture_time > mbist_state_time + DONE_SETTLE && !status[0]) fail("MBIST done low after the run ended");
       end
       default: ;
@@ -1203,7 +1300,7 @@ module tmu_tb;
     do begin
       read_mbist_status(status);
       if (edge_number > watchdog_edges) fail("watchdog: MBIST did not finish");
-    end while (!(status[0] && mbist_state == MBIST_PASSED));
+    end while (!(status[0] && mbist_state == MBIST_FINISHED));
     $display("MBIST run passed, status %h", status);
   endtask
 
@@ -1220,7 +1317,7 @@ module tmu_tb;
     guard = 0;
     while (post_valid || hdr_valid || post_queue.size() > 0 || header_queue.size() > 0 || model.outstanding() > 0) begin
       // Free an entry for a post that waits on full tiles
-      if (post_valid && model.ready_free_entries() == 0 && !hdr_valid && header_queue.size() == 0 && model.held.size() > 0) begin
+      if (post_valid && !post_fired && model.ready_free_entries() == 0 && !hdr_valid && header_queue.size() == 0 && model.held.size() > 0) begin
         header_queue.push_back(make_header_key(model.held[0].key));
       end
       cycles(1);
@@ -1259,6 +1356,37 @@ module tmu_tb;
       if (guard > 2000) fail("tiles did not fill");
     end
     cycles(2);
+  endtask
+
+  // Offer one header and wait for its acceptance
+  task automatic send_header(bit [61:0] key);
+    longint accepted;
+    accepted = headers_accepted;
+    header_queue.push_back(make_header_key(key));
+    while (headers_accepted == accepted) cycles(1);
+  endtask
+
+  // Offer one post and wait for its acceptance
+  task automatic send_post(bit [191:0] post);
+    longint accepted;
+    accepted = posts_accepted;
+    post_queue.push_back(post);
+    while (posts_accepted == accepted) cycles(1);
+  endtask
+
+  task automatic held_keys(output bit [61:0] keys[$]);
+    keys.delete();
+    foreach (model.held[i]) keys.push_back(model.held[i].key);
+  endtask
+
+  // Headers for every key held before a discard, none of which may match
+  task automatic probe_discarded(bit [61:0] keys[$], string cause);
+    longint matched_before;
+    matched_before = model.matched_total;
+    foreach (keys[i]) header_queue.push_back(make_header_key(keys[i]));
+    wait_idle();
+    if (model.matched_total != matched_before) fail($sformatf("bench: a receive survived the %s in the model", cause));
+    $display("test %s: %0d headers after the %s, none matched", test_name, keys.size(), cause);
   endtask
 
   task automatic check_register(bit [7:0] address, bit [31:0] wanted);
@@ -1389,7 +1517,294 @@ module tmu_tb;
     header_match_percent = 90;
     cycles(1500);
     $display("test match: %0d completions checked with wrapped placement", completions_checked);
+
+    stop_traffic();
+    wait_idle();
+    core_reset(12);
+    test_age_order();
+    test_protocol_cases();
   endtask
+
+  // Protocol model keys: one context and tag, source 0 homed to tile 0, source 1 to tile 1, any-source to tile 0
+  bit [15:0] protocol_context;
+
+  function automatic bit [15:0] protocol_source(int source);
+    return source == 1 ? 16'h0209 : 16'h0208;
+  endfunction
+
+  function automatic bit [191:0] protocol_post(int source, bit any_source = 1'b0);
+    return make_post_with(protocol_context, protocol_source(source), 30'h0C0D_0000, any_source, 1'b0);
+  endfunction
+
+  function automatic bit [61:0] protocol_key(int source);
+    return {30'h0C0D_0000, protocol_source(source), protocol_context};
+  endfunction
+
+  // Start a protocol case from an empty unit, with cpl_ready low except where the case raises it
+  task automatic protocol_begin();
+    stop_traffic();
+    cpl_hold_low = 1'b0;
+    wait_idle();
+    core_reset(4);
+    cpl_hold_low = 1'b1;
+  endtask
+
+  // Drain the case, then read back every receive left, oldest first
+  task automatic protocol_end(string name);
+    cpl_hold_low = 1'b0;
+    wait_idle();
+    while (model.held.size() > 0) begin
+      send_header(model.held[0].key);
+      wait_idle();
+    end
+    $display("test match: protocol case %s, %0d completions checked", name, completions_checked);
+  endtask
+
+  task automatic check_credit(longint headers_before, string name);
+    if (headers_accepted - headers_before > 2) fail($sformatf("protocol case %s: third header accepted with cpl_ready low", name));
+  endtask
+
+  // Counterexamples of the protocol model check, replayed cycle by cycle from an empty unit. A header is held
+  // until accepted, so it waits for hdr_ready where the RTL loop is longer than the model's.
+  task automatic test_protocol_cases();
+    longint headers_before;
+    longint header_edge;
+    protocol_context = context_for_tile(16'h5A00, 16'h0000, 0);
+    if (model_home(protocol_key(0)) != 0 || model_home(protocol_key(1)) != 1) fail("bench: protocol keys misplaced");
+
+    // Pipeline 1: post and header at the same edge, the header must not see the post
+    protocol_begin();
+    post_queue.push_back(protocol_post(0));
+    header_queue.push_back(make_header_key(protocol_key(0)));
+    cycles(20);
+    protocol_end("pipeline 1");
+
+    // Pipeline 2: an entry matched and a post four cycles later, then the same at the earliest reuse
+    protocol_begin();
+    post_queue.push_back(protocol_post(0));
+    cycles(1);
+    header_queue.push_back(make_header_key(protocol_key(0)));
+    cycles(3);
+    post_queue.push_back(protocol_post(0));
+    cycles(20);
+    protocol_end("pipeline 2");
+    for (int delay = 8; delay <= 12; delay++) begin
+      protocol_begin();
+      send_post(protocol_post(0));
+      send_header(protocol_key(0));
+      header_edge = edge_number;
+      cycles(delay - 1);
+      send_post(protocol_post(0));
+      if (edge_number != header_edge + delay) fail($sformatf("protocol case pipeline 2: post at n + %0d, not n + %0d",
+                                                             edge_number - header_edge, delay));
+      cycles(20);
+      protocol_end($sformatf("pipeline 2, reuse post at n + %0d", delay));
+    end
+
+    // Pipeline 8: a header reaching the tiles in the cycle of the previous retire
+    protocol_begin();
+    header_queue.push_back(make_header_key(protocol_key(1)));
+    cycles(1);
+    post_queue.push_back(protocol_post(1));
+    cycles(2);
+    header_queue.push_back(make_header_key(protocol_key(1)));
+    cycles(2);
+    cpl_hold_low = 1'b0;
+    cycles(1);
+    cpl_hold_low = 1'b1;
+    header_queue.push_back(make_header_key(protocol_key(1)));
+    cycles(1);
+    post_queue.push_back(protocol_post(1));
+    cycles(40);
+    protocol_end("pipeline 8");
+
+    // Pipeline 3 and message 2: three headers with cpl_ready low, the third must wait for a slot
+    protocol_begin();
+    headers_before = headers_accepted;
+    post_queue.push_back(protocol_post(0, 1'b1));
+    header_queue.push_back(make_header_key(protocol_key(0)));
+    cycles(3);
+    header_queue.push_back(make_header_key(protocol_key(0)));
+    cycles(3);
+    header_queue.push_back(make_header_key(protocol_key(0)));
+    cycles(60);
+    check_credit(headers_before, "pipeline 3");
+    protocol_end("pipeline 3");
+
+    protocol_begin();
+    headers_before = headers_accepted;
+    post_queue.push_back(protocol_post(1));
+    post_queue.push_back(protocol_post(0, 1'b1));
+    post_queue.push_back(protocol_post(1));
+    cycles(3);
+    repeat (3) header_queue.push_back(make_header_key(protocol_key(0)));
+    cycles(60);
+    check_credit(headers_before, "message 2");
+    protocol_end("message 2");
+
+    // Pipeline 4: the same with no receive
+    protocol_begin();
+    headers_before = headers_accepted;
+    header_queue.push_back(make_header_key(protocol_key(0)));
+    cycles(3);
+    header_queue.push_back(make_header_key(protocol_key(0)));
+    cycles(3);
+    header_queue.push_back(make_header_key(protocol_key(0)));
+    cycles(60);
+    check_credit(headers_before, "pipeline 4");
+    protocol_end("pipeline 4");
+
+    // Pipeline 5: posts at every edge, one more than the entries
+    protocol_begin();
+    cpl_hold_low = 1'b0;
+    repeat (model.capacity() + 1) post_queue.push_back(protocol_post(0));
+    cycles(model.capacity() + 40);
+    if (model.held_count() != model.capacity() || post_queue.size() != 0 || !post_valid) begin
+      fail($sformatf("protocol case pipeline 5: %0d receives held with one post still offered", model.held_count()));
+    end
+    protocol_end("pipeline 5");
+
+    // Pipeline 6: posts after a header, on every edge up to its grant read
+    protocol_begin();
+    post_queue.push_back(protocol_post(1));
+    header_queue.push_back(make_header_key(protocol_key(1)));
+    cycles(1);
+    post_queue.push_back(protocol_post(1));
+    cycles(1);
+    post_queue.push_back(protocol_post(0));
+    cycles(20);
+    protocol_end("pipeline 6");
+    protocol_begin();
+    post_queue.push_back(protocol_post(1));
+    header_queue.push_back(make_header_key(protocol_key(1)));
+    for (int step = 0; step < 12; step++) begin
+      cycles(1);
+      post_queue.push_back(protocol_post(step % 2));
+    end
+    cycles(20);
+    protocol_end("pipeline 6, posts at every edge");
+
+    // Pipeline 7: the last tile full, then one more post homed to it
+    protocol_begin();
+    cpl_hold_low = 1'b0;
+    for (int i = 0; i <= tile_entries; i++) begin
+      bit [15:0] context_field;
+      context_field = context_for_tile(16'h5A00, 16'h0808, 7);
+      post_queue.push_back(make_post_with(context_field, 16'h0808, 30'h0C0E_0000 + 30'(i), 1'b0, 1'b0));
+    end
+    cycles(tile_entries + 20);
+    header_queue.push_back(make_header_key(model.held[model.held.size() - 1].key));
+    cycles(20);
+    protocol_end("pipeline 7");
+
+    // Message 1: a post one edge after a header
+    protocol_begin();
+    header_queue.push_back(make_header_key(protocol_key(0)));
+    cycles(1);
+    post_queue.push_back(protocol_post(0));
+    cycles(20);
+    protocol_end("message 1");
+
+    // Message 3: a post for the entry of an any-source receive around its release
+    for (int delay = 8; delay <= 12; delay++) begin
+      protocol_begin();
+      cpl_hold_low = 1'b0;
+      send_post(protocol_post(0, 1'b1));
+      send_header(protocol_key(0));
+      header_edge = edge_number;
+      cycles(delay - 1);
+      send_post(protocol_post(0));
+      cycles(20);
+      protocol_end($sformatf("message 3, post at n + %0d", delay));
+    end
+
+    // Message 4: a flush written while the header of an any-source receive is in flight
+    for (int delay = 0; delay < 8; delay++) begin
+      protocol_begin();
+      cpl_hold_low = 1'b0;
+      send_post(protocol_post(0, 1'b1));
+      cycles(2);
+      fork
+        write_register(REG_CONTROL, 32'h1);
+        begin
+          cycles(delay);
+          header_queue.push_back(make_header_key(protocol_key(1)));
+        end
+      join
+      wait_flush_end();
+      protocol_end($sformatf("message 4, header %0d cycles after the flush write", delay));
+    end
+  endtask
+
+  // Age order inside a tile
+  // Every tile holds one key in all its entries, and each header's entry is posted again once released, so every
+  // pair of entries is compared with the lower entry older and with it younger, each time after a post to a third
+  // entry. Entry 0 against the last entry needs a second key in the entries between them.
+  task automatic test_age_order();
+    bit [15:0] contexts[8];
+    bit [29:0] same_tags[8];
+    bit [29:0] other_tags[8];
+    int        guard;
+
+    // Choose two keys homed to each tile
+    for (int tile = 0; tile < 8; tile++) begin
+      contexts[tile] = context_for_tile(16'h6D00 + 16'(tile * 16'h0111), 16'h0202, tile);
+      same_tags[tile] = 30'h0A6E_0000 + 30'(tile);
+      other_tags[tile] = 30'h0A6E_0100 + 30'(tile);
+      if (model_home({same_tags[tile], 16'h0202, contexts[tile]}) != tile) fail("bench: age-order key not homed to its tile");
+    end
+
+    // Fill every tile in entry order
+    for (int tile = 0; tile < 8; tile++) begin
+      repeat (tile_entries) post_queue.push_back(make_post_with(contexts[tile], 16'h0202, same_tags[tile], 1'b0, 1'b0));
+    end
+    guard = 0;
+    while (post_valid || post_queue.size() > 0) begin
+      cycles(1);
+      guard++;
+      if (guard > 4000) fail("tiles did not fill");
+    end
+    cycles(4);
+
+    // Take the oldest entry of each tile, then post its key again into the released entry
+    for (int round = 0; round < tile_entries; round++) begin
+      for (int tile = 0; tile < 8; tile++) begin
+        send_header({same_tags[tile], 16'h0202, contexts[tile]});
+        cycles(10);
+        send_post(make_post_with(contexts[tile], 16'h0202, same_tags[tile], 1'b0, 1'b0));
+      end
+    end
+    wait_idle();
+    $display("test match: %0d rounds of oldest-entry reuse in every tile, %0d completions checked", tile_entries,
+             completions_checked);
+
+    // Entry 0 and the last entry, with the second key between them
+    flush_and_check(1'b0);
+    for (int tile = 0; tile < 8; tile++) begin
+      post_queue.push_back(make_post_with(contexts[tile], 16'h0202, same_tags[tile], 1'b0, 1'b0));
+      repeat (tile_entries - 2) post_queue.push_back(make_post_with(contexts[tile], 16'h0202, other_tags[tile], 1'b0, 1'b0));
+      post_queue.push_back(make_post_with(contexts[tile], 16'h0202, same_tags[tile], 1'b0, 1'b0));
+    end
+    guard = 0;
+    while (post_valid || post_queue.size() > 0) begin
+      cycles(1);
+      guard++;
+      if (guard > 4000) fail("tiles did not fill");
+    end
+    cycles(4);
+    for (int tile = 0; tile < 8; tile++) begin
+      send_header({other_tags[tile], 16'h0202, contexts[tile]});
+      cycles(10);
+      send_post(make_post_with(contexts[tile], 16'h0202, other_tags[tile], 1'b0, 1'b0));
+    end
+    for (int tile = 0; tile < 8; tile++) send_header({same_tags[tile], 16'h0202, contexts[tile]});
+    wait_idle();
+    $display("test match: entry 0 taken before the last entry in every tile, %0d completions checked", completions_checked);
+  endtask
+
+  function automatic int model_home(bit [61:0] key);
+    return home_tile(key[15:0], key[31:16], 1'b0);
+  endfunction
 
   task automatic test_backpressure();
     post_style = STYLE_POOL;
@@ -1421,6 +1836,7 @@ module tmu_tb;
   task automatic test_registers();
     bit [31:0] data;
     bit [1:0] response;
+    bit [61:0] keys[$];
 
     // Constants and reset values
     check_register(REG_ID, ID_VALUE);
@@ -1473,12 +1889,12 @@ module tmu_tb;
     flush_and_check(0);
     check_register(REG_EVENTS, 32'h0);
 
-    // Flush of full idle tiles
+    // Flush of full idle tiles, then a header for every receive from before it
     fill_tiles(STYLE_UNIQUE, 0);
+    held_keys(keys);
     cycles(60);
-    flush_and_check(1);
-    header_queue.push_back(make_header_key({unique_tag, 32'h0}));
-    wait_idle();
+    flush_and_check(0);
+    probe_discarded(keys, "flush of full idle tiles");
 
     // Flush under traffic with a completion waiting
     post_style = STYLE_POOL;
@@ -1567,16 +1983,34 @@ module tmu_tb;
   task automatic test_resets();
     bit [31:0] data;
     bit [1:0] response;
-    bit [61:0] key;
+    bit [61:0] keys[$];
 
-    // Core reset of an idle unit with full tiles
+    // Core reset of an idle unit with full tiles, then a header for every receive from before it
     fill_tiles(STYLE_UNIQUE, 0);
-    key = model.held[5].key;
+    held_keys(keys);
     cycles(80);
     core_reset(14);
-    header_queue.push_back(make_header_key(key));
+    probe_discarded(keys, "core reset of full idle tiles");
+
+    // One-cycle core resets at every offset from a matching header in flight, with the receive in each tile
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        bit [191:0] post;
+        post = make_post_with(context_for_tile(16'h2400 + 16'(offset << 4), 16'h0303, tile), 16'h0303,
+                              30'h0B00_0000 + 30'(tile * 16 + offset), 1'b0, 1'b0);
+        send_post(post);
+        cycles(3);
+        send_header(post[61:0]);
+        cycles(offset);
+        rst_n_drive = 1'b0;
+        cycles(1);
+        rst_n_drive = 1'b1;
+        cycles(4);
+      end
+    end
     wait_idle();
-    $display("test resets: header after a core reset of full idle tiles checked");
+    $display("test resets: one-cycle core resets against a header in flight, %0d completions checked",
+             completions_checked);
 
     // Core reset in mid-traffic, transfers offered through it, at assorted read offsets
     post_style = STYLE_POOL;
@@ -1695,6 +2129,23 @@ module tmu_tb;
     tap_tms_reset();
     $display("test tap: IDCODE and bypass checked");
 
+    // Pause-IR, Pause-DR and Capture to Exit1 on both paths, with data checked
+    begin
+      bit [63:0] pattern;
+      pattern = {random32(), random32()};
+      tap_ir_scan_paused(IR_BYPASS);
+      tap_dr_scan_paused(12, 5, pattern, value);
+      if (value[11:0] !== {pattern[10:0], 1'b0}) fail("bypass register lost a bit in Pause-DR");
+      tap_ir_capture_update();
+      tap_dr_scan_paused(32, 13, pattern, value);
+      if (value[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE through Pause-DR %h, expected %h", value[31:0], IDCODE_VALUE));
+      tap_ir_scan_paused(IR_MBIST_CTRL);
+      tap_ir_scan_paused(IR_IDCODE);
+      tap_dr_scan_paused(32, 32, pattern, value);
+      if (value[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after a paused IR scan %h, expected %h", value[31:0], IDCODE_VALUE));
+    end
+    $display("test tap: Pause-IR and Pause-DR paths checked");
+
     // MBIST_CTRL capture
     tap_ir_scan(IR_MBIST_CTRL);
     tap_dr_scan(1, 64'h0, value);
@@ -1771,14 +2222,13 @@ module tmu_tb;
     bit [11:0] status;
     bit [61:0] keys[$];
 
-    // Run with live entries, then headers for pre-run receives
-    fill_tiles(STYLE_UNIQUE, 200);
-    repeat (4) keys.push_back(model.held[random_below(model.held.size())].key);
+    // Run with full idle tiles, then a header for every receive from before it
+    fill_tiles(STYLE_UNIQUE, 0);
+    held_keys(keys);
     cycles(50);
     run_mbist_to_end();
     check_register(REG_EVENTS, 32'h1);
-    foreach (keys[i]) header_queue.push_back(make_header_key(keys[i]));
-    wait_idle();
+    probe_discarded(keys, "MBIST run with full idle tiles");
     write_register(REG_EVENTS, 32'h1);
     check_register(REG_EVENTS, 32'h0);
 
@@ -1817,7 +2267,7 @@ module tmu_tb;
     write_start_bit(1'b0);
     write_start_bit(1'b1);
     tap_ir_scan(IR_MBIST_STATUS);
-    do read_mbist_status(status); while (!(status[0] && mbist_state == MBIST_PASSED));
+    do read_mbist_status(status); while (!(status[0] && mbist_state == MBIST_FINISHED));
     core_reset(12);
     post_rate = 70;
     header_rate = 100;
@@ -1852,7 +2302,7 @@ module tmu_tb;
       do begin
         #(period_ns * 0.37);
         read_mbist_status(status);
-      end while (!(status[0] && mbist_state == MBIST_PASSED));
+      end while (!(status[0] && mbist_state == MBIST_FINISHED));
       $display("test mbist: status sweep %0d done", sweep);
     end
     read_register(REG_EVENTS, data);
@@ -1961,6 +2411,86 @@ module tmu_tb;
     $display("test mbist_abort: flush during a run carried out after it");
   endtask
 
+  // Runs against one faulty cell of the fault model
+  // The first capture of each run after the first is placed in the middle of the narrowest window known to hold
+  // the rise of done, so the captures close in on it from both sides.
+  task automatic test_mbist_fault();
+    bit [11:0]  status;
+    bit [191:0] post;
+    int         sweeps;
+    int         tile;
+    int         entry;
+    realtime    reference;
+    realtime    offset;
+    realtime    done_low;
+    realtime    done_high;
+
+    if (!fault_expected) fail("bench: +test=mbist_fault needs +fault_macro");
+    if (!$value$plusargs("sweep=%d", sweeps)) sweeps = 2;
+    tile = (fault_macro / 2) * 4 + fault_address / 64;
+    entry = fault_address % 64;
+
+    // Read the faulty word through a completion
+    if (fault_aggressor < 0) begin
+      model.fault_macro = fault_macro;
+      model.fault_address = fault_address;
+      model.fault_bit = fault_bit;
+      model.fault_value = 1'(fault_value);
+    end else if (entry < tile_entries) begin
+      fail("bench: a coupled cell must lie at an address that no entry uses");
+    end
+    fill_tiles(STYLE_UNIQUE, 0);
+    if (entry < tile_entries) begin
+      foreach (model.held[i]) begin
+        if (model.placement.index_of[model.held[i].id] == tile * TILE_SLOTS + entry) begin
+          send_header(model.held[i].key);
+          break;
+        end
+      end
+      cycles(12);
+      post = make_post();
+      post[64 + 64 * (fault_macro % 2) + fault_bit] = !fault_value;
+      send_post(post);
+      cycles(4);
+      send_header(post[61:0]);
+      wait_idle();
+      $display("test mbist_fault: descriptor of tile %0d entry %0d read through the faulty macro", tile, entry);
+    end
+
+    // Runs with the first capture closing in on the rise of done
+    done_low = 0.0;
+    done_high = -1.0;
+    for (int run = 0; run <= sweeps; run++) begin
+      write_start_bit(1'b0);
+      write_start_bit(1'b1);
+      tap_ir_scan(IR_MBIST_STATUS);
+      reference = $realtime;
+      if (run > 0) begin
+        offset = (done_low + done_high) / 2.0 + period_ns * 0.29 * (run % 4);
+        while ($realtime - reference + 2.0 * TCK_HALF <= offset) tck_move(1'b0);
+        #(offset - ($realtime - reference));
+      end
+      do begin
+        offset = $realtime - reference;
+        read_mbist_status(status);
+        if (status[0] && (done_high < 0.0 || offset < done_high)) done_high = offset;
+        if (!status[0] && offset > done_low) done_low = offset;
+      end while (!(status[0] && mbist_state == MBIST_FINISHED));
+      $display("test mbist_fault: run %0d, status %h, done first seen between %0.1f and %0.1f ns into the poll", run,
+               status, done_low, done_high);
+    end
+
+    // Result cleared by a core reset
+    core_reset(12);
+    tap_ir_scan(IR_MBIST_STATUS);
+    read_mbist_status(status);
+    if (status[1:0] != 2'b00) fail("MBIST done or fail set after a core reset");
+    post_style = STYLE_POOL;
+    post_rate = 50;
+    header_rate = 100;
+    cycles(300);
+  endtask
+
   task automatic test_random();
     bit [31:0] data;
     bit [1:0] response;
@@ -2003,6 +2533,11 @@ module tmu_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    fault_expected = $value$plusargs("fault_macro=%d", fault_macro);
+    if (!$value$plusargs("fault_address=%d", fault_address)) fault_address = 255;
+    if (!$value$plusargs("fault_bit=%d", fault_bit)) fault_bit = 63;
+    if (!$value$plusargs("fault_value=%d", fault_value)) fault_value = 1;
+    if (!$value$plusargs("fault_aggressor=%d", fault_aggressor)) fault_aggressor = -1;
     trace = $test$plusargs("trace");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 32'h1;
@@ -2064,7 +2599,7 @@ module tmu_tb;
     model = new(64);
     case (test_name)
       "workload": watchdog_edges = 12000;
-      "mbist", "mbist_abort": watchdog_edges = 90000;
+      "mbist", "mbist_abort", "mbist_fault": watchdog_edges = 90000;
       default: watchdog_edges = 60000;
     endcase
     begin_run();
@@ -2077,6 +2612,7 @@ module tmu_tb;
       "tap": test_tap();
       "mbist": test_mbist();
       "mbist_abort": test_mbist_abort();
+      "mbist_fault": test_mbist_fault();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
