@@ -1,0 +1,16 @@
+# Top level, memory BIST
+
+set clk_period 1176
+set axil_divided 1
+set axil_clock axil_clk
+source [file join [file dirname [info script]] clocks.sdc]
+
+# Hold test mode off, because MBIST runs without it
+# The TAP flop drives test_mode through an inverter, so its QN pin is held at 1.
+set_case_analysis 1 [get_pins u_control.u_tap.test_mode_reg/QN]
+# Hold scan enable off, because it rises only in scan shift
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] interface.sdc]
+source [file join [file dirname [info script]] test.sdc]
+source [file join [file dirname [info script]] crossings.sdc]

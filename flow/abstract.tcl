@@ -1,0 +1,34 @@
+# Abstract views of a hardened level
+
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set corner $::env(ABSTRACT_CORNER)
+set_thread_count $::env(THREADS)
+suppress_message STA 1111
+suppress_message STA 1212
+
+# Load one corner only, because with several loaded every view gets the slow clock-to-output
+foreach lib $::env(LIBS_$corner) {
+  read_liberty $lib
+}
+read_db $build/$::env(ABSTRACT_SOURCE).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Time the model from the clock alone
+# No driving cell is set on the clock port, because the model would count its delay into every arc.
+# Derates and uncertainty are left to the level above, which applies them to this cell as to any other.
+create_clock -name $::env(CLOCK_PORT) -period $::env(CLOCK_PERIOD_PS) [get_ports $::env(CLOCK_PORT)]
+set_clock_latency -source 0 [all_clocks]
+estimate_parasitics -placement
+
+# Write the timing model
+write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
+puts "Wrote $build/${design}_$corner.lib"
+
+# Write the layout abstract once, from the slow session
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  puts "Wrote $build/$design.lef"
+}

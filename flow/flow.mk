@@ -1,0 +1,167 @@
+# Implementation flow through placement
+
+LEVEL ?= tmu_tile
+BUILD := build/$(LEVEL)
+FLOW := flow
+
+include $(FLOW)/$(LEVEL).mk
+
+# Stage scripts and inputs that a level may replace or add
+FLOORPLAN_SCRIPT ?= $(FLOW)/floorplan.tcl
+PDN_SCRIPT ?= $(FLOW)/pdn.tcl
+LEVEL_INPUTS ?=
+
+export LEVEL
+export FLOW
+export BUILD
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+THREADS := 4
+export THREADS
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+# Kit views
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_SOURCE := $(PLATFORM_DIR)/lib/NLDM
+vt_tag = $(patsubst %VT,%,$(1))
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# Liberty by corner, unpacked into the build folder
+corner_libs = $(foreach vt,$(SYNTH_VT), \
+  $(BUILD)/lib/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
+  $(BUILD)/lib/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+  $(BUILD)/lib/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
+  $(BUILD)/lib/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib \
+  $(LIB_SOURCE)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export LIBS_SS := $(strip $(call corner_libs,SS))
+export LIBS_FF := $(strip $(call corner_libs,FF))
+export DFF_LIB := $(LIB_SOURCE)/asap7sc7p5t_SEQ_$(word 1,$(SYNTH_VT))_SS_nldm_220123.lib
+PRIMARY_TAG := $(call vt_tag,$(word 1,$(SYNTH_VT)))
+export TIE_HI := TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
+export TIE_LO := TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
+export MIN_BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_TAG) A Y
+export TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
+export PLACE_SITE := asap7sc7p5t
+
+# Cells kept out: slivers and delay cells, flops without a scan twin or with asynchronous
+# pins, negative-edge flops, and scan flops and clock gates that only the flow places
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx3* DFFHQNV* DFFHQNH2V* \
+  DFFASRHQN* DFFLQ* DHL* DLL* SDFL* SDF* ICG*
+
+$(BUILD)/lib/%.lib: $(LIB_SOURCE)/%.lib.gz
+	@mkdir -p $(dir $@)
+	zcat $< > $@.tmp && mv $@.tmp $@
+
+LIB_FILES := $(filter $(BUILD)/%,$(LIBS_SS) $(LIBS_FF))
+
+# Run a stage unless the content of its inputs and settings is unchanged since its
+# last good run; dates are never used, because the checkout is written anew each time.
+# A lock on the level keeps two runs from building the same stage at once
+# $(1) stage, $(2) input files, $(3) settings, $(4) command
+define stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@exec 9>>$(BUILD)/.lock && flock 9 && \
+	hash=$$( { cat $(2) | sha256sum; printf '%s\n' $(foreach v,$(3),"$(v)=$($(v))"); \
+	  $(YOSYS) -V; $(OPENROAD) -version; } | sha256sum | cut -c1-64 ); \
+	if [ -f $@ ] && [ -f $(BUILD)/$(1).sha ] && [ "$$(cat $(BUILD)/$(1).sha)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, $@ kept"; \
+	else \
+	  echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+	  rm -f $(BUILD)/$(1).sha; start=$$(date +%s); \
+	  if ! $(4) > $(BUILD)/logs/$(1).log 2>&1; then \
+	    tail -n 30 $(BUILD)/logs/$(1).log; echo "$(1): FAILED"; exit 1; fi; \
+	  test -f $@ || { echo "$(1): FAILED, no $@"; exit 1; }; \
+	  echo "$$(( $$(date +%s) - start ))" > $(BUILD)/logs/$(1).seconds; \
+	  echo "$$hash" > $(BUILD)/$(1).sha; \
+	  echo "$(1): done in $$(cat $(BUILD)/logs/$(1).seconds) s"; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn scan place report check flow-clean FORCE
+FORCE:
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+scan: $(BUILD)/4_scan.odb
+place: $(BUILD)/5_4_place.odb $(BUILD)/reports/timing.rpt
+report: $(BUILD)/reports/timing.rpt
+
+$(BUILD)/1_synth.v: $(LIB_FILES) FORCE
+	$(call stage,synth,$(FLOW)/synth.tcl $(VERILOG_FILES), \
+	  DESIGN VERILOG_FILES SYNTH_VT CLOCK_PERIOD_PS DONT_USE_CELLS TIE_HI TIE_LO MIN_BUFFER, \
+	  $(YOSYS) -c $(FLOW)/synth.tcl)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v FORCE
+	$(call stage,floorplan,$(FLOORPLAN_SCRIPT) $(FLOW)/platform.tcl $< $(SDC_DEPENDS) $(LEVEL_INPUTS), \
+	  DESIGN SYNTH_VT MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_MARGIN_UM TAP_DISTANCE_UM PIN_EDGE PIN_LAYER PIN_ORDER CLOCK_PORT, \
+	  $(OPENROAD_RUN) $(FLOORPLAN_SCRIPT))
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb FORCE
+	$(call stage,pdn,$(PDN_SCRIPT) $(FLOW)/platform.tcl $< $(LEVEL_INPUTS), \
+	  PDN_RAILS PDN_STRAPS PDN_PIN_LAYER, \
+	  $(OPENROAD_RUN) $(PDN_SCRIPT))
+
+$(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb FORCE
+	$(call stage,scan,$(FLOW)/scan.tcl $(FLOW)/platform.tcl $<, \
+	  SCAN_ENABLE SCAN_EXCLUDE, \
+	  $(OPENROAD_RUN) $(FLOW)/scan.tcl)
+
+$(BUILD)/5_1_global.odb: $(BUILD)/4_scan.odb FORCE
+	$(call stage,global_place,$(FLOW)/place.tcl $(FLOW)/platform.tcl $< $(SDC_DEPENDS), \
+	  PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
+	  $(OPENROAD_RUN) $(FLOW)/place.tcl)
+
+$(BUILD)/5_2_stitch.odb: $(BUILD)/5_1_global.odb FORCE
+	$(call stage,stitch,$(FLOW)/stitch.tcl $(FLOW)/platform.tcl $< $(SDC_DEPENDS), \
+	  SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_EXCLUDE SCAN_SYNC_STAGES, \
+	  $(OPENROAD_RUN) $(FLOW)/stitch.tcl)
+
+$(BUILD)/5_3_repair.odb: $(BUILD)/5_2_stitch.odb FORCE
+	$(call stage,repair,$(FLOW)/repair.tcl $(FLOW)/platform.tcl $< $(SDC_DEPENDS), \
+	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
+	  $(OPENROAD_RUN) $(FLOW)/repair.tcl)
+
+$(BUILD)/5_4_place.odb: $(BUILD)/5_3_repair.odb FORCE
+	$(call stage,detail_place,$(FLOW)/detail.tcl $(FLOW)/platform.tcl $<, \
+	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
+	  $(OPENROAD_RUN) $(FLOW)/detail.tcl)
+
+$(BUILD)/reports/timing.rpt: $(BUILD)/5_4_place.odb FORCE
+	$(call stage,report,$(FLOW)/report.tcl $(FLOW)/platform.tcl $< $(SDC_DEPENDS), \
+	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
+	  $(OPENROAD_RUN) $(FLOW)/report.tcl)
+
+# Abstract views for the level above, each corner in a session of its own
+export ABSTRACT_SOURCE ?= 5_4_place
+.PHONY: abstract
+abstract: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_SS.lib $(BUILD)/$(DESIGN)_FF.lib
+
+$(BUILD)/$(DESIGN)_SS.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
+	$(call stage,abstract_ss,$(FLOW)/abstract.tcl $<, \
+	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS LIBS_SS MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
+	  ABSTRACT_CORNER=SS $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
+
+$(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_SS.lib
+	@test -f $@
+
+$(BUILD)/$(DESIGN)_FF.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
+	$(call stage,abstract_ff,$(FLOW)/abstract.tcl $<, \
+	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS LIBS_FF MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
+	  ABSTRACT_CORNER=FF $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
+
+# Settings that the floorplan check holds to the targets
+$(BUILD)/settings.tcl: FORCE
+	@mkdir -p $(BUILD)
+	@{ $(foreach v,DESIGN CORE_UTILIZATION PIN_EDGE PIN_LAYER CLOCK_PORT PDN_PIN_LAYER \
+	  PDN_STRAPS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_EXCLUDE, \
+	  printf 'set settings(%s) {%s}\n' $(v) "$($(v))";) } > $@.tmp
+	@cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+
+check: $(BUILD)/5_4_place.odb $(BUILD)/settings.tcl
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+flow-clean:
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.sha $(BUILD)/1_synth.v $(BUILD)/logs $(BUILD)/reports

@@ -1,0 +1,46 @@
+# Match tile settings
+
+# Design
+export DESIGN = tmu_tile
+export VERILOG_FILES = rtl/tmu_pkg.sv rtl/tmu_clock_gate.sv rtl/tmu_cam_entry.sv \
+  rtl/tmu_oldest_select.sv rtl/tmu_tile.sv
+export SDC_FILE = constraints/tmu_tile/flow.sdc
+export SDC_DEPENDS = $(wildcard constraints/tmu_tile/*.sdc)
+export CLOCK_PORT = clk
+export CLOCK_PERIOD_PS = 1176
+
+# Synthesis
+export SYNTH_VT = RVT LVT
+
+# Floorplan
+export CORE_UTILIZATION = 58
+export CORE_MARGIN_UM = 1.62
+export TAP_DISTANCE_UM = 25
+
+# Pins west to east on the spine-facing edge, clock at the middle
+export PIN_EDGE = south
+export PIN_LAYER = M5
+export PIN_ORDER = scan_in test_mode scan_en rst_n cmd_flush \
+  cmd_retire_valid cmd_retire_entry \
+  cmd_post_valid cmd_post_entry cmd_post_any_source cmd_post_any_tag cmd_post_key cmd_post_seq \
+  clk \
+  cmd_hdr_valid cmd_hdr_key \
+  res_valid res_entry res_seq scan_out
+
+# Power grid: rails, then straps as layer width spacing pitch offset
+export PDN_RAILS = M1 M2
+export PDN_STRAPS = M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513
+export PDN_PIN_LAYER = M6
+
+# Scan
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CHAINS = 9
+export SCAN_EXCLUDE = *first_stage*
+export SCAN_SYNC_STAGES = *second_stage*
+
+# Placement and routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY = 0.70

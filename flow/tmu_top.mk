@@ -1,0 +1,88 @@
+# Top level settings
+
+# Design
+export DESIGN = tmu_top
+export VERILOG_FILES = rtl/tmu_pkg.sv rtl/tmu_clock_gate.sv rtl/tmu_sync.sv rtl/tmu_reset_sync.sv \
+  rtl/tmu_post_in.sv rtl/tmu_header_in.sv rtl/tmu_lowest_free.sv rtl/tmu_steer.sv \
+  rtl/tmu_min_tree.sv rtl/tmu_sram_256x64.sv rtl/tmu_desc_store.sv rtl/tmu_complete.sv \
+  rtl/tmu_clock_div.sv rtl/tmu_axil_slave.sv rtl/tmu_regs.sv rtl/tmu_tap.sv rtl/tmu_mbist.sv \
+  rtl/tmu_control.sv rtl/tmu_top.sv
+export SDC_FILE = constraints/tmu_top/flow.sdc
+export SDC_DEPENDS = $(wildcard constraints/tmu_top/*.sdc)
+export CLOCK_PORT = clk
+export CLOCK_PERIOD_PS = 1176
+
+# Hardened tile and descriptor SRAM views
+TILE_BUILD = build/tmu_tile
+export TILE_LEF = $(TILE_BUILD)/tmu_tile.lef
+export SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+export MACRO_LIBS_SS = $(TILE_BUILD)/tmu_tile_SS.lib $(SRAM_LIB)
+export MACRO_LIBS_FF = $(TILE_BUILD)/tmu_tile_FF.lib $(SRAM_LIB)
+LEVEL_INPUTS = $(TILE_LEF) $(SRAM_LEF) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) flow/tmu_top.mk
+
+# Synthesis with the same cell and Vt rules as the tile
+export SYNTH_VT = RVT LVT
+
+# Keep the tile's cell exclusions except the flop with asynchronous pins, which the TAP needs
+# for jtag_trst_n; the list repeats the shared one because a level cannot edit it after inclusion
+override DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx3* DFFHQNV* DFFHQNH2V* \
+  DFFLQ* DHL* DLL* SDFL* SDF* ICG*
+export DONT_USE_CELLS
+
+# Floorplan and power grid scripts of this level
+FLOORPLAN_SCRIPT = $(FLOW)/top_floorplan.tcl
+PDN_SCRIPT = $(FLOW)/top_pdn.tcl
+
+# Floorplan: tile gap within a row, margin to the die edge, macro keep-outs (x y)
+export TILE_GAP_UM = 10.0
+export EDGE_MARGIN_UM = 4.0
+export MACRO_HALO_UM = 2.0 4.0
+export SRAM_CHANNEL_UM = 20.0
+export TAP_DISTANCE_UM = 25
+export PIN_LAYER_SIDE = M4
+export PIN_LAYER_SOUTH = M7
+
+# Power grid: straps and meshes as width spacing pitch offset (M9's offset follows the bumps), bumps
+export PDN_STRAP_M7 = 0.544 0.544 10.8 2.7
+export PDN_MESH_M8 = 1.6 1.6 12.5 3.0
+export PDN_MESH_M9 = 1.6 1.6 12.5
+export BUMP_PITCH_UM = 50.0
+export BUMP_SIZE_UM = 16.0
+
+# Scan: every flop but the TAP's and the synchronizers' first stages
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CHAINS = 72
+export SCAN_EXCLUDE = *first_stage* u_control.u_tap.*
+export SCAN_SYNC_STAGES = *second_stage*
+
+# Placement and routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.60
+
+# Reports of the placed top and its layout picture
+.PHONY: top_report
+top_report: $(BUILD)/reports/layout.png
+
+$(BUILD)/reports/top_summary.txt: $(BUILD)/5_4_place.odb FORCE
+	$(call stage,top_report,$(FLOW)/top_report.tcl $(FLOW)/platform.tcl $< $(SDC_DEPENDS), \
+	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
+	  $(OPENROAD_RUN) $(FLOW)/top_report.tcl)
+
+$(BUILD)/reports/layout.png: $(BUILD)/reports/top_summary.txt $(FLOW)/top_picture.py
+	klayout -zz -r $(FLOW)/top_picture.py -rd layout=$(BUILD)/5_4_place.def \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF))" \
+	  -rd bumps=$(BUILD)/reports/bumps.txt -rd png=$@
+
+# Timing of the placed top in each sign-off mode, one session a mode
+MODES = func shift capture mbist
+.PHONY: top_modes
+top_modes: $(foreach mode,$(MODES),$(BUILD)/reports/mode_$(mode).txt)
+
+$(BUILD)/reports/mode_%.txt: $(BUILD)/5_4_place.odb FORCE
+	$(call stage,mode_$*,$(FLOW)/top_modes.tcl $(FLOW)/platform.tcl $< $(SDC_DEPENDS), \
+	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
+	  TIMING_MODE=$* $(OPENROAD_RUN) $(FLOW)/top_modes.tcl)
