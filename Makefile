@@ -22,7 +22,7 @@ tile:
 
 # Top level through placement
 top: tile
-	$(MAKE) -f flow/flow.mk LEVEL=tmu_top place
+	$(MAKE) -f flow/flow.mk LEVEL=tmu_top place top_report
 
 # Protocol models
 include protocol/model.mk
@@ -32,10 +32,9 @@ bench:
 	$(SIGNOFF) run signoff/tmu_top.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function
 
 # Constraints and taps of both levels before routing
-early: tile
-	$(MAKE) -f flow/flow.mk LEVEL=tmu_top synth
+early: top
 	$(SIGNOFF) run signoff/tmu_tile.toml --early build/tmu_tile/5_4_place.odb --out build/signoff/tmu_tile.early
-	$(SIGNOFF) run signoff/tmu_top.toml --early build/tmu_top/1_synth.v --out build/signoff/tmu_top.early
+	$(SIGNOFF) run signoff/tmu_top.toml --early build/tmu_top/5_4_place.odb --out build/signoff/tmu_top.early
 
 # Continuous integration
 ci: install

@@ -37,6 +37,7 @@ corner_libs = $(foreach vt,$(SYNTH_VT), \
   $(LIB_SOURCE)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export LIBS_SS := $(strip $(call corner_libs,SS))
 export LIBS_FF := $(strip $(call corner_libs,FF))
+export LIBS_TT := $(strip $(call corner_libs,TT))
 export DFF_LIB := $(LIB_SOURCE)/asap7sc7p5t_SEQ_$(word 1,$(SYNTH_VT))_SS_nldm_220123.lib
 PRIMARY_TAG := $(call vt_tag,$(word 1,$(SYNTH_VT)))
 export TIE_HI := TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
@@ -54,7 +55,7 @@ $(BUILD)/lib/%.lib: $(LIB_SOURCE)/%.lib.gz
 	@mkdir -p $(dir $@)
 	zcat $< > $@.tmp && mv $@.tmp $@
 
-LIB_FILES := $(filter $(BUILD)/%,$(LIBS_SS) $(LIBS_FF))
+LIB_FILES := $(filter $(BUILD)/%,$(LIBS_SS) $(LIBS_FF) $(LIBS_TT))
 
 # Run a stage unless the content of its inputs and settings is unchanged since its
 # last good run; dates are never used, because the checkout is written anew each time.
@@ -137,7 +138,7 @@ $(BUILD)/reports/timing.rpt: $(BUILD)/5_4_place.odb FORCE
 # Abstract views for the level above, each corner in a session of its own
 export ABSTRACT_SOURCE ?= 5_4_place
 .PHONY: abstract
-abstract: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_SS.lib $(BUILD)/$(DESIGN)_FF.lib
+abstract: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_SS.lib $(BUILD)/$(DESIGN)_FF.lib $(BUILD)/$(DESIGN)_TT.lib
 
 $(BUILD)/$(DESIGN)_SS.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
 	$(call stage,abstract_ss,$(FLOW)/abstract.tcl $<, \
@@ -151,6 +152,11 @@ $(BUILD)/$(DESIGN)_FF.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
 	$(call stage,abstract_ff,$(FLOW)/abstract.tcl $<, \
 	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS LIBS_FF MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
 	  ABSTRACT_CORNER=FF $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
+
+$(BUILD)/$(DESIGN)_TT.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
+	$(call stage,abstract_tt,$(FLOW)/abstract.tcl $<, \
+	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS LIBS_TT MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
+	  ABSTRACT_CORNER=TT $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
 # Settings that the floorplan check holds to the targets
 $(BUILD)/settings.tcl: FORCE

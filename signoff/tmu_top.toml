@@ -34,7 +34,7 @@ model = ["model/fakeram_256x64.sv"]
 name = "tmu_tile"
 lef = "build/tmu_tile/tmu_tile.lef"
 gds = "build/tmu_tile/6_final.gds"
-lib = { slow = "build/tmu_tile/tmu_tile_SS.lib", fast = "build/tmu_tile/tmu_tile_FF.lib" }
+lib = { slow = "build/tmu_tile/tmu_tile_SS.lib", typical = "build/tmu_tile/tmu_tile_TT.lib", fast = "build/tmu_tile/tmu_tile_FF.lib" }
 
 # Descriptor SRAM fault bench: a stuck or coupled cell in one macro, which MBIST must report
 [[extra_bench]]
