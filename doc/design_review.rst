@@ -68,7 +68,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - Done and fail crossed to ``tck`` in separate synchronizers, so a capture could read done set with fail still clear.
      - Medium
      - Only done is synchronized. The result bits are stable before done rises and are read as data qualified by it.
-     - ``+test=mbist`` (status polled with the TCK phase swept against ``clk``). A fault at the last address of the last macro needs a fault in the memory model, not run yet
+     - ``+test=mbist`` (status polled with the TCK phase swept against ``clk``). The fault bench ``+test=mbist_fault`` with a stuck cell, and a coupling fault first seen at the last read, in the last address of the last macro with the TCK phase swept
    * - R12
      - An MBIST run discarded every posted receive and nothing told firmware.
      - Medium
@@ -93,7 +93,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - At 0.12 um2 per cell the tile came to 2,760 um2, while its 5,160 CAM flops alone take 1,881 um2.
      - Serious
      - The tile is estimated by cell class at 3,460 um2 or more, a 77 um core and an 80 um tile, and the die at about 358 by 218 um.
-     - First synthesis and placement of the tile, with the outline recomputed, not run yet
+     - Runs "Tile size" and "Tile placement": 23,148 cells at 48 entries, a 92.3 um tile, and a die of 407.4 by 243.0 um
    * - S1
      - A TAP reset alone could start an MBIST run, because the start bit and the TAP reset cross in separate synchronizers that may resolve a cycle apart.
      - Serious

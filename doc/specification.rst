@@ -357,7 +357,7 @@ At 58% utilization the core needs 5,970 um2, which is a square of 77 um. With a 
 
 Four columns of 80 um tiles with 10 um gaps and a border of 4 um make the die 4 × 80 + 3 × 10 + 2 × 4 = 358 um wide. Two rows of tiles and a 50 um spine make it 2 × 80 + 50 + 2 × 4 = 218 um high. The spine is high enough for a macro (16.72 by 42 um) with its channel. A 50 um bump pitch then gives 7 by 4 bumps over the die, half VDD and half VSS.
 
-The outline is recomputed from the measured tile at the first synthesis. Measured figures then replace these estimates in the table below.
+The outline is recomputed from the measured tile. The table below sets the estimates against the first synthesis and placement of both levels (runs "Tile size", "Tile placement" and "Top placement").
 
 .. list-table:: Measured size
    :header-rows: 1
@@ -367,28 +367,28 @@ The outline is recomputed from the measured tile at the first synthesis. Measure
      - Measured
    * - ``TILE_ENTRIES``
      - 40
-     - first synthesis pending
+     - 48
    * - Tile cells
      - 23,000
-     - first synthesis pending
+     - 23,148 at synthesis, 23,388 placed
    * - Tile cell area
      - 3,460 um2
-     - first synthesis pending
+     - 4,657 um2 placed
    * - Tile core side
      - 77 um
-     - first synthesis pending
+     - 89.0 um
    * - Tile side
      - 80 um
-     - first synthesis pending
+     - 92.3 um
    * - Top cells of its own
      - 16,000
-     - first synthesis pending
+     - 15,105 at synthesis, 17,177 placed
    * - Die
      - 358 by 218 um
-     - first synthesis pending
+     - 407.4 by 243.0 um
    * - Bumps
      - 28
-     - first synthesis pending
+     - 40 (8 by 5)
 
 Clock structure
 ---------------

@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is one run that decided something. Slack figures are at the SS corner for setup and at FF for hold, in ns. Runs before routing have no overflow or DRC figure. Trial mappings were made outside the flow, with Yosys and ABC at SS and OpenROAD buffering and repair with ideal clocks and no placement, so their slack is a relative measure only. Area is cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`tile_oldest_select` minimum tree
+     - before 3e2dae3
+     - tmu_tile, 40 entries
+     - trial mapping
+     - -0.247
+     - not recorded
+     - not run
+     - n/a
+     - n/a
+     - 4,068 um2 (24,004 cells)
+   * - :doc:`tile_oldest_select` age matrix
+     - before 3e2dae3
+     - tmu_tile, 40 entries
+     - trial mapping
+     - +0.293
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 14,874 cells
+   * - :doc:`tile_size`
+     - before 3e2dae3
+     - tmu_tile, 32 to 48 entries
+     - trial mapping
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,027 to 20,049 cells
+   * - :doc:`tile_place`
+     - e003517
+     - tmu_tile, 48 entries
+     - detailed placement
+     - +0.001
+     - 0
+     - +0.002
+     - n/a
+     - n/a
+     - 4,657 um2 (23,388 cells)
+   * - :doc:`top_place` first
+     - 3e2dae3 with the flow of e003517
+     - tmu_top
+     - detailed placement
+     - -0.241
+     - -2.372
+     - +0.007
+     - n/a
+     - n/a
+     - 17,057 own cells
+   * - :doc:`top_place` second
+     - e003517
+     - tmu_top
+     - detailed placement
+     - +0.001
+     - 0
+     - +0.007
+     - n/a
+     - n/a
+     - 17,177 own cells
+
+.. toctree::
+   :hidden:
+
+   tile_oldest_select
+   tile_size
+   tile_place
+   top_place

@@ -1,0 +1,66 @@
+# Zeya-TMU
+
+Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC NIC, built in ASAP7 at 850 MHz. Firmware posts receives on a 192-bit stream, the receive path presents the match key of every arriving message on a 96-bit header stream, and the unit answers each header with a 176-bit completion that carries the descriptor of the oldest matching receive, or a no-match flag. Eight hardened match tiles of 48 CAM entries each hold the receives, and the top level holds the steering unit, the reduction tree, four 256x64 descriptor SRAMs, the AXI4-Lite register file, a JTAG TAP with scan and March C- MBIST. The unit sustains one header every 11 cycles (77 million matches per second).
+
+![Placed top level](runs/tmu_top_place.png)
+
+*Placed top level (run "Top placement", second run): eight tiles (blue) around the spine, the SRAM pairs (orange) at its east end, the M9 mesh and the bumps.*
+
+## Targets and results
+
+Figures come from commit e003517 and later runs on it, named in `runs/`. The design is **not signed off**: only the function checks of sign-off have passed, and both levels are placed but not routed.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Header interval with full tiles | at most 11 cycles | 11.00 | bench `+test=workload` |
+| Core clock, setup at SS, tile | 1.176 ns | WNS +0.001 ns at placement, ideal clocks | runs/tile_place.rst |
+| Core clock, setup at SS, top | 1.176 ns | WNS +0.001 ns at placement, ideal clocks | runs/top_place.rst |
+| Hold at FF | 0 | +0.002 ns tile, +0.007 ns top, at placement | same |
+| Tile size | 23,000 cells planned, 46,000 ceiling | 23,148 at synthesis (48 entries) | runs/tile_size.rst |
+| Top's own size | 16,000 cells planned, 32,000 ceiling | 15,105 at synthesis | runs/tile_size.rst |
+| Tile utilization | 58% | 59.1% placed | runs/tile_place.rst |
+| Channels between tiles | at most 12 um | 10.05 um | runs/top_place.rst |
+| SLVT share | at most 32% of cells | 0% (tile and top, placed) | same |
+| Line and branch coverage | 90% each | 100% and 100% with the fault bench (99.0% and 96.4% by the main bench alone) | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Core-clock skew | 100 ps | not measured, no clock tree yet | |
+| Static IR drop | 3% at 1.25 times the higher load | not measured | |
+| Idle power | 15% of full load | not measured | |
+| Scan | 72 chains, longest within 3% of the mean | tile: 9 chains of 865 or 866; top chains not yet joined to the tiles | |
+| MBIST on the final netlist | passes | passes on the RTL bench only | |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage, mutants pass; early sign-off passes on both placed levels | |
+
+## Status
+
+Closed: the specification, interface and review table (`doc/`), the protocol model check (`make model`), the RTL at full size, the self-checking bench with coverage and mutants, the constraints of every mode, and the flow of both levels through placement at 850 MHz.
+
+Open: clock trees, routing, GDS and the full sign-off of both levels; joining the top's chain segments to the tiles' chains with lockup latches; the project's own checks of skew, flat timing, IR, idle power, Vt mix, chain shift and MBIST on the final netlist, and the four-state reset simulation. Three mutants survive with reasons given in `doc/verification.rst`.
+
+## Using the repository
+
+The project needs the tools of this machine: `signoff` (the sign-off command, in `/opt/signoff`), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and `rumur` from Debian for the protocol models. `make install` installs the Debian packages and checks the rest.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow of both levels through placement, the floorplan check, and early sign-off of both levels |
+| `make tile`, `make top` | The flow of one level through placement, with the tile's abstract views |
+| `make early` | Early sign-off (constraints and taps) of both placed levels |
+| `make bench` | Sign-off's lock, design and bench checks |
+| `make model` | The Murphi models of the matching protocol (about 4 minutes; not part of CI) |
+
+`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | Reference model of the bench and the SRAM behavioural model |
+| `tb/`, `tests/cases/` | Testbench and the faulty SRAM model of the fault bench |
+| `protocol/` | Murphi models and their findings |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Yosys and OpenROAD scripts by stage, and the level settings |
+| `scripts/` | The project's own checks |
+| `signoff/` | Sign-off configurations, the locked limits and the pending list |
+| `doc/` | Specification, interface, integration notes, verification plan, design review |
+| `runs/` | Run records and pictures |
