@@ -47,7 +47,7 @@ ci: install
 	  test $$flow -eq 0 -a $$function -eq 0
 
 ci-function:
-	$(SIGNOFF) run signoff/tmu_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+	$(SIGNOFF) run signoff/tmu_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 clean:
 	rm -rf build/*
