@@ -141,7 +141,7 @@ export ABSTRACT_SOURCE ?= 5_4_place
 abstract: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_SS.lib $(BUILD)/$(DESIGN)_FF.lib $(BUILD)/$(DESIGN)_TT.lib
 
 $(BUILD)/$(DESIGN)_SS.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
-	$(call stage,abstract_ss,$(FLOW)/abstract.tcl $(FLOW)/extract.tcl $<, \
+	$(call stage,abstract_ss,$(FLOW)/abstract.tcl $<, \
 	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS LIBS_SS MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
 	  ABSTRACT_CORNER=SS $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
@@ -149,12 +149,12 @@ $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_SS.lib
 	@test -f $@
 
 $(BUILD)/$(DESIGN)_FF.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
-	$(call stage,abstract_ff,$(FLOW)/abstract.tcl $(FLOW)/extract.tcl $<, \
+	$(call stage,abstract_ff,$(FLOW)/abstract.tcl $<, \
 	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS LIBS_FF MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
 	  ABSTRACT_CORNER=FF $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
 $(BUILD)/$(DESIGN)_TT.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
-	$(call stage,abstract_tt,$(FLOW)/abstract.tcl $(FLOW)/extract.tcl $<, \
+	$(call stage,abstract_tt,$(FLOW)/abstract.tcl $<, \
 	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS LIBS_TT MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
 	  ABSTRACT_CORNER=TT $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
@@ -171,78 +171,3 @@ check: $(BUILD)/5_4_place.odb $(BUILD)/settings.tcl
 
 flow-clean:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.sha $(BUILD)/1_synth.v $(BUILD)/logs $(BUILD)/reports
-
-# Back end: clock tree, routing, fill, ECO and final views
-
-# Settings that a level may replace
-export CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
-export CTS_BUFFERS ?= BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
-export CLOCK_WIRE_LAYER ?= M5
-export CLOCK_ROUTING_LAYERS ?= $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
-export SETUP_MARGIN_PS ?= 10
-export HOLD_MARGIN_PS ?= 8
-export GROUTE_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
-export ROUTE_BOTTOM_LAYER ?= M1
-export FILL_CELLS ?= FILLER_ASAP7_75t_$(PRIMARY_TAG) FILLERxp5_ASAP7_75t_$(PRIMARY_TAG)
-export ECO_SETUP_MARGIN_PS ?= 0
-export ECO_HOLD_MARGIN_PS ?= 4
-export ECO_PARASITICS ?= build/signoff/$(LEVEL)/parasitics
-LEVEL_LEFS ?=
-LEVEL_GDS ?=
-CELL_GDS := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
-BACKEND_TCL := $(FLOW)/backend.tcl $(FLOW)/extract.tcl $(FLOW)/platform.tcl
-CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_WIRE_LAYER CLOCK_ROUTING_LAYERS \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
-
-.PHONY: cts groute route fill eco final gds backend picture
-cts: $(BUILD)/6_1_cts.odb
-groute: $(BUILD)/6_2_groute.odb
-route: $(BUILD)/6_3_route.odb
-fill: $(BUILD)/6_4_fill.odb
-eco: $(BUILD)/6_5_eco.odb
-final: $(BUILD)/6_final.odb
-gds: $(BUILD)/6_final.gds
-backend: $(BUILD)/6_final.gds
-picture: $(BUILD)/reports/routed.png
-
-$(BUILD)/6_1_cts.odb: $(BUILD)/5_4_place.odb FORCE
-	$(call stage,cts,$(FLOW)/cts.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS), \
-	  $(CTS_SETTINGS) SETUP_MARGIN_PS HOLD_MARGIN_PS, \
-	  $(OPENROAD_RUN) $(FLOW)/cts.tcl)
-
-$(BUILD)/6_2_groute.odb: $(BUILD)/6_1_cts.odb FORCE
-	$(call stage,groute,$(FLOW)/groute.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS), \
-	  $(CTS_SETTINGS) SETUP_MARGIN_PS HOLD_MARGIN_PS GROUTE_ADJUSTMENTS, \
-	  $(OPENROAD_RUN) $(FLOW)/groute.tcl)
-
-$(BUILD)/6_3_route.odb: $(BUILD)/6_2_groute.odb FORCE
-	$(call stage,droute,$(FLOW)/droute.tcl $(BACKEND_TCL) $<, \
-	  $(CTS_SETTINGS) ROUTE_BOTTOM_LAYER, \
-	  $(OPENROAD_RUN) $(FLOW)/droute.tcl)
-
-$(BUILD)/6_4_fill.odb: $(BUILD)/6_3_route.odb FORCE
-	$(call stage,fill,$(FLOW)/fill.tcl $(BACKEND_TCL) $<, \
-	  FILL_CELLS, \
-	  $(OPENROAD_RUN) $(FLOW)/fill.tcl)
-
-# The ECO reads sign-off's parasitics when a run has left them, so it runs again after each sign-off run
-$(BUILD)/6_5_eco.odb: $(BUILD)/6_4_fill.odb FORCE
-	$(call stage,eco,$(FLOW)/eco.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS) $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef), \
-	  $(CTS_SETTINGS) ROUTE_BOTTOM_LAYER FILL_CELLS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS, \
-	  $(OPENROAD_RUN) $(FLOW)/eco.tcl)
-
-$(BUILD)/6_final.odb: $(BUILD)/6_5_eco.odb FORCE
-	$(call stage,finish,$(FLOW)/finish.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS), \
-	  $(CTS_SETTINGS), \
-	  $(OPENROAD_RUN) $(FLOW)/finish.tcl)
-
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
-	$(call stage,gds,$(FLOW)/stream_gds.py $(BUILD)/6_final.def $(CELL_GDS) $(LEVEL_GDS), \
-	  DESIGN CELL_LEFS LEVEL_LEFS, \
-	  klayout -zz -r $(FLOW)/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(LEVEL_LEFS))" -rd layout=$(BUILD)/6_final.def \
-	  -rd gds="$(CELL_GDS) $(LEVEL_GDS)" -rd top=$(DESIGN) -rd out=$@)
-
-$(BUILD)/reports/routed.png: $(BUILD)/6_final.gds $(FLOW)/picture.py
-	klayout -zz -r $(FLOW)/picture.py -rd layout=$< \
-	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$@
