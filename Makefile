@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS := 4
 SIGNOFF := signoff
 
-.PHONY: all tile top ci ci-function ci-tile ci-top model install bench early clean
+.PHONY: all tile top ci ci-function model install bench early checks clean
 
 all: top
 
@@ -26,6 +26,11 @@ top: tile
 
 # Protocol models
 include protocol/model.mk
+
+# Checks that sign-off does not make
+include scripts/checks.mk
+
+checks: reset_xsim scan_shift_sim mbist_netlist_sim
 
 # Specification checks of the RTL and bench
 bench:
