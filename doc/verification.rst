@@ -167,3 +167,20 @@ What is not covered
 The first failing macro when several macros fail at the same read is not exercised, because the fault bench places one faulty cell.
 
 Scan shift and capture are covered by the chain shift simulation, not by this bench, because the chain order comes with the layout. ``scan_en`` stays low in every run, so clock gates opened only by test mode with ``scan_en`` high are not exercised here. Saturation of MATCH_COUNT and NOMATCH_COUNT at ``32'hFFFF_FFFF`` would take four billion headers and is not run. A write that a W1C clear and a new event reach in the same cycle is not forced.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check passes (28 of 30 over all modules and 19 of 20 in control logic, with the fault bench), and three mutants survive. No test through the ports can show them, for the reasons below, so each stays listed as a known weakness of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - Test enable of the AXI4-Lite slave's control gate stuck at 0
+     - The gate is closed only when every control flop is 0 and no request waits, so the next state is 0 whatever the clock does. The test enable matters only for scan shift, which the chain shift simulation on the netlist covers.
+   * - ``pipeline_empty`` stuck at 1 in the MBIST finish condition
+     - Done then rises one ``clk`` cycle before fail. Done reaches the TAP through a two-flop synchronizer on TCK, so any capture that sees done comes more than one TCK period (40 ns) later, when fail is long set.
+   * - The tile's registered reset stuck at 1 in ``result_valid``
+     - The tile's reset lags the steering unit's by one cycle, so a result of the tile's last reset cycle reaches the tree while its load enable is low. The sweep of one-cycle core resets against a header in flight does not show it.

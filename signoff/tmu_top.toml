@@ -54,6 +54,12 @@ module = "tmu_mbist"
 text = ["default: state_next = IDLE;"]
 reason = "state is a five-value enum in three bits, reset to IDLE and loaded only from state_next, which the case always sets to one of the five values, so codes 5 to 7 never occur"
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain enters a tile or changes clock domain"
+
 # Scan is stitched by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
