@@ -22,7 +22,7 @@ tile:
 
 # Top level through placement
 top: tile
-	$(MAKE) -f flow/flow.mk LEVEL=tmu_top place top_report
+	$(MAKE) -f flow/flow.mk LEVEL=tmu_top place top_report check
 
 # Protocol models
 include protocol/model.mk

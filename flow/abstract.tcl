@@ -21,7 +21,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Derates and uncertainty are left to the level above, which applies them to this cell as to any other.
 create_clock -name $::env(CLOCK_PORT) -period $::env(CLOCK_PERIOD_PS) [get_ports $::env(CLOCK_PORT)]
 set_clock_latency -source 0 [all_clocks]
-estimate_parasitics -placement
+
+# Time a routed level on extracted wires through its built tree, and write those wires for the level above
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+if {[$clock_net getWire] ne "NULL"} {
+  source $::env(FLOW)/extract.tcl
+  extract_routed
+  write_spef $build/${design}_$corner.spef
+  puts "Wrote $build/${design}_$corner.spef"
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing model
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib

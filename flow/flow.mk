@@ -9,6 +9,11 @@ include $(FLOW)/$(LEVEL).mk
 # Stage scripts and inputs that a level may replace or add
 FLOORPLAN_SCRIPT ?= $(FLOW)/floorplan.tcl
 PDN_SCRIPT ?= $(FLOW)/pdn.tcl
+STITCH_SCRIPT ?= $(FLOW)/stitch.tcl
+CTS_SCRIPT ?= $(FLOW)/cts.tcl
+CTS_LEVEL_SETTINGS ?=
+STITCH_INPUTS ?=
+STITCH_SETTINGS ?=
 LEVEL_INPUTS ?=
 
 export LEVEL
@@ -116,9 +121,9 @@ $(BUILD)/5_1_global.odb: $(BUILD)/4_scan.odb FORCE
 	  $(OPENROAD_RUN) $(FLOW)/place.tcl)
 
 $(BUILD)/5_2_stitch.odb: $(BUILD)/5_1_global.odb FORCE
-	$(call stage,stitch,$(FLOW)/stitch.tcl $(FLOW)/platform.tcl $< $(SDC_DEPENDS), \
-	  SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_EXCLUDE SCAN_SYNC_STAGES, \
-	  $(OPENROAD_RUN) $(FLOW)/stitch.tcl)
+	$(call stage,stitch,$(STITCH_SCRIPT) $(FLOW)/platform.tcl $< $(SDC_DEPENDS) $(STITCH_INPUTS), \
+	  SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_EXCLUDE SCAN_SYNC_STAGES $(STITCH_SETTINGS), \
+	  $(OPENROAD_RUN) $(STITCH_SCRIPT))
 
 $(BUILD)/5_3_repair.odb: $(BUILD)/5_2_stitch.odb FORCE
 	$(call stage,repair,$(FLOW)/repair.tcl $(FLOW)/platform.tcl $< $(SDC_DEPENDS), \
@@ -141,7 +146,7 @@ export ABSTRACT_SOURCE ?= 5_4_place
 abstract: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_SS.lib $(BUILD)/$(DESIGN)_FF.lib $(BUILD)/$(DESIGN)_TT.lib
 
 $(BUILD)/$(DESIGN)_SS.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
-	$(call stage,abstract_ss,$(FLOW)/abstract.tcl $<, \
+	$(call stage,abstract_ss,$(FLOW)/abstract.tcl $(FLOW)/extract.tcl $<, \
 	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS LIBS_SS MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
 	  ABSTRACT_CORNER=SS $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
@@ -149,25 +154,105 @@ $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_SS.lib
 	@test -f $@
 
 $(BUILD)/$(DESIGN)_FF.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
-	$(call stage,abstract_ff,$(FLOW)/abstract.tcl $<, \
+	$(call stage,abstract_ff,$(FLOW)/abstract.tcl $(FLOW)/extract.tcl $<, \
 	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS LIBS_FF MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
 	  ABSTRACT_CORNER=FF $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
 $(BUILD)/$(DESIGN)_TT.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
-	$(call stage,abstract_tt,$(FLOW)/abstract.tcl $<, \
+	$(call stage,abstract_tt,$(FLOW)/abstract.tcl $(FLOW)/extract.tcl $<, \
 	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS LIBS_TT MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
 	  ABSTRACT_CORNER=TT $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
-# Settings that the floorplan check holds to the targets
+# Settings that the floorplan check holds to the targets, with any that a level adds
+CHECK_SETTINGS ?=
 $(BUILD)/settings.tcl: FORCE
 	@mkdir -p $(BUILD)
 	@{ $(foreach v,DESIGN CORE_UTILIZATION PIN_EDGE PIN_LAYER CLOCK_PORT PDN_PIN_LAYER \
-	  PDN_STRAPS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_EXCLUDE, \
+	  PDN_STRAPS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_EXCLUDE $(CHECK_SETTINGS), \
 	  printf 'set settings(%s) {%s}\n' $(v) "$($(v))";) } > $@.tmp
 	@cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
 
+# Run every check of the level, and fail after the last if any failed
+CHECK_SCRIPTS ?= scripts/check_floorplan.tcl
 check: $(BUILD)/5_4_place.odb $(BUILD)/settings.tcl
-	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	@status=0; for script in $(CHECK_SCRIPTS); do \
+	  echo "$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $$script"; \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $$script || status=1; \
+	done; exit $$status
 
 flow-clean:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.sha $(BUILD)/1_synth.v $(BUILD)/logs $(BUILD)/reports
+
+# Back end: clock tree, routing, fill, ECO and final views
+
+# Settings that a level may replace
+export CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
+export CTS_BUFFERS ?= BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
+export CLOCK_WIRE_LAYER ?= M5
+export CLOCK_ROUTING_LAYERS ?= $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export SETUP_MARGIN_PS ?= 10
+export HOLD_MARGIN_PS ?= 8
+export GROUTE_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
+export FILL_CELLS ?= $(foreach vt,$(SYNTH_VT),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+export ECO_SETUP_MARGIN_PS ?= 0
+export ECO_HOLD_MARGIN_PS ?= 4
+export ECO_PARASITICS ?= build/signoff/$(LEVEL)/parasitics
+LEVEL_LEFS ?=
+LEVEL_GDS ?=
+CELL_GDS := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+BACKEND_TCL := $(FLOW)/backend.tcl $(FLOW)/extract.tcl $(FLOW)/platform.tcl
+CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_WIRE_LAYER CLOCK_ROUTING_LAYERS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+
+.PHONY: cts groute route fill eco final gds backend picture
+cts: $(BUILD)/6_1_cts.odb
+groute: $(BUILD)/6_2_groute.odb
+route: $(BUILD)/6_3_route.odb
+fill: $(BUILD)/6_4_fill.odb
+eco: $(BUILD)/6_5_eco.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+backend: $(BUILD)/6_final.gds
+picture: $(BUILD)/reports/routed.png
+
+$(BUILD)/6_1_cts.odb: $(BUILD)/5_4_place.odb FORCE
+	$(call stage,cts,$(CTS_SCRIPT) $(BACKEND_TCL) $< $(SDC_DEPENDS), \
+	  $(CTS_SETTINGS) SETUP_MARGIN_PS HOLD_MARGIN_PS $(CTS_LEVEL_SETTINGS), \
+	  $(OPENROAD_RUN) $(CTS_SCRIPT))
+
+$(BUILD)/6_2_groute.odb: $(BUILD)/6_1_cts.odb FORCE
+	$(call stage,groute,$(FLOW)/groute.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS), \
+	  $(CTS_SETTINGS) SETUP_MARGIN_PS HOLD_MARGIN_PS GROUTE_ADJUSTMENTS, \
+	  $(OPENROAD_RUN) $(FLOW)/groute.tcl)
+
+$(BUILD)/6_3_route.odb: $(BUILD)/6_2_groute.odb FORCE
+	$(call stage,droute,$(FLOW)/droute.tcl $(BACKEND_TCL) $<, \
+	  $(CTS_SETTINGS), \
+	  $(OPENROAD_RUN) $(FLOW)/droute.tcl)
+
+$(BUILD)/6_4_fill.odb: $(BUILD)/6_3_route.odb FORCE
+	$(call stage,fill,$(FLOW)/fill.tcl $(BACKEND_TCL) $<, \
+	  FILL_CELLS, \
+	  $(OPENROAD_RUN) $(FLOW)/fill.tcl)
+
+# The ECO reads sign-off's parasitics when a run has left them, so it runs again after each sign-off run
+$(BUILD)/6_5_eco.odb: $(BUILD)/6_4_fill.odb FORCE
+	$(call stage,eco,$(FLOW)/eco.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS) $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef), \
+	  $(CTS_SETTINGS) FILL_CELLS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS, \
+	  $(OPENROAD_RUN) $(FLOW)/eco.tcl)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_5_eco.odb FORCE
+	$(call stage,finish,$(FLOW)/finish.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS), \
+	  $(CTS_SETTINGS), \
+	  $(OPENROAD_RUN) $(FLOW)/finish.tcl)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
+	$(call stage,gds,$(FLOW)/stream_gds.py $(BUILD)/6_final.def $(CELL_GDS) $(LEVEL_GDS), \
+	  DESIGN CELL_LEFS LEVEL_LEFS, \
+	  klayout -zz -r $(FLOW)/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(LEVEL_LEFS))" -rd layout=$(BUILD)/6_final.def \
+	  -rd gds="$(CELL_GDS) $(LEVEL_GDS)" -rd top=$(DESIGN) -rd out=$@)
+
+$(BUILD)/reports/routed.png: $(BUILD)/6_final.gds $(FLOW)/picture.py
+	klayout -zz -r $(FLOW)/picture.py -rd layout=$< \
+	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$@

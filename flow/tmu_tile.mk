@@ -44,3 +44,23 @@ export SCAN_SYNC_STAGES = *second_stage*
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.70
+
+# Clock tree, with wires estimated and routed on the upper layers
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
+export CTS_BUFFERS = BUFx12f_ASAP7_75t_R
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_ROUTING_LAYERS = M4-M6
+
+# Timing repair after the tree and at global routing, margins in ps
+export SETUP_MARGIN_PS = 10
+export HOLD_MARGIN_PS = 8
+
+# Routing
+export GROUTE_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
+
+# Fill with plain fillers of each Vt, because decap cells added after routing can break spacing to wires
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# ECO on extracted wires
+export ECO_SETUP_MARGIN_PS = 0
+export ECO_HOLD_MARGIN_PS = 4

@@ -55,13 +55,49 @@ export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 export SCAN_CHAINS = 72
-export SCAN_EXCLUDE = *first_stage* u_control.u_tap.*
+export SCAN_EXCLUDE = *first_stage* u_control.u_tap.* jtag_tdo_reg
 export SCAN_SYNC_STAGES = *second_stage*
+
+# Scan chains: a segment of top flops, a lockup latch, then one chain of a tile, traced in the
+# tile's placed database
+STITCH_SCRIPT = $(FLOW)/top_stitch.tcl
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_TILE_DB = $(TILE_BUILD)/5_4_place.odb
+STITCH_INPUTS = $(SCAN_TILE_DB)
+STITCH_SETTINGS = SCAN_LOCKUP_CELL SCAN_TILE_DB
 
 # Placement and routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
+
+# Clock tree on BUFx12f with its wires estimated on M5, routed M4 to M7 from the pin at the south end
+# of the central gap; the SRAMs are hung on the register tree after it is built
+CTS_SCRIPT = $(FLOW)/top_cts.tcl
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
+export CTS_BUFFERS = BUFx12f_ASAP7_75t_R
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_ROUTING_LAYERS = M4-M7
+export TILE_MASTER = tmu_tile
+export SRAM_CLOCK_PIN = clk
+
+# Balance the tile pins with the top's flops, because the placed tile's view gives its clock pin
+# a tree delay of an unbuffered net (5.8 ns at SS), which the builder would add to the tile pins
+export CTS_ARGS = -no_insertion_delay
+CTS_LEVEL_SETTINGS = CTS_ARGS TILE_MASTER SRAM_CLOCK_PIN SRAM_LEF
+
+# Timing repair after the tree and at global routing, margins in ps
+export SETUP_MARGIN_PS = 10
+export HOLD_MARGIN_PS = 8
+
+# Global routing: keep part of the lower layers for the detailed router, and leave most of M7,
+# the only layer over the tiles, to the south ports and the clock trunk
+export GROUTE_ADJUSTMENTS = M2 0.4 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.1
+
+# Checks of the placed top, and the settings that they hold to the targets
+CHECK_SCRIPTS = scripts/check_floorplan.tcl scripts/check_chains.tcl
+CHECK_SETTINGS = TILE_GAP_UM MACRO_HALO_UM PIN_LAYER_SIDE PIN_LAYER_SOUTH \
+  SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_SYNC_STAGES SCAN_LOCKUP_CELL SCAN_TILE_DB
 
 # Reports of the placed top and its layout picture
 .PHONY: top_report

@@ -16,7 +16,7 @@ proc note {line} {
 }
 
 # Count the top's own cells, taps and macros apart
-array set classes {flops 0 sync_and_tap_flops 0 clock_gates 0 buffers 0 inverters 0 ties 0 logic 0 taps 0}
+array set classes {flops 0 sync_and_tap_flops 0 lockup_latches 0 clock_gates 0 buffers 0 inverters 0 ties 0 logic 0 taps 0}
 set cell_area 0.0
 set tap_area 0.0
 set macros {}
@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
     TAPCELL* {set class taps}
     SDFH* {set class flops}
     DFF* {set class sync_and_tap_flops}
+    DLL* {set class lockup_latches}
     ICG* {set class clock_gates}
     BUF* - HB* {set class buffers}
     INV* {set class inverters}
@@ -47,7 +48,7 @@ foreach inst [$block getInsts] {
 }
 set cells [expr {[llength [$block getInsts]] - [llength $macros] - $classes(taps)}]
 note "Top cells: $cells placed, taps $classes(taps) and [llength $macros] macros aside"
-foreach class {flops sync_and_tap_flops clock_gates logic buffers inverters ties} {
+foreach class {flops sync_and_tap_flops lockup_latches clock_gates logic buffers inverters ties} {
   note [format "  %-18s %6d" $class $classes($class)]
 }
 

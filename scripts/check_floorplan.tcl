@@ -1,4 +1,4 @@
-# Match tile floorplan and scan check
+# Floorplan and scan check
 
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/tmu_tile"}]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/5_4_place.odb"}]
@@ -36,6 +36,263 @@ proc layer_level {name} {
   global tech
   return [[$tech findLayer $name] getRoutingLevel]
 }
+
+# Sum up and leave
+proc finish {} {
+  global failures
+  if {$failures} {
+    puts "check: $failures FAILED"
+    exit 1
+  }
+  puts "check: all passed"
+  exit 0
+}
+
+# Hold the top level to its floorplan
+if {$settings(DESIGN) eq "tmu_top"} {
+  set top_level [layer_level M7]
+
+  # Hold the settings to the targets
+  check "routing layers" {[layer_level $settings(MIN_ROUTING_LAYER)] >= [layer_level M1]
+    && $settings(MAX_ROUTING_LAYER) eq "M7"} "$settings(MIN_ROUTING_LAYER) to $settings(MAX_ROUTING_LAYER)"
+  check "pin layer settings" {[layer_level $settings(PIN_LAYER_SIDE)] <= $top_level
+    && [layer_level $settings(PIN_LAYER_SOUTH)] <= $top_level} "$settings(PIN_LAYER_SIDE) at the sides, $settings(PIN_LAYER_SOUTH) on the south"
+  check "tile gap setting" {$settings(TILE_GAP_UM) <= 12.0} "$settings(TILE_GAP_UM) um"
+  lassign $settings(MACRO_HALO_UM) halo_x halo_y
+  check "keep-out setting" {$halo_x > 0 && $halo_y > 0} "$halo_x um (x) $halo_y um (y)"
+  check "chain count setting" {$settings(SCAN_CHAINS) == 72} $settings(SCAN_CHAINS)
+
+  # Find the tiles by index, and the SRAMs
+  set tiles [dict create]
+  set srams {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    if {[$master getName] eq "tmu_tile" && [regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+      dict set tiles $index $inst
+    } else {
+      lappend srams $inst
+    }
+  }
+  set indices [lsort -integer [dict keys $tiles]]
+  check "tiles" {$indices eq {0 1 2 3 4 5 6 7}} "indices $indices"
+  if {$indices ne {0 1 2 3 4 5 6 7}} {
+    finish
+  }
+
+  # Hold tile i to column i mod 4 of the north row (i < 4, upright) or the south row (mirrored)
+  set misplaced {}
+  set turned {}
+  set gaps {}
+  foreach row {0 1} orientation {R0 MX} {
+    set first [[dict get $tiles [expr {4 * $row}]] getBBox]
+    set previous {}
+    for {set column 0} {$column < 4} {incr column} {
+      set inst [dict get $tiles [expr {4 * $row + $column}]]
+      set box [$inst getBBox]
+      set north [[dict get $tiles $column] getBBox]
+      if {[$box yMin] != [$first yMin] || [$box xMin] != [$north xMin]} {
+        lappend misplaced [expr {4 * $row + $column}]
+      }
+      if {[$inst getOrient] ne $orientation} {
+        lappend turned "[expr {4 * $row + $column}] [$inst getOrient]"
+      }
+      if {$previous ne ""} {
+        lappend gaps [expr {([$box xMin] - [$previous xMax]) / double($dbu)}]
+      }
+      set previous $box
+    }
+  }
+  set spine_bottom [[[dict get $tiles 4] getBBox] yMax]
+  set spine_top [[[dict get $tiles 0] getBBox] yMin]
+  check "tile rows" {[llength $misplaced] == 0 && $spine_bottom < $spine_top} \
+    "tiles out of their row or column: [expr {[llength $misplaced] ? $misplaced : {none}}], spine from y [um $spine_bottom] to [um $spine_top] um"
+  check "tile orientation" {[llength $turned] == 0} \
+    "north R0 and south MX, except: [expr {[llength $turned] ? [join $turned {, }] : {none}}]"
+  check "tile gaps" {[tcl::mathfunc::min {*}$gaps] >= 0 && [tcl::mathfunc::max {*}$gaps] <= 12.0} \
+    [format "%.3f to %.3f um" [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+
+  # Hold each SRAM unrotated, with logic in the channel that its pins face, and keep its keep-out
+  # clear; the channel counted is the 5 um beyond the keep-out
+  set halo_x [expr {round($halo_x * $dbu)}]
+  set halo_y [expr {round($halo_y * $dbu)}]
+  set depth [expr {5 * $dbu}]
+  set rotated {}
+  set blind {}
+  set open_keep_outs {}
+  set channel_cells {}
+  foreach sram $srams {
+    set name [$sram getName]
+    set box [$sram getBBox]
+    if {[$sram getOrient] ni {R0 MY}} {
+      lappend rotated "$name [$sram getOrient]"
+    }
+
+    # Find the edge that holds every signal pin
+    set sides {}
+    foreach iterm [$sram getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin xMin] - [$box xMin] < $dbu} {
+        lappend sides west
+      } elseif {[$box xMax] - [$pin xMax] < $dbu} {
+        lappend sides east
+      } else {
+        lappend sides inside
+      }
+    }
+    set side [lsort -unique $sides]
+    if {$side eq "west"} {
+      set channel [list [expr {[$box xMin] - $halo_x - $depth}] [expr {[$box xMin] - $halo_x}]]
+    } else {
+      set channel [list [expr {[$box xMax] + $halo_x}] [expr {[$box xMax] + $halo_x + $depth}]]
+    }
+
+    # Count logic cells in the channel and cells inside the keep-out
+    set keep_out [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+    set cells 0
+    set intruders {}
+    foreach inst [$block getInsts] {
+      if {$inst eq $sram} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]
+          && $x > [lindex $channel 0] && $x < [lindex $channel 1] && $y > [$box yMin] && $y < [$box yMax]} {
+        incr cells
+      }
+      if {![[$inst getMaster] isBlock]
+          && [$cell xMax] > [lindex $keep_out 0] && [$cell xMin] < [lindex $keep_out 2]
+          && [$cell yMax] > [lindex $keep_out 1] && [$cell yMin] < [lindex $keep_out 3]} {
+        lappend intruders [$inst getName]
+      }
+    }
+    lappend channel_cells $cells
+    if {[llength $side] != 1 || $side eq "inside" || $cells == 0} {
+      lappend blind "$name pins on [expr {[llength $side] ? $side : {no edge}}], $cells cells beyond"
+    }
+
+    # Find a placement blockage that covers the keep-out
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {[$area xMin] <= [lindex $keep_out 0] && [$area yMin] <= [lindex $keep_out 1]
+          && [$area xMax] >= [lindex $keep_out 2] && [$area yMax] >= [lindex $keep_out 3]} {
+        set covered 1
+      }
+    }
+    if {!$covered || [llength $intruders]} {
+      lappend open_keep_outs "$name [expr {$covered ? {blocked} : {unblocked}}], [llength $intruders] cells inside [lrange $intruders 0 1]"
+    }
+  }
+  check "SRAM orientation" {[llength $srams] == 4 && [llength $rotated] == 0} \
+    "[llength $srams] SRAMs, rotated: [expr {[llength $rotated] ? [join $rotated {, }] : {none}}]"
+  check "SRAM pin edges" {[llength $blind] == 0} \
+    "logic cells in the channel each faces: $channel_cells[expr {[llength $blind] ? ", failing: [join $blind {; }]" : {}}]"
+  check "SRAM keep-outs" {[llength $open_keep_outs] == 0} \
+    "[um $halo_x] um (x) [um $halo_y] um (y) blocked and empty[expr {[llength $open_keep_outs] ? ", except: [join $open_keep_outs {; }]" : {}}]"
+
+  # Hold streams to the west and east edges within the spine, and the rest to the south edge
+  set die [$block getDieArea]
+  set off_side {}
+  set above {}
+  set sides [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    switch -glob $name {
+      hdr_* - post_* {set side west}
+      cpl_* {set side east}
+      clk - rst_n - s_axil_* - jtag_* - scan_* {set side south}
+      default {set side none}
+    }
+    dict incr sides $side
+    set placed 0
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set placed 1
+        if {[[$box getTechLayer] getRoutingLevel] > [layer_level $settings(MAX_ROUTING_LAYER)]} {
+          lappend above $name
+        }
+        set inside [expr {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top}]
+        switch $side {
+          west {set ok [expr {[$box xMin] == [$die xMin] && $inside}]}
+          east {set ok [expr {[$box xMax] == [$die xMax] && $inside}]}
+          south {set ok [expr {[$box yMin] == [$die yMin]}]}
+          default {set ok 0}
+        }
+        if {!$ok} {
+          lappend off_side $name
+        }
+      }
+    }
+    if {!$placed} {
+      lappend off_side $name
+    }
+  }
+  check "pin sides" {[llength $off_side] == 0} \
+    "[join [lmap {side count} $sides {format "%d %s" $count $side}] {, }], [llength $off_side] off their side [lrange $off_side 0 4]"
+  check "pin layers" {[llength $above] == 0} "[llength $above] above $settings(MAX_ROUTING_LAYER) [lrange $above 0 4]"
+
+  # Hold signal wires, special wires and route guides to the routing layers
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set high_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layers {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $iterator begin $wire
+      while {[$iterator getNextPath $path]} {
+        lappend layers [$path cget -layer]
+        while {[$iterator getNextShape $shape]} {
+          lappend layers [$shape cget -layer]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        lappend layers [$box getTechLayer]
+      }
+    }
+    foreach guide [$net getGuides] {
+      lappend layers [$guide getLayer]
+    }
+    foreach layer $layers {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > [layer_level $settings(MAX_ROUTING_LAYER)]} {
+        lappend high_nets [$net getName]
+        break
+      }
+    }
+  }
+  check "signal wire layers" {[llength $high_nets] == 0} \
+    "[llength $high_nets] signal nets above $settings(MAX_ROUTING_LAYER) [lrange $high_nets 0 4]"
+
+  # Hold every instance placed
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+  check "placement" {$unplaced == 0} "$unplaced unplaced instances"
+  finish
+}
+
+# Hold the tile to its floorplan and scan targets
 set top_level [layer_level M6]
 
 # Hold the settings to the targets
@@ -228,9 +485,4 @@ check "chains" {[llength $broken] == 0 && [dict size $visited] == [llength $scan
   "[dict size $visited] of [llength $scan_flops] scan flops on chains, broken: [expr {[llength $broken] ? $broken : {none}}]"
 check "chain balance" {$longest - $shortest <= 2} "$shortest to $longest flops"
 
-if {$failures} {
-  puts "check: $failures FAILED"
-  exit 1
-}
-puts "check: all passed"
-exit 0
+finish

@@ -1,0 +1,96 @@
+# Back-end stage helpers
+
+source $::env(FLOW)/platform.tcl
+source $::env(FLOW)/extract.tcl
+set reports $::env(BUILD)/reports
+
+# Load a checkpoint with the platform's settings
+# Clock wires are estimated on the tree's own layer, because the platform's figure is 2.7 times M5's resistance.
+proc load_stage {name} {
+  read_db $::env(BUILD)/$name.odb
+  apply_platform_settings
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_ROUTING_LAYERS)
+}
+
+# Read the constraints against the built tree
+# The SDC counts port budgets from the mean clock arrival only once it sees ::clock_tree_built.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# Summarize timing, the clock tree and the area of a stage
+proc report_stage {stage} {
+  global reports
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set summary [open $reports/$stage.txt w]
+
+  # Time setup at SS and hold at FF
+  set lines {}
+  lappend lines [format "%s setup at SS: WNS %.3f ns, TNS %.3f ns" $stage \
+    [expr {1e9 * [sta::worst_slack_scene SS max]}] \
+    [expr {1e9 * [sta::total_negative_slack_scene_cmd SS max]}]]
+  lappend lines [format "%s hold at FF: WNS %.3f ns, TNS %.3f ns" $stage \
+    [expr {1e9 * [sta::worst_slack_scene FF min]}] \
+    [expr {1e9 * [sta::total_negative_slack_scene_cmd FF min]}]]
+  lappend lines [format "%s failing endpoints: %d setup, %d hold" $stage \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+
+  # Measure register clock arrivals at each corner
+  lassign [::clock_arrival::measure $::env(CLOCK_PORT)] name pins means
+  foreach corner [dict keys $means] {
+    set arrivals {}
+    dict for {pin corners} $pins {
+      lappend arrivals [dict get $corners $corner]
+    }
+    lappend lines [format "%s clock at %s: insertion mean %.1f ps, earliest %.1f ps, latest %.1f ps over %d registers" \
+      $stage $corner [expr {1e12 * [dict get $means $corner]}] \
+      [expr {1e12 * [tcl::mathfunc::min {*}$arrivals]}] \
+      [expr {1e12 * [tcl::mathfunc::max {*}$arrivals]}] [llength $arrivals]]
+  }
+
+  # Count cell area and utilization, taps and fill aside
+  set cell_area 0.0
+  set tap_area 0.0
+  set buffers 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    switch -glob [$master getName] {
+      FILLER* - DECAP* {continue}
+      TAPCELL* {set tap_area [expr {$tap_area + $area}]}
+      default {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+      }
+    }
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      incr buffers
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  lappend lines [format "%s area: %d cells, %.1f um2 of cells, %.1f%% utilization with taps, %d clock tree cells" \
+    $stage $cells $cell_area [expr {100.0 * ($cell_area + $tap_area) / $core_area}] $buffers]
+
+  foreach line $lines {
+    puts $line
+    puts $summary $line
+  }
+  close $summary
+
+  # Write the worst paths, skew and electrical checks
+  set paths $reports/${stage}_timing.rpt
+  report_checks -path_delay max -corner SS -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $paths
+  report_checks -path_delay min -corner FF -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $paths
+  report_clock_skew -setup -digits 1 >> $paths
+  report_clock_skew -hold -digits 1 >> $paths
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+}

@@ -1,0 +1,32 @@
+# Clock tree synthesis
+
+source $::env(FLOW)/backend.tcl
+load_stage 5_4_place
+read_sdc $::env(SDC_FILE)
+
+# Build the tree from the root gate down through the entry gates, with as many levels on every branch
+# Timing repair inside the builder is left out, because port budgets must first follow the tree.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+report_cts -out_file $reports/cts.rpt
+
+# Legalize the tree's buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again, so that port budgets count from the tree's mean arrival
+read_constraints
+report_stage cts_built
+
+# Repair setup and hold at both corners with margins for extraction and the level above
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) \
+  -repair_tns 100 -verbose
+
+# Legalize the repairs and check
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage cts
+write_db $::env(BUILD)/6_1_cts.odb

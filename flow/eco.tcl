@@ -1,0 +1,135 @@
+# Timing ECO on the routed database
+
+source $::env(FLOW)/backend.tcl
+load_stage 6_4_fill
+set block [ord::get_db_block]
+
+# Read sign-off's parasitics where they name exactly this database's nets, else extract
+proc spef_matches {file} {
+  global block
+  set names {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*NAME_MAP} $line]} {
+      return 0
+    }
+    if {[regexp {^\*D_NET (\S+)} $line -> name]} {
+      lappend names [string map {\\ {}} $name]
+    }
+  }
+  close $handle
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      incr routed
+    }
+  }
+  if {[llength $names] != $routed} {
+    return 0
+  }
+  foreach name $names {
+    if {[$block findNet $name] eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+set signoff_spef {}
+foreach corner {SS FF} {
+  set file $::env(ECO_PARASITICS)/$corner.spef
+  if {[file exists $file] && [spef_matches $file]} {
+    lappend signoff_spef $corner $file
+  }
+}
+if {[llength $signoff_spef] == 4} {
+  foreach {corner file} $signoff_spef {
+    puts "Reading sign-off parasitics $file"
+    read_spef -corner $corner $file
+  }
+} else {
+  puts "Sign-off parasitics are missing or belong to another database; extracting"
+  extract_routed
+}
+read_constraints
+report_stage eco_initial
+
+# Note each net's pins with their cells' master and place
+proc net_pins {} {
+  global block
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set before [net_pins]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair setup and hold against the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
+  -repair_tns 100 -verbose
+report_stage eco
+
+# Legalize with every untouched cell locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Unroute every net whose pins changed or moved, then route those again
+set changed 0
+dict for {name pins} [net_pins] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "ECO: $changed nets changed"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+if {$changed} {
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set markers 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set file [open $reports/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+  }
+  puts "Router markers after the ECO: $markers"
+  if {$markers} {
+    error "the ECO's routing left $markers markers"
+  }
+}
+
+# Fill the rows again and tie every cell to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(BUILD)/6_5_eco.odb
