@@ -76,6 +76,16 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - n/a
      - n/a
      - 17,177 own cells
+   * - :doc:`top_cts_trial`
+     - 84cf4cb
+     - tmu_top
+     - clock tree, failed in hold repair
+     - -0.428
+     - not recorded
+     - -0.315
+     - n/a
+     - n/a
+     - 3,861 hold buffers added
 
 .. toctree::
    :hidden:
@@ -84,3 +94,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    tile_size
    tile_place
    top_place
+   top_cts_trial

@@ -23,18 +23,20 @@ Figures come from commit e003517 and later runs on it, named in `runs/`. The des
 | SLVT share | at most 32% of cells | 0% (tile and top, placed) | same |
 | Line and branch coverage | 90% each | 100% and 100% with the fault bench (99.0% and 96.4% by the main bench alone) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Core-clock skew | 100 ps | not measured, no clock tree yet | |
+| Core-clock skew | 100 ps | not met: the first trial tree spread arrivals from about 300 to 750 ps at SS | runs/top_cts_trial.rst |
 | Static IR drop | 3% at 1.25 times the higher load | not measured | |
 | Idle power | 15% of full load | not measured | |
-| Scan | 72 chains, longest within 3% of the mean | tile: 9 chains of 865 or 866; top chains not yet joined to the tiles | |
-| MBIST on the final netlist | passes | passes on the RTL bench only | |
+| Scan | 72 chains, longest within 3% of the mean | 72 chains of 895 or 896 flops through the tiles, longest 0.07% over the mean, 87 lockup latches; shift simulated through all 72 on the placed netlist | `make checks`, placed netlist |
+| MBIST on the final netlist | passes | passes through the TAP on the placed netlist, and reports a stuck cell at the right macro and address | `make checks`, placed netlist |
 | Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage, mutants pass; early sign-off passes on both placed levels | |
 
 ## Status
 
 Closed: the specification, interface and review table (`doc/`), the protocol model check (`make model`), the RTL at full size, the self-checking bench with coverage and mutants, the constraints of every mode, and the flow of both levels through placement at 850 MHz.
 
-Open: clock trees, routing, GDS and the full sign-off of both levels; joining the top's chain segments to the tiles' chains with lockup latches; the project's own checks of skew, flat timing, IR, idle power, Vt mix, chain shift and MBIST on the final netlist, and the four-state reset simulation. Three mutants survive with reasons given in `doc/verification.rst`.
+Also closed: the four-state reset simulation, and the chain shift and MBIST simulations on the placed netlists (`make checks`), the joining of the top's chain segments to the tiles' chains with lockup latches, and the floorplan and chain checks of both placed levels.
+
+Open: the clock tree of the top, which needs the designed trunk of the plan instead of the stock builder (runs/top_cts_trial.rst); routing, GDS and the full sign-off of both levels; the chain shift and MBIST simulations on the final netlists; the project's own checks of skew, flat timing, IR, idle power and Vt mix on the final layout. Three mutants survive, for the reasons given in `doc/verification.rst`.
 
 ## Using the repository
 
@@ -47,6 +49,7 @@ The project needs the tools of this machine: `signoff` (the sign-off command, in
 | `make early` | Early sign-off (constraints and taps) of both placed levels |
 | `make bench` | Sign-off's lock, design and bench checks |
 | `make model` | The Murphi models of the matching protocol (about 4 minutes; not part of CI) |
+| `make checks` | Four-state reset simulation, chain shift and netlist MBIST simulations (about 5 minutes; not part of CI) |
 
 `build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met.
 
