@@ -13,3 +13,10 @@ scan_shift_sim:
 # March C- through the TAP on the top netlist, fault-free and with a stuck cell
 mbist_netlist_sim:
 	bash scripts/mbist_netlist_sim.sh
+
+# Share of SLVT cells over the unit, each tile counted eight times
+VT_TILE_NETLIST ?= $(firstword $(wildcard build/tmu_tile/6_final.v) build/checks/mbist_netlist/tmu_tile_5_4_place.v)
+VT_TOP_NETLIST ?= $(firstword $(wildcard build/tmu_top/6_final.v) build/checks/mbist_netlist/tmu_top_5_4_place.v)
+.PHONY: vt_mix
+vt_mix:
+	python3 scripts/check_vt.py $(VT_TILE_NETLIST) 8 $(VT_TOP_NETLIST) 1
