@@ -86,6 +86,16 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - n/a
      - n/a
      - 3,861 hold buffers added
+   * - :doc:`tile_backend`
+     - 84cf4cb
+     - tmu_tile
+     - global route (detailed route running)
+     - -0.109
+     - -33.8
+     - -0.005
+     - 0
+     - 4,350 router markers after the second pass
+     - 5,379 um2 (30,232 cells)
 
 .. toctree::
    :hidden:
@@ -95,3 +105,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    tile_place
    top_place
    top_cts_trial
+   tile_backend
