@@ -30,7 +30,7 @@ include protocol/model.mk
 # Checks that sign-off does not make
 include scripts/checks.mk
 
-checks: reset_xsim scan_shift_sim mbist_netlist_sim vt_mix
+checks: reset_xsim scan_shift_sim mbist_netlist_sim vt_mix flat_timing clock_skew
 
 # Specification checks of the RTL and bench
 bench:

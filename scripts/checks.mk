@@ -20,3 +20,12 @@ VT_TOP_NETLIST ?= $(firstword $(wildcard build/tmu_top/6_final.v) build/checks/m
 .PHONY: vt_mix
 vt_mix:
 	python3 scripts/check_vt.py $(VT_TILE_NETLIST) 8 $(VT_TOP_NETLIST) 1
+
+# Flat timing of the unit with the tiles as hierarchy, every mode at SS and FF
+.PHONY: flat_timing clock_skew
+flat_timing:
+	sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
+
+# Core-clock skew over every register of the unit, flat, from the built trees
+clock_skew:
+	FLAT_CHECK=skew sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
