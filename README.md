@@ -23,6 +23,7 @@ Figures come from commit e003517 and later runs on it, named in `runs/`. The des
 | SLVT share | at most 32% of cells | 0% (tile and top, placed) | same |
 | Line and branch coverage | 90% each | 100% and 100% with the fault bench (99.0% and 96.4% by the main bench alone) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Flat timing of the unit | no negative slack in any mode | placed netlists, ideal clocks: setup +79 ps at SS, hold -4.5 ps at FF on the two reset inputs | `make flat_timing` |
 | Core-clock skew | 100 ps | not met: the first trial tree spread arrivals from about 300 to 750 ps at SS | runs/top_cts_trial.rst |
 | Static IR drop | 3% at 1.25 times the higher load | not measured | |
 | Idle power | 15% of full load | not measured | |
@@ -49,9 +50,9 @@ The project needs the tools of this machine: `signoff` (the sign-off command, in
 | `make early` | Early sign-off (constraints and taps) of both placed levels |
 | `make bench` | Sign-off's lock, design and bench checks |
 | `make model` | The Murphi models of the matching protocol (about 4 minutes; not part of CI) |
-| `make checks` | Four-state reset simulation, chain shift and netlist MBIST simulations (about 5 minutes; not part of CI) |
+| `make checks` | Four-state reset simulation, chain shift and netlist MBIST simulations, Vt mix, flat timing and clock skew (about 10 minutes; not part of CI) |
 
-`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met.
+`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met. The back-end stages (`make -f flow/flow.mk LEVEL=tmu_tile gds`) run the clock tree, routing, fill, an ECO round, the final views and the GDS; they are not part of `make tile` or CI yet.
 
 ## Layout
 
