@@ -113,7 +113,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - ``s_axil_phase`` seemed to have only 201 ps after the insertion delay of the tree.
      - Medium
      - None to the plan. Port budgets count from the mean clock arrival, so the insertion delay cancels and 201 ps remain for the clock-to-output and the buffer, provided the phase register is clocked within the window of the clock check around the mean.
-     - Sign-off timing of every mode after the clock tree, not run yet
+     - Run "Top placement": +1.1 ps at placement with ideal clocks, +0.5 ps after the chains were joined. Sign-off timing of every mode after the clock tree decides it, not run yet
    * - S5
      - Two capture pulses never test a path inside the AXI4-Lite slave, which takes every second ``clk`` edge.
      - Medium
