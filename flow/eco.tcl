@@ -112,7 +112,9 @@ dict for {name pins} [net_pins] {
   }
 }
 puts "ECO: $changed nets changed"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# Let the incremental route end with a few congested cells, because the detailed router below
+# is held to zero markers and settles them
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 if {$changed} {
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   set markers 0
