@@ -53,6 +53,13 @@ if {[llength $signoff_spef] == 4} {
 read_constraints
 report_stage eco_initial
 
+# Pass the routed database on unchanged where the level turns the repair off
+if {$::env(ECO_REPAIR) == 0} {
+  puts "ECO: repair is off for this level, the routed database is passed on unchanged"
+  write_db $::env(BUILD)/6_5_eco.odb
+  exit
+}
+
 # Note each net's pins with their cells' master and place
 proc net_pins {} {
   global block

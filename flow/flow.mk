@@ -194,6 +194,7 @@ export SETUP_MARGIN_PS ?= 10
 export HOLD_MARGIN_PS ?= 8
 export GROUTE_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
 export FILL_CELLS ?= $(foreach vt,$(SYNTH_VT),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+export ECO_REPAIR ?= 1
 export ECO_SETUP_MARGIN_PS ?= 0
 export ECO_HOLD_MARGIN_PS ?= 4
 export ECO_PARASITICS ?= build/signoff/$(LEVEL)/parasitics
@@ -238,7 +239,7 @@ $(BUILD)/6_4_fill.odb: $(BUILD)/6_3_route.odb FORCE
 # The ECO reads sign-off's parasitics when a run has left them, so it runs again after each sign-off run
 $(BUILD)/6_5_eco.odb: $(BUILD)/6_4_fill.odb FORCE
 	$(call stage,eco,$(FLOW)/eco.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS) $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef), \
-	  $(CTS_SETTINGS) FILL_CELLS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS, \
+	  $(CTS_SETTINGS) FILL_CELLS ECO_REPAIR ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS, \
 	  $(OPENROAD_RUN) $(FLOW)/eco.tcl)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_5_eco.odb FORCE
