@@ -48,7 +48,16 @@
     "seconds": 10,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=match",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=resets",
+      "+test=tap",
+      "+test=mbist",
+      "+test=mbist_abort",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,6 +4,14 @@ source $::env(FLOW)/backend.tcl
 load_stage 6_4_fill
 set block [ord::get_db_block]
 
+# Pass the routed database on unchanged where the level turns the repair off
+# It is written before any extraction, because extract_parasitics drops the router's patch wires.
+if {$::env(ECO_REPAIR) == 0} {
+  puts "ECO: repair is off for this level, the routed database is passed on unchanged"
+  write_db $::env(BUILD)/6_5_eco.odb
+  exit
+}
+
 # Read sign-off's parasitics where they name exactly this database's nets, else extract
 proc spef_matches {file} {
   global block
@@ -53,12 +61,6 @@ if {[llength $signoff_spef] == 4} {
 read_constraints
 report_stage eco_initial
 
-# Pass the routed database on unchanged where the level turns the repair off
-if {$::env(ECO_REPAIR) == 0} {
-  puts "ECO: repair is off for this level, the routed database is passed on unchanged"
-  write_db $::env(BUILD)/6_5_eco.odb
-  exit
-}
 
 # Note each net's pins with their cells' master and place
 proc net_pins {} {
