@@ -87,14 +87,14 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - n/a
      - 3,861 hold buffers added
    * - :doc:`tile_backend`
-     - 84cf4cb
+     - 352ea72
      - tmu_tile
-     - global route (detailed route running)
-     - -0.109
-     - -33.8
-     - -0.005
+     - GDS and full sign-off
+     - -0.084 (sign-off)
+     - -0.084
+     - -0.006 (sign-off)
      - 0
-     - 4,350 router markers after the second pass
+     - 0 markers, DRC and LVS pass
      - 5,379 um2 (30,232 cells)
 
 .. toctree::

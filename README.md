@@ -8,7 +8,7 @@ Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC 
 
 ## Targets and results
 
-Figures come from commit e003517 and later runs on it, named in `runs/`. The design is **not signed off**: only the function checks of sign-off have passed, and both levels are placed but not routed.
+Placement figures come from commit e003517, the tile's routed figures and sign-off from commit 352ea72, each from the run named in `runs/`. The design is **not signed off**. The tile is routed to GDS and its full sign-off run passes 22 checks (DRC, LVS, routing, equivalence, crossings, IR among them) and fails five, listed in `signoff/pending`. The top is placed but its clock tree is not built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -16,6 +16,9 @@ Figures come from commit e003517 and later runs on it, named in `runs/`. The des
 | Core clock, setup at SS, tile | 1.176 ns | WNS +0.001 ns at placement, ideal clocks | runs/tile_place.rst |
 | Core clock, setup at SS, top | 1.176 ns | WNS +0.001 ns at placement, ideal clocks | runs/top_place.rst |
 | Hold at FF | 0 | +0.002 ns tile, +0.007 ns top, at placement | same |
+| Tile, routed, sign-off timing | no negative slack | setup -0.084 ns (root clock gate enable), hold -0.006 ns (19 scan paths) | runs/tile_backend.rst |
+| Tile DRC, LVS, routing | clean | clean | runs/tile_backend.rst |
+| Tile IR drop | 0.6% of the 2.4% budget | 0.17% on the workload (not yet at the capture load) | runs/tile_backend.rst |
 | Tile size | 23,000 cells planned, 46,000 ceiling | 23,148 at synthesis (48 entries) | runs/tile_size.rst |
 | Top's own size | 16,000 cells planned, 32,000 ceiling | 15,105 at synthesis | runs/tile_size.rst |
 | Tile utilization | 58% | 59.1% placed | runs/tile_place.rst |
@@ -24,7 +27,7 @@ Figures come from commit e003517 and later runs on it, named in `runs/`. The des
 | Line and branch coverage | 90% each | 100% and 100% with the fault bench (99.0% and 96.4% by the main bench alone) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Flat timing of the unit | no negative slack in any mode | placed netlists, ideal clocks: setup +79 ps at SS, hold -4.5 ps at FF on the two reset inputs | `make flat_timing` |
-| Core-clock skew | 100 ps | not met: the first trial tree spread arrivals from about 300 to 750 ps at SS | runs/top_cts_trial.rst |
+| Core-clock skew | 100 ps | tile alone 75 ps (sign-off); unit not met, the first trial top tree spread arrivals from about 300 to 750 ps at SS | runs/tile_backend.rst, runs/top_cts_trial.rst |
 | Static IR drop | 3% at 1.25 times the higher load | not measured | |
 | Idle power | 15% of full load | not measured | |
 | Scan | 72 chains, longest within 3% of the mean | 72 chains of 895 or 896 flops through the tiles, longest 0.07% over the mean, 87 lockup latches; shift simulated through all 72 on the placed netlist | `make checks`, placed netlist |
@@ -37,7 +40,7 @@ Closed: the specification, interface and review table (`doc/`), the protocol mod
 
 Also closed: the four-state reset simulation, and the chain shift and MBIST simulations on the placed netlists (`make checks`), the joining of the top's chain segments to the tiles' chains with lockup latches, and the floorplan and chain checks of both placed levels.
 
-Open: the clock tree of the top, which needs the designed trunk of the plan instead of the stock builder (runs/top_cts_trial.rst); routing, GDS and the full sign-off of both levels; the chain shift and MBIST simulations on the final netlists; the project's own checks of skew, flat timing, IR, idle power and Vt mix on the final layout. Three mutants survive, for the reasons given in `doc/verification.rst`.
+Open: the tile's sign-off misses in `signoff/pending` (the root gate's enable path, hold on scan paths while the ECO's incremental route is broken, the scan-enable slew, one port register 0.06 ps outside the skew window, the tile's own mutant draw); the clock tree of the top, which needs the designed trunk of the plan instead of the stock builder (runs/top_cts_trial.rst); routing, GDS and the full sign-off of the top; the chain shift and MBIST simulations on the final netlists; the project's own checks of skew, flat timing, IR, idle power and Vt mix on the final layout. Three mutants survive, for the reasons given in `doc/verification.rst`.
 
 ## Using the repository
 
