@@ -1,4 +1,4 @@
-# Back-end stage helpers
+# Back-end stage procedures
 
 source $::env(FLOW)/platform.tcl
 source $::env(FLOW)/extract.tcl
