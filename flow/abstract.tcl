@@ -34,6 +34,10 @@ if {[$clock_net getWire] ne "NULL"} {
   # Time the model on the written wires, because OpenSTA gives the extractor's own figures about
   # 25% less clock insertion than the same wires read back from the SPEF (282 against 371 ps at SS)
   read_spef $build/${design}_$corner.spef
+} elseif {[llength [$clock_net getGuides]]} {
+  # A globally routed level is timed on its routes' layers: estimated on M5 from the placement alone, the
+  # tile's clock insertion read 247 ps at SS against 343 ps on its global routes
+  estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   estimate_parasitics -placement
@@ -53,3 +57,26 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
   puts "Wrote $build/$design.lef"
 }
+
+# Report the level's own clock insertion at this corner, as the model times it, for the level above,
+# which balances its trunks against it on its routed wires; a level without its tree has none
+set file [open $build/${design}_${corner}_clock.txt w]
+if {![string match 6_* $::env(ABSTRACT_SOURCE)]} {
+  puts $file "abstract clock at $corner: ideal, no tree in $::env(ABSTRACT_SOURCE)"
+  close $file
+  exit
+}
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  lappend arrivals [expr {($early + $late) / 2.0}]
+}
+puts $file [format "abstract clock at %s: insertion mean %.1f ps, earliest %.1f ps, latest %.1f ps over %d registers" \
+  $corner [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
+  [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+close $file
+puts "Wrote $build/${design}_${corner}_clock.txt"

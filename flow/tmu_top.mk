@@ -81,7 +81,7 @@ export PLACE_DENSITY = 0.60
 # Clock tree: the top's registers on a tree of BUFx12f built by the builder, with wires estimated on M5 and
 # routed on M4 to M7, clock gates copied for each column and group of registers they serve, and the SRAMs hung on its leaves; the
 # tiles on a trunk of their own from the pin at the south end of the central gap, delayed against the
-# registers by the tile's own insertion, estimated as the top's is
+# registers by the routed tile's own insertion, as its views time it
 CTS_SCRIPT = $(FLOW)/top_cts.tcl
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_R
@@ -97,7 +97,6 @@ export CLOCK_GATE_SIZE = ICGx4_ASAP7_75t_R
 export CLUSTER_SIZE = 16
 export CLUSTER_SPAN_UM = 25
 export LEAF_DELAY_BUFFER = BUFx12f_ASAP7_75t_R
-export TILE_CLOCK_REPORT = $(TILE_BUILD)/reports/cts.txt
 export TRUNK_MAX_DELAY_CELLS = 40
 export OTHER_CLOCK_PORTS = jtag_tck
 export DIVIDED_CLOCKS = axil_clk
@@ -105,6 +104,10 @@ export TRUNK_TOLERANCE_PS = 12
 # Longest wire that the repair after the tree leaves unbuffered: routed wires on M2 and M3 have 36 to 46 ohm/um,
 # and unbuffered nets of several hundred microns came out of routing with slews up to 3.5 ns
 export MAX_WIRE_UM = 80
+# The tile's own insertion at SS and FF, from its routed views (abstract.tcl)
+export TILE_CLOCK_SS = $(TILE_BUILD)/tmu_tile_SS_clock.txt
+export TILE_CLOCK_FF = $(TILE_BUILD)/tmu_tile_FF_clock.txt
+export TILE_CLOCK_REPORT = $(TILE_CLOCK_SS) $(TILE_CLOCK_FF)
 CTS_INPUTS = $(TILE_CLOCK_REPORT) $(FLOW)/top_cts_repair.tcl $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl
 CTS_LEVEL_SETTINGS = MAX_WIRE_UM TILE_MASTER SRAM_CLOCK_PIN SRAM_LEF CLOCK_GATE_MASTER CLOCK_GATE_KEEP CLONE_MIN_SINKS GATE_MAX_SINKS CLOCK_GATE_SIZE CLUSTER_SIZE CLUSTER_SPAN_UM \
   TILE_CLOCK_REPORT TRUNK_MAX_DELAY_CELLS TRUNK_TOLERANCE_PS OTHER_CLOCK_PORTS DIVIDED_CLOCKS
@@ -127,11 +130,17 @@ GROUTE_LEVEL_SETTINGS = GROUTE_ITERATIONS
 # at SS, then setup at SS, and every mode timed again at both corners
 export ECO_REPAIR = 1
 ECO_SCRIPT = $(FLOW)/top_eco.tcl
-ECO_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl
+# The clock round balances the top's gate groups and trunks against the routed tile's own insertion, as its
+# views time it, with chains of at most ECO_CLOCK_MAX_CELLS small delay cells ahead of a gate, and the unit's
+# skew held within ECO_SKEW_TARGET_PS where a trunk chain can
+export ECO_CLOCK_MAX_CELLS = 6
+export ECO_GATE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_SKEW_TARGET_PS = 80
+ECO_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/top_eco_balance.tcl $(FLOW)/top_eco_clock.tcl $(TILE_CLOCK_REPORT)
 export ECO_PASSES = 1
 export ECO_MODES = func shift capture mbist
 export ECO_SETUP_MODES = func capture mbist
-ECO_LEVEL_SETTINGS = ECO_PASSES ECO_MODES ECO_SETUP_MODES
+ECO_LEVEL_SETTINGS = ECO_PASSES ECO_MODES ECO_SETUP_MODES ECO_CLOCK_MAX_CELLS ECO_GATE_DELAY_BUFFER ECO_SKEW_TARGET_PS
 
 # Views of the tile and SRAMs for the stream; the kit ships the SRAM without a layout
 LEVEL_LEFS = $(TILE_LEF) $(SRAM_LEF)

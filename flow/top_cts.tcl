@@ -442,15 +442,17 @@ balance_early_leaves $::env(LEAF_LEAD_PS) $::env(LEAF_DELAY_BUFFER) 14
 # The registers of the divided clocks are balanced against the core clock's mean in the repair's
 # SS session, because with both corners loaded their arrival at SS comes out about 210 ps early
 
-# Read the tile's own insertion, estimated as the top's is
+# Read the routed tile's own insertion at each corner, as its views time it
 set tile_insertion {}
-set file [open $::env(TILE_CLOCK_REPORT)]
-foreach line [split [read $file] \n] {
-  if {[regexp {clock at (\S+): insertion mean (\S+) ps} $line -> corner value]} {
-    dict set tile_insertion $corner [expr {$value * 1e-12}]
+foreach name $::env(TILE_CLOCK_REPORT) {
+  set file [open $name]
+  foreach line [split [read $file] \n] {
+    if {[regexp {clock at (\S+): insertion mean (\S+) ps} $line -> corner value]} {
+      dict set tile_insertion $corner [expr {$value * 1e-12}]
+    }
   }
+  close $file
 }
-close $file
 if {![dict exists $tile_insertion SS] || ![dict exists $tile_insertion FF]} {
   error "$::env(TILE_CLOCK_REPORT) gives no insertion at SS and FF"
 }

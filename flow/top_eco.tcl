@@ -9,8 +9,30 @@ set parasitics $build/6_5_eco_parasitics.txt
 set ::env(REPAIR_SETUP_MARGIN_PS) $::env(ECO_SETUP_MARGIN_PS)
 set ::env(REPAIR_HOLD_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS)
 
+# Clock round: balance the gate groups and the trunks on the routed wires, route the chains, and extract
+# At CTS the top's tree is balanced on estimated wires; routed, its registers came out 46 ps after the
+# tiles' at FF, and the gates farthest from one column's tap 50 ps after the others (runs, "Top clock
+# balance on routed wires"). The repair below then times the balanced tree on its own extraction.
+set ::env(REPAIR_SPEF) ""
+repair_session prepare SS $constraints/func.sdc 6_4_fill 6_5_eco_clock placement
+repair_session measure FF $constraints/func.sdc 6_5_eco_clock {} $parasitics
+repair_session clock SS $constraints/func.sdc 6_5_eco_clock 6_5_eco_clock $parasitics
+set file [open $build/6_5_eco_clock_cells.txt]
+set clock_cells [string trim [read $file]]
+close $file
+set source 6_4_fill
+if {$clock_cells > 0} {
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW)/top_eco_clock.tcl \
+      >& $build/logs/eco_clock.log} message]} {
+    error "the clock round's routing failed: $message, see $build/logs/eco_clock.log"
+  }
+  set ::env(REPAIR_SPEF) $build/6_5_eco_clocked.spef
+  set source 6_5_eco_clocked
+}
+puts "ECO clock round: $clock_cells delay cells, repair from $source"
+
 # Choose the parasitics, note the routed nets and cells, and take the fill out
-repair_session prepare SS $constraints/func.sdc 6_4_fill 6_5_eco_repair placement
+repair_session prepare SS $constraints/func.sdc $source 6_5_eco_repair placement
 
 # Balance the divided clock's registers against the core registers on the routed wires
 # On the routed wires the AXI4-Lite reset synchronizer was clocked 83 ps ahead of its input's reference
@@ -47,5 +69,4 @@ load_stage 6_5_eco_repair
 set block [ord::get_db_block]
 source $::env(FLOW)/eco_procs.tcl
 source $build/6_5_eco_before.tcl
-global_route -start_incremental
-finish_eco $before $masters $placed
+finish_eco_kept $before $masters $placed 6_5_eco 1

@@ -21,3 +21,27 @@ proc repair_session {step corner sdc input output parasitics {report {}}} {
   puts [lindex $lines end]
   return [lindex $lines end]
 }
+
+# Route an ECO's changes and write the database as BUILD/output.odb, marking the stage's database whole
+# where mark is set
+# The routing reconnects a pin of each changed net, which a dont_touch cell refuses (ODB-0370), so the
+# tree's cells are freed for it and kept again before the database is written.
+proc finish_eco_kept {before masters placed output mark} {
+  set ::eco_kept [lmap inst [[ord::get_db_block] getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+  set ::eco_output $output
+  set ::eco_mark $mark
+  foreach inst $::eco_kept {
+    $inst setDoNotTouch 0
+  }
+  proc ::write_eco {} {
+    foreach inst $::eco_kept {
+      $inst setDoNotTouch 1
+    }
+    write_db $::env(BUILD)/$::eco_output.odb
+    if {$::eco_mark} {
+      close [open $::env(BUILD)/6_5_eco.written w]
+    }
+  }
+  global_route -start_incremental
+  finish_eco $before $masters $placed
+}

@@ -30,10 +30,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Choose the ECO's parasitics and note the nets and cells, ahead of its first change
 if {$step eq "prepare"} {
   source $::env(FLOW)/eco_procs.tcl
+  # The clock round's own extraction, where it has run, else sign-off's, else a new one
   set files {}
+  if {[info exists ::env(REPAIR_SPEF)] && $::env(REPAIR_SPEF) ne ""} {
+    set files [dict create SS $::env(REPAIR_SPEF) FF $::env(REPAIR_SPEF)]
+  }
+  set own [dict size $files]
   foreach name {SS FF} {
     set file $::env(ECO_PARASITICS)/$name.spef
-    if {[file exists $file] && [spef_matches $file]} {
+    if {!$own && [file exists $file] && [spef_matches $file]} {
       dict set files $name $file
     }
   }
@@ -136,6 +141,22 @@ proc balance_early_divided_leaves {lead_ps buffer rounds} {
 
 # Repair
 switch $step {
+  measure {
+    source $::env(FLOW)/top_eco_balance.tcl
+    set file [open $::env(BUILD)/6_5_eco_clock_$corner.txt w]
+    puts $file [clock_state]
+    close $file
+  }
+  clock {
+    if {$corner ne "SS"} {
+      error "the clock is balanced in the SS session, from the FF state measured before"
+    }
+    source $::env(FLOW)/top_eco_balance.tcl
+    set inserted [balance_clock $::env(ECO_CLOCK_MAX_CELLS)]
+    set file [open $::env(BUILD)/6_5_eco_clock_cells.txt w]
+    puts $file $inserted
+    close $file
+  }
   balance {
     if {$corner ne "SS"} {
       error "the divided clocks are balanced at SS"
@@ -169,7 +190,8 @@ puts [format "REPAIR %s %s %s: setup WNS %.1f ps, TNS %.1f ps, %d failing; hold 
   [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] [sta::endpoint_violation_count max] \
   [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
   [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}] [sta::endpoint_violation_count min]]
-if {$step eq "report"} {
+if {$step eq "measure"} {
+} elseif {$step eq "report"} {
   set file $::env(REPAIR_REPORT)
   report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap} -digits 3 > $file
   report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap} -digits 3 >> $file
