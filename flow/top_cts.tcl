@@ -126,8 +126,36 @@ detailed_placement
 # to a tap at each column. A tile tap feeds the clock pins of its column's two tiles across the spine, and
 # a register tap the column's clock gates, free-running registers and SRAMs.
 set trunk_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
+
+# Keep a trunk buffer off the macros: a place on a macro or its keep-out moves to the keep-out's edge on
+# the side of the trunk's start, so that the trunk does not run past its taps and back
+# The east buffers' midpoint between columns 2 and 3 fell on the SRAM pair there; legalized east of it,
+# the trunk to column 2 ran 120 um east and 69 um back, and column 2's gates were clocked 40 ps late.
+proc clear_of_macros {x y} {
+  global block port_x
+  lassign $::env(MACRO_HALO_UM) halo_x halo_y
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x_low [expr {[um [$box xMin]] - $halo_x}]
+      set x_high [expr {[um [$box xMax]] + $halo_x}]
+      if {$x > $x_low - 1.0 && $x < $x_high && $y > [um [$box yMin]] - $halo_y && $y < [um [$box yMax]] + $halo_y} {
+        set x [expr {$port_x < $x ? $x_low - 1.0 : $x_high}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
 proc trunk_buffer {name x y input} {
   global block trunk_master
+  set x [clear_of_macros $x $y]
   set inst [odb::dbInst_create $block $trunk_master $name]
   [$inst findITerm A] connect $input
   set net [odb::dbNet_create $block ${name}_out]
