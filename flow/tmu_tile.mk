@@ -71,8 +71,10 @@ GROUTE_LEVEL_SETTINGS = REPAIR_SLEW_MARGIN
 # Fill with plain fillers of each Vt, because decap cells added after routing can break spacing to wires
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
-# ECO on extracted wires, off: the routed tile meets timing, and the repair of the scan-enable slew
-# inserts buffers whose routing stopped with DRT-1231; the top is built on the views of the unrepaired tile
-export ECO_REPAIR = 0
+# ECO on extracted wires: the rebuilt tile's routing left scan_in[2] 10 ps short of hold at SS and 6 ps
+# at FF in sign-off, so the ECO repairs hold with a margin for the difference between the flow's timing
+# with both corners loaded and sign-off's (the ECO's routing unroutes a net whose pin loses its access
+# points, which stopped a slew repair of this level with DRT-1231 before)
+export ECO_REPAIR = 1
 export ECO_SETUP_MARGIN_PS = 0
-export ECO_HOLD_MARGIN_PS = 0
+export ECO_HOLD_MARGIN_PS = 15
