@@ -211,13 +211,44 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    * - :doc:`tile_rebuild`
      - bb46394
      - tmu_tile
-     - global route (detailed route under way)
+     - global route
      - +0.019
      - 0
      - +0.004
      - 0
      - not run
      - 5,330 um2 (29,494 cells)
+   * - :doc:`tile_rebuild` detailed route and sign-off
+     - flow of bb46394, signed off at 475a7dc
+     - tmu_tile
+     - sign-off (DRC did not finish)
+     - +0.006
+     - not recorded
+     - -0.006 (sign-off -0.0098 at SS)
+     - 0
+     - not finished
+     - not recorded
+
+   * - :doc:`top_clock_balance` clock round on the trial
+     - d683cff
+     - tmu_top
+     - ECO clock round on the trial's filled database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 419 delay cells, predicted skew 72.1 ps
+   * - :doc:`top_clock_balance` preview on the tile's global-route views
+     - d683cff
+     - tmu_top
+     - ECO (no GDS: views from global routes)
+     - -0.031 (s_axil_aresetn only)
+     - not recorded
+     - -0.0006 (-0.0045 at SS)
+     - not recorded
+     - not run
+     - 420 delay cells, predicted skew 98.5 ps
 
 .. toctree::
    :hidden:
@@ -239,3 +270,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    tile_view_check
    flat_scan_in
    tile_rebuild
+   top_clock_balance

@@ -56,7 +56,26 @@ The builder balances the registers on the root gate's own output against the ent
 
 Two attempts failed on the way. The builder's ``-delay_buffer_derate 0`` still inserted 18 delay buffers. Removing buffers by editing the database directly left OpenSTA with stale arrivals, so that a register read 10 ps late was 165 ps early in the next stage's report; the script now removes them with ``remove_buffers``, and a second session read the same arrival as the first (6.3 against 7.6 ps).
 
-Not run yet
------------
+Detailed route and sign-off of the rebuild
+-------------------------------------------
 
-The detailed route, the tile's sign-off, the flat skew and the idle power on the rebuilt tile, and the top on its views.
+The rebuild's detailed route took 8,643 s (2 h 24 min) on 10 threads, against 3 h 9 min for the tile of aee6319, and ended with no marker. The flow's final timing read setup +0.006 ns and hold -0.006 ns at FF. The abstract stage, timing the routed tile one corner a session without a driving cell on the clock port, wrote its insertion as 317.0 ps at SS, 224.5 ps at TT and 173.0 ps at FF (370.8, 195.8 ps at SS and FF for the tile of aee6319).
+
+The tile's sign-off (``signoff run signoff/tmu_tile.toml``) passed lock, placement, size, structure, design, LVS, equivalence, grid, crossings, routing, corners and power. It failed two checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reading
+     - Cause
+   * - electrical
+     - no slew violator
+     - the pending row for the old tile's scan-enable slew had nothing left to excuse, so sign-off marks the row as stale
+   * - slack
+     - hold -9.8 ps at SS, -6.7 ps at TT, -6.2 ps at FF, 1 to 3 endpoints in func, shift and capture
+     - ``scan_in[2]`` straight into the scan input of ``g_entry[10].u_entry.key[45]_reg``: an input port with no cell between it and the flop, which the flow's repair at the tree and at global route met with its 8 ps margin on estimated wires
+
+The slew fix of this rebuild therefore holds on the routed tile: the row for it is removed from the pending list. The hold miss is a margin on one port path after routing. The tile's ECO stage, off until now, repairs hold on the extracted wires with a 15 ps margin (``ECO_REPAIR = 1``, ``ECO_HOLD_MARGIN_PS = 15`` in ``flow/tmu_tile.mk``, commit d2d96d5). The tile is rebuilt from synthesis with it; the sign-off of that build is the next tile figure.
+
+The databases of this rebuild were not kept, so its figures above are as read at the time, and the next tile build starts from synthesis.

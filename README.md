@@ -8,7 +8,7 @@ Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC 
 
 ## Targets and results
 
-The design is **not signed off**. The last complete layout is the top's first one-corner trial (layout from the flow of c620eb7 on the tile of aee6319, signed off with the constraints of ca2cd4e, run "Top rebuild on one-corner repair, first trial"); tile figures come from the tile of aee6319 (run "Tile clock tree, routing and sign-off, first pass"). A rebuilt tile (flow of bb46394) was in detailed routing when these figures were written. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The last complete layout is the top's first one-corner trial (layout from the flow of c620eb7 on the tile of aee6319, signed off with the constraints of ca2cd4e, run "Top rebuild on one-corner repair, first trial"); tile figures come from the tile of aee6319 (run "Tile clock tree, routing and sign-off, first pass"). A rebuilt tile (flow of bb46394, run "Tile rebuild for routing time, slew, hold and idle power") routed in 2 h 24 min with no slew violator and passed every tile sign-off check that finished except slack (hold -9.8 ps at SS on one scan-input path); the tile is being built again with an ECO hold repair (d2d96d5), and the top on its views is the next run. Every miss stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,12 +48,14 @@ Open, each in `signoff/pending` with its figure:
 
 - The top's layout of the trial has 83 open nets and 12 supply pins on no net. Both are faults of the flow that the trial found, fixed since (the ECO routes globally again where a net has no guide and fails on an open net; balance buffers are tied before they are made dont_touch), and need the next top run.
 - The AXI4-Lite reset input misses setup by 62 ps, because its synchronizer is clocked 83 ps ahead of the input's reference on the routed wires; the ECO now balances the divided clock on the extracted wires. Five scan inputs in the steering unit miss hold by 4 ps at FF.
-- Slews on 37 top pins up to 0.366 ns at SS, and the old tile's scan-enable slew (0.375 ns), which the rebuilt tile's placement and global-route repair leave without violators.
+- Slews on 37 top pins up to 0.366 ns at SS. The old tile's scan-enable slew (0.375 ns) is closed: the rebuilt tile's sign-off found no slew violator.
+- The rebuilt tile's hold on `scan_in[2]` into an entry flop's scan input (-9.8 ps at SS, -6.2 ps at FF in sign-off), which the tile's ECO now repairs with a 15 ps margin.
 - Core-clock skew 128.8 ps at SS, from the top's registers, which arrive later and spread wider than the tiles'.
 - Idle power 19.9% with the old tiles. The rebuilt tile swaps its tree's delay chains for BUFx2 cut back to length, which the breakdown puts at about 0.9 mW of the 1.97 mW.
 - The tile's own grid reads 0.84% against its 0.75% share of the IR limit, inside a unit total that passes.
 - The tile's Liberty view reads early clock-to-output up to 45 ps later than flat timing at SS (`make view_check` fails); the tile's flow keeps 20 ps of hold at its result outputs for that.
-- The rebuilt tile (detailed routing, sign-off) and the top on its views, then the release.
+- The tile built with its ECO hold repair and its sign-off, the top on its views, then the release.
+- The kit has no layout for `fakeram_256x64`: the four SRAMs are black boxes in LVS and empty cells in the top's GDS, and the integrator merges the memory's layout into that cell (see the integration notes).
 
 Three top mutants and two tile mutants survive, for the reasons given in `doc/verification.rst`.
 
