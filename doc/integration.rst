@@ -8,7 +8,7 @@ Figures in this note come from the layout and the checks of commit aee6319, reco
 Hand-off views
 --------------
 
-``make views`` builds both levels to GDS and copies their views to ``build/views/``, one folder for each level.
+``make views`` builds both levels to GDS and copies their views to ``build/views/``, one folder for each level. ``make views-only`` writes the views again from the present build without running the layout.
 
 .. list-table::
    :header-rows: 1
@@ -38,14 +38,14 @@ Hand-off views
      - ``tmu_top``, ``tmu_tile``
      - ``LEVEL_chains.stil`` and ``LEVEL_chains.rst``, written by ``make chains``
 
-The top's GDS contains the tiles. ASAP7 has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. Each Liberty view is written in a session that holds only its own corner, because a session with several corners gives every view the slow clock-to-output and hides hold at your level.
+The top's GDS contains the tiles. ASAP7 has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. Each Liberty view is written in a session that holds only its own corner, because a session with several corners gives every view the slow clock-to-output. Note that a view still holds only the late clock-to-output of its corner, so it reads hold at the registers that capture the unit's outputs better than flat timing does. Keep a hold margin of your own at those registers (run "Tile view against flat timing").
 
 Outline
 -------
 
 The die is 407.376 by 243.000 um. Four tile columns of 92.286 um with three gaps of 10.044 um and a margin of 4.05 um on each side give its width. Two tile rows of 92.34 um around a 50.22 um spine, with the same margins, give its height. The north row is placed R0 and the south row MX, so every tile's pins face the spine, which runs from 96.39 to 146.61 um.
 
-The floorplan is being changed. The floorplan script now places the four SRAMs in two back-to-back pairs in the spine, macros 0 and 1 between tile columns 0 and 1 and macros 2 and 3 between columns 2 and 3, where the tiles' pin edges have no pins. In the routed layout of commit aee6319 they still stand in two pairs at the east end of the spine. The script derives the die from the tiles, the gaps and the spine height alone, so the outline does not change.
+The SRAM placement has changed since commit aee6319. The floorplan script now places the four SRAMs in two back-to-back pairs in the spine. Macros 0 and 1 stand between tile columns 2 and 3, where the tiles' pin edges have no pins, and macros 2 and 3 stand at the east end of the spine, beside the channel of the completion ports. In the routed layout of commit aee6319 both pairs still stand at the east end. The script derives the die from the tiles, the gaps and the spine height alone, so the outline does not change.
 
 The unit routes signals on M2 to M7 and its supplies up to M9. The LEF blocks every metal layer from M1 to M9 over the unit, up to 3.9 um from its north edge. Route none of your own wires over the unit.
 
@@ -105,9 +105,9 @@ Clocks
      - 40 ns (25 MHz) or longer
      - Asynchronous to ``clk``
 
-The unit balances its own tree from the ``clk`` pin, and the Liberty view of the top includes the insertion delay of that tree, so you can balance your own tree against it. The top's registers are clocked 619 to 762 ps after the pin at SS, with a mean of 665 ps (``make clock_skew``). The skew over the unit is 163.5 ps at SS and 127.9 ps at FF, against 100 ps, and stands open.
+The unit balances its own tree from the ``clk`` pin, and the Liberty view of the top includes the insertion delay of that tree, so you can balance your own tree against it. The top's registers are clocked 619 to 762 ps after the pin at SS, with a mean of 665 ps (``make clock_skew``). The skew over the unit is 163.5 ps at SS and 127.9 ps at FF against a limit of 100 ps, and it is an open item.
 
-``axil_clk`` never appears at a pin. Paths between ``clk`` and ``axil_clk`` are timed as synchronous paths. ``tck`` reaches the core only through two-flop synchronizers (the MBIST start bit and the TAP reset level, and the done bit on the way back), so it needs no phase relation to ``clk``.
+``axil_clk`` never appears at a pin. Paths between ``clk`` and ``axil_clk`` are timed as synchronous paths. ``tck`` needs no phase relation to ``clk``. The MBIST start bit and the TAP reset level reach the core through two-flop synchronizers, and ``test_mode`` changes only while the core is in reset. On the way back, done passes a two-flop synchronizer on ``jtag_tck``, and the MBIST result is captured as data qualified by it. The constraints bound each of these crossings to one ``clk`` period and check no hold on them.
 
 Register master and ``s_axil_phase``
 ------------------------------------
@@ -146,7 +146,7 @@ At power-up, assert all three resets with ``clk`` and ``jtag_tck`` running, then
 Port budgets
 ------------
 
-Each budget is the part of the period that lies outside the unit, counted from the mean clock arrival at the unit's registers, so the insertion delay of the tree cancels. The minimum delay outside is zero for every port. The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF. They take the mean arrival from a procedure of the sign-off installation (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), which your tools need to read them.
+Each budget is the part of the period that lies outside the unit, counted from the mean clock arrival at the unit's registers, so the insertion delay of the tree cancels. The minimum delay outside is zero for every port. The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF. The source constraints take the mean arrival from a procedure of the sign-off installation (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``). The SDC of the hand-off views needs no such procedure, because it counts every budget from the clock pin of the register whose arrival is nearest the mean (``-reference_pin``).
 
 .. list-table::
    :header-rows: 1
@@ -210,13 +210,13 @@ The static drop may be at most 3% of 0.7 V (21 mV) on each rail at 1.25 times th
      - Value
      - Run
    * - Static drop at 1.25 times the capture load, final databases of aee6319
-     - 2.69% (18.8 mV at tile 7, VSS), of which the top's grid 1.86% and the tile alone 0.84%
+     - 2.69% (18.8 mV at tile 7, VSS), of which the top's grid 1.86% and the tile alone 0.84% against its 0.75% share
      - ``make ir_drop`` at fba076c, run "Tile load model of the IR check"
    * - Static drop of the chosen grid on the placed top, at the placed capture load
      - 2.67% (18.7 mV), of which the top's grid 12.7 mV
      - Run "Top power grid for the IR limit"
 
-The capture load rose from 169.4 mW on the placed databases to 260.9 mW on the routed ones, almost all of it in the tiles' clock trees below their root gates (run "Power breakdown of the loads"). The check loads each tile at every crossing of a top strap with the tile's supply pins, in proportion to the tile's own current map, and reads above an analysis with the tile's cells in place. The tile's own grid reads 0.84% against its 0.75% share.
+The capture load rose from 169.4 mW on the placed databases to 260.9 mW on the routed ones, almost all of it in the tiles' clock trees below their root gates (run "Power breakdown of the loads"). The check loads each tile at every crossing of a top strap with the tile's supply pins, in proportion to the tile's own current map, and it reads a higher drop than an analysis with the tile's cells in place.
 
 Power is the standard-cell power at TT, measured on the final databases by ``make power_loads idle_power``. It leaves out the four macros, which the power and IR analyses count at 3 mW each, so plan for 12 mW more.
 
@@ -236,7 +236,7 @@ Power is the standard-cell power at TT, measured on the final databases by ``mak
      - Full tiles and no traffic
      - 1.81 mW, 18.9% of full load against 15%
 
-Of the 1.81 mW idle power, 0.89 mW was a chain of delay buffers in each tile's clock tree ahead of its ungated reset register, and 0.6 mW the top's trunks and cluster buffers (run "Power breakdown of the loads"). The tile's tree script now keeps only two BUFx2 of that chain, and the figures above come from the layout before that change.
+Of the 1.81 mW idle power, 0.89 mW was a chain of delay buffers in each tile's clock tree ahead of its ungated reset register, and 0.6 mW the top's trunks and cluster buffers (run "Power breakdown of the loads"). The tile's tree script now rebuilds that chain from BUFx2 and cuts it back until the registers behind it are within 10 ps of the mean arrival. The figures above come from the layout before that change.
 
 Test controller
 ---------------

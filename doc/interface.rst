@@ -428,7 +428,7 @@ Patterns for paths inside the AXI4-Lite engine, or from it into the register fil
 
 1. Enter test mode as in "Entering test mode", so that the TAP holds SCAN and ends in Run-Test/Idle.
 2. Raise ``scan_en`` with ``clk`` stopped, then release ``rst_n`` and ``s_axil_aresetn`` and hold both high through every load and capture. With ``s_axil_aresetn`` low the divider is held at 1 and ``axil_clk`` passes every pulse, and with ``rst_n`` low the core enters reset during the capture.
-3. Shift the pattern in (896 cycles, the longest chain). Besides the cells of the paths under test, load the cells in the table below.
+3. Shift the pattern in, with as many cycles as the longest chain has flops. Besides the cells of the paths under test, load the cells in the table below.
 4. Apply the AXI4-Lite inputs of the pattern and hold them through the capture.
 5. Stop ``clk``, lower ``scan_en`` and apply three ``clk`` pulses 1.176 ns apart. ``s_axil_phase`` is high before the first and third pulses and low before the second.
 6. Stop ``clk``, raise ``scan_en`` and shift the response out while the next pattern shifts in. The divider and phase registers read 0 after the capture, because they toggle at every pulse.
@@ -452,19 +452,19 @@ Patterns for paths inside the AXI4-Lite engine, or from it into the register fil
      - 1
      - Core reset released
 
-The chain definitions give each cell's chain, position and inversion. As an example, a read of ID loads ``read_ready`` = 1, ``request_valid`` = 0 and ``u_regs.response_valid`` = 0, and drives ``s_axil_arvalid`` = 1 with ``s_axil_araddr`` = 0x00 and ``s_axil_rready`` = 1. After the capture ``u_regs.response_valid`` = 1 and ``u_regs.response_data`` holds 0x7A3C_0100.
+The chain definitions give each cell's chain, position and inversion. As an example, a read of ID loads ``u_control.u_axil_slave.read_ready_reg`` = 1, ``u_control.u_axil_slave.request_valid_reg`` = 0 and ``u_control.u_regs.response_valid_reg`` = 0, and drives ``s_axil_arvalid`` = 1 with ``s_axil_araddr`` = 0x00 and ``s_axil_rready`` = 1. After the capture ``u_control.u_regs.response_valid_reg`` = 1, and the ``u_control.u_regs.response_data`` cells hold 0x7A3C_0100.
 
 Leaving test mode
 ~~~~~~~~~~~~~~~~~
 
-Test mode may change only while ``rst_n`` and ``s_axil_aresetn`` are asserted, and traffic may resume only after all three resets have been applied since the last change. The bench run ``+test=tap`` leaves test mode in these steps:
+Test mode may change only while ``rst_n`` and ``s_axil_aresetn`` are asserted, and traffic may resume only after all three resets have been applied since the last change. Leave test mode in these steps:
 
 1. Stop ``clk`` and lower ``scan_en``.
 2. Assert ``rst_n`` and ``s_axil_aresetn``, and run ``clk`` for 12 cycles.
 3. Reset the TAP, either with ``jtag_trst_n`` or with five rising edges of ``jtag_tck`` while ``jtag_tms`` is high.
 4. Run ``clk`` for 12 more cycles, then release ``rst_n`` and ``s_axil_aresetn``.
 
-Traffic may then start as after any reset (see Resets).
+Traffic may then start as after any reset (see Resets). The bench run ``+test=tap`` checks steps 2 to 4 with ``clk`` running and ``scan_en`` low throughout.
 
 MBIST
 -----
