@@ -72,9 +72,9 @@ GROUTE_LEVEL_SETTINGS = REPAIR_SLEW_MARGIN
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 # ECO on extracted wires: the rebuilt tile's routing left scan_in[2] 10 ps short of hold at SS and 6 ps
-# at FF in sign-off, so the ECO repairs hold with a margin for the difference between the flow's timing
-# with both corners loaded and sign-off's (the ECO's routing unroutes a net whose pin loses its access
-# points, which stopped a slew repair of this level with DRT-1231 before)
+# at FF in sign-off, and the ECO's own timing reads the same path within 0.1 ps of sign-off. A margin of
+# 15 ps took 1,780 scan-input paths under it and inserted as many buffers, with 17,000 neighbouring nets
+# to route again, so the margin is the flow's default
 export ECO_REPAIR = 1
 export ECO_SETUP_MARGIN_PS = 0
-export ECO_HOLD_MARGIN_PS = 15
+export ECO_HOLD_MARGIN_PS = 4
