@@ -249,6 +249,26 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - not recorded
      - not run
      - 420 delay cells, predicted skew 98.5 ps
+   * - :doc:`top_clock_balance` preview with the trunk fix
+     - f316cfe
+     - tmu_top
+     - ECO (no GDS: views from global routes)
+     - -0.029 (s_axil_aresetn only)
+     - -0.029
+     - +0.0022 (-0.0002 at SS)
+     - 0
+     - not run
+     - 413 delay cells, predicted skew 72.1 ps
+   * - :doc:`tile_rebuild` with the ECO hold repair
+     - d2d96d5, ECO of f316cfe
+     - tmu_tile
+     - ECO (15 ps margin: stopped; 4 ps margin: 4 buffers)
+     - +0.006
+     - 0
+     - +0.004
+     - 0
+     - not run yet
+     - 5,330.7 um2 (29,498 cells)
 
 .. toctree::
    :hidden:

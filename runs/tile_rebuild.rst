@@ -79,3 +79,29 @@ The tile's sign-off (``signoff run signoff/tmu_tile.toml``) passed lock, placeme
 The slew fix of this rebuild therefore holds on the routed tile: the row for it is removed from the pending list. The hold miss is a margin on one port path after routing. The tile's ECO stage, off until now, repairs hold on the extracted wires with a 15 ps margin (``ECO_REPAIR = 1``, ``ECO_HOLD_MARGIN_PS = 15`` in ``flow/tmu_tile.mk``, commit d2d96d5). The tile is rebuilt from synthesis with it; the sign-off of that build is the next tile figure.
 
 The databases of this rebuild were not kept, so its figures above are as read at the time, and the next tile build starts from synthesis.
+
+Build with the ECO hold repair
+------------------------------
+
+The tile was built again from synthesis at d2d96d5 on 10 threads, with the same flow up to the ECO. Placement, the tree and global routing gave the same figures as before (global route setup +0.019 ns, hold +0.004 ns, no overflow). The detailed route took 9,126 s and ended with no marker. Its third pass left 58 markers and the first guide pass four. Three of them (M3 spacing and end-of-line keep-out against VSS via landings, on ``u_oldest_select.older[1000]`` and ``net371``) lasted through two more guide passes, and the seventh pass, on stubborn tiles, cleared them in 14.5 min.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12475.    pass 0
+   [INFO DRT-0199]   Number of violations = 2138.     pass 1
+   [INFO DRT-0199]   Number of violations = 2025.     pass 2
+   [INFO DRT-0199]   Number of violations = 58.       pass 3
+   [INFO DRT-0199]   Number of violations = 4.        pass 4, guide tiles
+   [INFO DRT-0199]   Number of violations = 3.        passes 5 and 6, guide tiles
+   [INFO DRT-0199]   Number of violations = 0.        pass 7, stubborn tiles
+
+The ECO's first run, with a 15 ps hold margin, found 1,780 endpoints under the margin, nearly all scan inputs of entry flops fed straight from the previous flop of the chain, and inserted a buffer at each (2.4% of the cell area). Legalizing them raised the wire length estimate by 8% and left 16,925 neighbouring nets to route again, so that run was stopped before its routing. The ECO's timing read the failing path at -9.76 ps, within 0.1 ps of sign-off's -9.8 ps, so no margin for a difference between the two is needed, and the margin went back to the flow's 4 ps (f316cfe). That run found 4 endpoints under the margin and inserted 4 buffers:
+
+.. code-block:: text
+
+   eco_initial hold at FF: WNS -0.006 ns, TNS -0.010 ns
+   [INFO RSZ-0046] Found 4 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   eco setup at SS: WNS 0.006 ns, TNS 0.000 ns
+   eco hold at FF: WNS 0.004 ns, TNS 0.000 ns
+   ECO: 4 cells changed, 193 neighbouring nets unrouted as well

@@ -77,6 +77,60 @@ While the rebuilt tile was in detailed routing, the top ran through its whole ba
 
 The spread at the tile pins came from the east trunk. The tree script placed the trunk's buffers on a straight line from the root, and legalization moved those that fell on an SRAM pair's keep-out to its east side, so the trunk ran 120 um east from the centre and 69 um back before it reached the eastern taps. The script now places each trunk buffer clear of the macros' keep-outs on the side nearer its source (``clear_of_macros`` in ``flow/top_cts.tcl``, commit 475a7dc); in a tree-stage session on the preview's placement the east trunk's buffers then spanned 284.9 um of wire to the last tap, against 323.5 um before. The top on the final tile is built with it.
 
+Preview with the trunk fix
+--------------------------
+
+The preview was run again with the flow of f316cfe (the trunk fix included) on views written from the global routes of the tile built at d2d96d5, whose insertion they give as 330.5 ps at SS and 180.4 ps at FF. Stage times on 4 threads beside the tile's detailed route: tree 576 s, global route 428 s (no overflow), detailed route 2,936 s, ECO 5,841 s.
+
+.. code-block:: text
+
+   cts_built clock at SS: registers mean 593.7 ps, 574.2 to 653.5 ps over 2188
+   cts_built clock at SS: tiles mean 262.6 ps, 252.2 to 267.6 ps over 8 pins
+   cts_built clock at FF: tiles mean 150.7 ps, 141.5 to 154.1 ps over 8 pins
+   after 411 leaf cells at SS: top registers 607.2 to 653.4 ps, mean +57.9 ps from the tiles' (+6.7 before); tiles' registers 533.4 to 604.3 ps
+   after 411 leaf cells at FF: top registers 322.9 to 364.5 ps, mean +29.5 ps from the tiles' (+1.3 before); tiles' registers 283.6 to 344.9 ps
+   trunk: 2 delay cells on the tile trunk, unit skew 72.1 ps at the worse corner (target 80 ps), offset moved 5.0 ps over both corners
+
+The tiles' clock pins now spread over 15 ps at SS, against 42 ps in the first preview, and before the round the top's registers lay within 7 ps of the tiles' mean at SS, so the tree script's balance against the tile's own insertion holds on routed wires. The round predicts 72.1 ps of unit skew. The top's own registers still spread over 79 ps at SS after the tree, because seven leaf groups (``clkleaf_127`` to ``clkleaf_133``, 41 registers) arrive 617 to 641 ps against a bulk of 550 to 600 ps, and the round brings the bulk up to them with 411 BUFx2.
+
+The ECO's timing after its last repair, one corner a session (``reports/eco_modes.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - -28.6 ps, ``s_axil_aresetn`` only
+     - -0.1 ps in func, capture and mbist, -0.2 ps in shift, 1 endpoint each
+   * - FF
+     - met (+75.0 ps)
+     - met (+2.2 ps in shift, +3.5 ps in the other modes)
+
+The one setup miss is the AXI4-Lite reset input into the first stage of its synchronizer. The ECO's reports give both checks of that path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reference pin's latency
+     - Synchronizer's clock
+     - Data path
+     - Slack
+   * - Setup at SS (late reference, early capture)
+     - 662.4 ps
+     - 551.8 ps
+     - 101.4 ps, four hold buffers among it
+     - -28.6 ps
+   * - Hold at FF (early reference, late capture)
+     - 311.3 ps
+     - 337.2 ps
+     - 47.4 ps
+     - +3.5 ps
+
+The budget leaves 1,176 - 940 - 35 = 201 ps for the data path, the setup time and the clock difference at SS. The capture clock's path shares none of the reference pin's (no reconvergence credit), so the 5% derate acts on both whole latencies, about 60 ps at SS and 32 ps at FF. Beyond the derate, the synchronizer's clock arrives about 49 ps ahead of the reference at SS while the two are equal at FF, because the divided clock's branch carries more wire delay, which does not scale with the corner, and the register trunk more cell delay. A buffer in either the data or the clock path moves setup at SS and hold at FF by amounts in the ratio of about 1.8 to 2, so with hold at +3.5 ps no such buffer can recover 28.6 ps of setup: the two checks together miss by 25 ps. Closing the path needs the divided clock's branch to track the register trunk across corners, or less insertion on both.
+
 The setup miss on ``s_axil_aresetn`` is the reset input's budget and not a balance: the interface gives it 940 ps of the 1,176 ps cycle from ``clk``, which leaves 236 ps; the 35 ps setup uncertainty, the synchronizer flop's setup time and the OCV derate on the unshared parts of the launch reference's and the capture clock's trees (about 96 and 90 ps at SS) take more than that (the analysis of the preview's path put the shortfall at about 34 ps). No placement of the synchronizer meets it at the present insertion; it needs about 120 ps less insertion on the divided clock's branch, or a reset budget counted from a reference closer to the synchronizer. A set_max_delay with ``-ignore_clock_latency`` on the input was tried and dropped, because OpenSTA still counts the reference pin's latency in the arrival.
 
 The databases of the preview were not kept.
