@@ -8,14 +8,14 @@ Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC 
 
 ## Targets and results
 
-The design is **not signed off**. The last complete layout is the top's first one-corner trial (layout from the flow of c620eb7 on the tile of aee6319, signed off with the constraints of ca2cd4e, run "Top rebuild on one-corner repair, first trial"); tile figures come from the tile of aee6319 (run "Tile clock tree, routing and sign-off, first pass"). A rebuilt tile (flow of bb46394, run "Tile rebuild for routing time, slew, hold and idle power") routed in 2 h 24 min with no slew violator and passed every tile sign-off check that finished except slack (hold -9.8 ps at SS on one scan-input path); the tile is being built again with an ECO hold repair (d2d96d5), and the top on its views is the next run. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The last complete layout of the top is its first one-corner trial (layout from the flow of c620eb7 on the tile of aee6319, signed off with the constraints of ca2cd4e, run "Top rebuild on one-corner repair, first trial"), and the table gives its figures unless a row says otherwise. The tile was rebuilt (flow of bb46394, run "Tile rebuild for routing time, slew, hold and idle power"): it routed in 2 h 24 min with no slew violator and passed every sign-off check that finished except slack, on hold at one scan-input path (-9.8 ps at SS). It was built again from synthesis with an ECO hold repair (flow of d2d96d5, ECO of f316cfe), whose sign-off and the top on its views are the next runs. A preview of the top on that tile's global-route views (flow of f316cfe, run "Top clock balance on routed wires") gives the newest top figures where the table names it. Every miss stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Header interval with full tiles | at most 11 cycles | 11.00 | bench `+test=workload` |
-| Tile, routed, sign-off timing | no negative slack, every mode | setup +0.044 ns at SS, hold +0.003 ns at FF (aee6319) | runs/tile_backend.rst |
+| Tile, routed, sign-off timing | no negative slack, every mode | rebuilt tile: hold -9.8 ps at SS, -6.2 ps at FF on `scan_in[2]` into an entry flop's scan input, setup met; its ECO now inserts 4 hold buffers and reads hold +0.004 ns at FF, setup +0.006 ns (sign-off not run yet) | runs/tile_rebuild.rst |
 | Top, routed, sign-off timing | no negative slack, every mode | setup -0.062 ns at SS (22 endpoints, all on `s_axil_aresetn` into the AXI4-Lite reset synchronizer), hold -0.004 ns at FF (5 endpoints, MBIST flag into steering scan inputs); was -0.104 and -0.063 ns | runs/top_one_corner_trial.rst |
-| Top, the flow's own timing after the ECO, one corner a session | no negative slack | setup -49.7 ps at SS and hold -3.2 ps at FF, one endpoint each, every mode | runs/top_one_corner_trial.rst |
+| Top, the flow's own timing after the ECO, one corner a session | no negative slack | preview at f316cfe: setup -28.6 ps at SS on `s_axil_aresetn` only, hold -0.1 ps at SS on the same input, FF met (trial: setup -49.7 ps, hold -3.2 ps) | runs/top_clock_balance.rst |
 | Top global route | no overflow | 0 (902 before) | runs/top_congestion.rst |
 | Tile DRC, LVS, routing | clean | clean (aee6319) | runs/tile_backend.rst |
 | Top DRC, routing and LVS | clean | DRC passes; **83 open nets** in routing and LVS (ECO repair buffers without guides, fixed in the flow since); 0 router markers | runs/top_one_corner_trial.rst |
@@ -26,9 +26,9 @@ The design is **not signed off**. The last complete layout is the top's first on
 | SLVT share | at most 32% of cells | 0% | `make vt_mix` |
 | Line and branch coverage | 90% each | 100% and 100% with the fault bench (99.0% and 96.5% by the main bench alone) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20; tile 28 of 30 and 20 of 20 | sign-off `mutants` |
-| Core-clock skew | 100 ps | 128.8 ps at SS, 112.6 ps at FF (163.5 and 127.9 before); the top's registers 357 to 447 ps at FF against the tiles' 335 to 385 ps | `make clock_skew` |
+| Core-clock skew | 100 ps | 128.8 ps at SS, 112.6 ps at FF on the trial (163.5 and 127.9 before); the preview's ECO predicts 72.1 ps, with the tiles' clock pins within 15 ps at SS (42 ps before the trunk fix) | `make clock_skew`, runs/top_clock_balance.rst |
 | Port skew | 58.8 ps | passes (76 ps before) | sign-off `clocks` |
-| Slew | 0.32 ns | top: 37 pins up to 0.366 ns at SS (17 up to 0.637 before); tile: 0.375 ns on scan-enable pins (aee6319) | sign-off `electrical` |
+| Slew | 0.32 ns | top: 37 pins up to 0.366 ns at SS on the trial, 12 up to 0.366 ns in the preview's ECO (repaired again after the setup repair since 0a339da); tile: none on the rebuilt tile (0.375 ns on aee6319) | sign-off `electrical`, runs/tile_rebuild.rst |
 | Flat timing of the unit | no negative slack | SS: setup -46.2 ps (27 endpoints, output ports such as s_axil_phase), hold -47.0 ps (41, input ports); FF: hold -35.8 ps (274), 69 of them tile results into the reduction tree (up to -9.9 ps) on the old tile. Flat timing counts port budgets from the unit's mean, and the top's registers arrive about 40 ps after the tiles' at FF | `make flat_timing` |
 | Power, workload / capture / idle | idle at most 15% of the workload | 9.89 / 264.2 / 1.97 mW: idle is 19.9%, with the tiles of aee6319 (0.13 mW each, most of it their trees' delay chains) and 0.91 mW in the top | `make idle_power`, runs/power_breakdown.rst |
 | Static IR drop | 3% at 1.25 times the higher load | 2.68% at tile 7 (VSS) | `make ir_drop` |
@@ -47,14 +47,14 @@ Closed since aee6319: the flow's timing repairs and the ECO run one corner a ses
 Open, each in `signoff/pending` with its figure:
 
 - The top's layout of the trial has 83 open nets and 12 supply pins on no net. Both are faults of the flow that the trial found, fixed since (the ECO routes globally again where a net has no guide and fails on an open net; balance buffers are tied before they are made dont_touch), and need the next top run.
-- The AXI4-Lite reset input misses setup by 62 ps, because its synchronizer is clocked 83 ps ahead of the input's reference on the routed wires; the ECO now balances the divided clock on the extracted wires. Five scan inputs in the steering unit miss hold by 4 ps at FF.
-- Slews on 37 top pins up to 0.366 ns at SS. The old tile's scan-enable slew (0.375 ns) is closed: the rebuilt tile's sign-off found no slew violator.
-- The rebuilt tile's hold on `scan_in[2]` into an entry flop's scan input (-9.8 ps at SS, -6.2 ps at FF in sign-off), which the tile's ECO now repairs with a 15 ps margin.
-- Core-clock skew 128.8 ps at SS, from the top's registers, which arrive later and spread wider than the tiles'.
+- The AXI4-Lite reset input misses setup by 62 ps on the trial and by 28.6 ps in the preview. Its synchronizer's clock shares no path with the budget's reference register, so the derate acts on both whole latencies, and the divided clock's branch is wire-heavier than the register trunk, so it runs 49 ps ahead at SS and level at FF. Setup at SS and hold at FF together miss by 25 ps, so no buffer closes it; it needs the branch to track the trunk across corners or less insertion on both. Five scan inputs in the steering unit miss hold by 4 ps at FF on the trial.
+- Slews on 37 top pins up to 0.366 ns at SS on the trial. The old tile's scan-enable slew (0.375 ns) is closed: the rebuilt tile's sign-off found no slew violator.
+- The rebuilt tile's hold on `scan_in[2]` into an entry flop's scan input (-9.8 ps at SS, -6.2 ps at FF in sign-off), which the tile's ECO now repairs with 4 buffers; its sign-off has not run yet.
+- Core-clock skew 128.8 ps at SS on the trial, from the top's registers, which arrive later and spread wider than the tiles'. The tree script now balances against the routed tile's own insertion and keeps the trunk buffers off the SRAMs, and the ECO balances the leaves on the extracted wires; the preview predicts 72.1 ps.
 - Idle power 19.9% with the old tiles. The rebuilt tile swaps its tree's delay chains for BUFx2 cut back to length, which the breakdown puts at about 0.9 mW of the 1.97 mW.
 - The tile's own grid reads 0.84% against its 0.75% share of the IR limit, inside a unit total that passes.
 - The tile's Liberty view reads early clock-to-output up to 45 ps later than flat timing at SS (`make view_check` fails); the tile's flow keeps 20 ps of hold at its result outputs for that.
-- The tile built with its ECO hold repair and its sign-off, the top on its views, then the release.
+- The tile's sign-off on its ECO build, the top on its views (about two hours) and the top's sign-off, then the release.
 - The kit has no layout for `fakeram_256x64`: the four SRAMs are black boxes in LVS and empty cells in the top's GDS, and the integrator merges the memory's layout into that cell (see the integration notes).
 
 Three top mutants and two tile mutants survive, for the reasons given in `doc/verification.rst`.
@@ -78,7 +78,7 @@ The project needs the tools of this machine: `signoff` (the sign-off command, in
 | `make views-only`, `make view_check` | The hand-off views from the present build, and the tile's views against flat timing |
 | `make power_breakdown` | The power loads by clock tree level and cell kind |
 
-`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met. The back-end stages (`make -f flow/flow.mk LEVEL=tmu_tile gds`) run the clock tree, routing, fill, an ECO round, the final views and the GDS; they are not part of CI. Detailed routing of the tile took about three hours on 10 threads at aee6319, and the top's whole back end about two and a half hours on 5 to 6 threads beside other runs.
+`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met. The back-end stages (`make -f flow/flow.mk LEVEL=tmu_tile gds`) run the clock tree, routing, fill, an ECO round, the final views and the GDS; they are not part of CI. Detailed routing of the tile took 2 h 32 min on 10 threads (build of d2d96d5) and its ECO routing about an hour, and the top's whole back end about three hours on 4 threads beside other runs (preview at f316cfe).
 
 ## Layout
 
