@@ -78,7 +78,7 @@ The project needs the tools of this machine: `signoff` (the sign-off command, in
 | `make views-only`, `make view_check` | The hand-off views from the present build, and the tile's views against flat timing |
 | `make power_breakdown` | The power loads by clock tree level and cell kind |
 
-`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met. The back-end stages (`make -f flow/flow.mk LEVEL=tmu_tile gds`) run the clock tree, routing, fill, an ECO round, the final views and the GDS; they are not part of CI. Detailed routing of the tile took 2 h 32 min on 10 threads (build of d2d96d5) and its ECO routing about an hour, and the top's whole back end about three hours on 4 threads beside other runs (preview at f316cfe).
+`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met. The back-end stages (`make -f flow/flow.mk LEVEL=tmu_tile gds`) run the clock tree, routing, fill, an ECO round, the final views and the GDS; they are not part of CI. Detailed routing of the tile took 2 h 32 min on 10 threads (build of d2d96d5), and the routing of its ECO over an hour, because each pass of the router walks the whole tile, and the top's whole back end about three hours on 4 threads beside other runs (preview at f316cfe).
 
 ## Layout
 
