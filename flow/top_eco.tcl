@@ -53,11 +53,6 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   }
 }
 
-# Repair slew and capacitance at SS again
-# The setup repair removes and resizes buffers, and left 12 pins on the free gates' enable net at up to
-# 366 ps against 320 ps (runs, "Top clock balance on routed wires").
-repair_session design SS $constraints/func.sdc 6_5_eco_repair 6_5_eco_repair $parasitics
-
 # Time every mode at both corners after the last repair, so that a fix in one mode is seen to break no other
 set file [open $reports/eco_modes.txt w]
 foreach corner {SS FF} {
