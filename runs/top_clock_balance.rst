@@ -108,6 +108,8 @@ The ECO's timing after its last repair, one corner a session (``reports/eco_mode
      - met (+75.0 ps)
      - met (+2.2 ps in shift, +3.5 ps in the other modes)
 
+The same reports list 12 pins at SS over the 320 ps slew limit, up to 365.7 ps, on the outputs of ``_27006_`` and ``_26908_``, the inputs of the repair buffers ``wire9635``, ``wire9636``, ``wire9687``, ``wire9690``, ``wire9718`` and ``wire11443``, and the enable pins of the free gate's copies 5 to 8. A second slew repair after the setup repair (a ``design`` session at SS, 0a339da) was tried on this database: it found 6 violators, resized and buffered none of them, and left the 12 pins as they were, so it was dropped again (7c27b28). These nets are timed from the extraction, and a repair that works on estimates does not see them as it sees an unrouted net.
+
 The one setup miss is the AXI4-Lite reset input into the first stage of its synchronizer. The ECO's reports give both checks of that path:
 
 .. list-table::

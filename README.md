@@ -28,7 +28,7 @@ The design is **not signed off**. The last complete layout of the top is its fir
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20; tile 28 of 30 and 20 of 20 | sign-off `mutants` |
 | Core-clock skew | 100 ps | 128.8 ps at SS, 112.6 ps at FF on the trial (163.5 and 127.9 before); the preview's ECO predicts 72.1 ps, with the tiles' clock pins within 15 ps at SS (42 ps before the trunk fix) | `make clock_skew`, runs/top_clock_balance.rst |
 | Port skew | 58.8 ps | passes (76 ps before) | sign-off `clocks` |
-| Slew | 0.32 ns | top: 37 pins up to 0.366 ns at SS on the trial, 12 up to 0.366 ns in the preview's ECO (repaired again after the setup repair since 0a339da); tile: none on the rebuilt tile (0.375 ns on aee6319) | sign-off `electrical`, runs/tile_rebuild.rst |
+| Slew | 0.32 ns | top: 37 pins up to 0.366 ns at SS on the trial, 12 up to 0.366 ns in the preview's ECO, on the free gates' enable net, which a second slew repair on the extracted wires did not change; tile: none on the rebuilt tile (0.375 ns on aee6319) | sign-off `electrical`, runs/tile_rebuild.rst |
 | Flat timing of the unit | no negative slack | SS: setup -46.2 ps (27 endpoints, output ports such as s_axil_phase), hold -47.0 ps (41, input ports); FF: hold -35.8 ps (274), 69 of them tile results into the reduction tree (up to -9.9 ps) on the old tile. Flat timing counts port budgets from the unit's mean, and the top's registers arrive about 40 ps after the tiles' at FF | `make flat_timing` |
 | Power, workload / capture / idle | idle at most 15% of the workload | 9.89 / 264.2 / 1.97 mW: idle is 19.9%, with the tiles of aee6319 (0.13 mW each, most of it their trees' delay chains) and 0.91 mW in the top | `make idle_power`, runs/power_breakdown.rst |
 | Static IR drop | 3% at 1.25 times the higher load | 2.68% at tile 7 (VSS) | `make ir_drop` |
