@@ -262,7 +262,7 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    * - :doc:`tile_rebuild` with the ECO hold repair
      - d2d96d5, ECO of f316cfe
      - tmu_tile
-     - ECO (15 ps margin: stopped; 4 ps margin: 4 buffers)
+     - ECO (15 ps margin: stopped; 4 ps margin: 4 buffers, routing stopped in its second attempt)
      - +0.006
      - 0
      - +0.004

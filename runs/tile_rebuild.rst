@@ -106,4 +106,4 @@ The ECO's first run, with a 15 ps hold margin, found 1,780 endpoints under the m
    eco hold at FF: WNS 0.004 ns, TNS 0.000 ns
    ECO: 4 cells changed, 193 neighbouring nets unrouted as well
 
-Routing those 201 nets is most of the ECO's time, because each pass of the detailed router walks the whole tile: its first pass took 26 min and left 871 markers, the second 282. The third pass stopped on DRT-1231 (``hdr_key[16]_reg/SE`` and ``g_entry[42].u_entry.seq[59]_reg/D`` without an access point), although pin access had found one for every pin at the start of the run, and the ECO unrouted the two nets and started a second attempt, as it is written to do.
+Routing those 201 nets is most of the ECO's time, because each pass of the detailed router walks the whole tile: its first pass took 26 min and left 871 markers, the second 282. The third pass stopped on DRT-1231 (``hdr_key[16]_reg/SE`` and ``g_entry[42].u_entry.seq[59]_reg/D`` without an access point), although pin access had found one for every pin at the start of the run, and the ECO unrouted the two nets and started a second attempt, as it is written to do. That attempt's first pass took 23 min and left 1,174 markers, and the run was stopped in its second pass. The tile's ECO database, its sign-off and the top on its views are therefore still to be run, with the ECO's routing about an hour and a half of that.

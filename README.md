@@ -8,12 +8,12 @@ Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC 
 
 ## Targets and results
 
-The design is **not signed off**. The last complete layout of the top is its first one-corner trial (layout from the flow of c620eb7 on the tile of aee6319, signed off with the constraints of ca2cd4e, run "Top rebuild on one-corner repair, first trial"), and the table gives its figures unless a row says otherwise. The tile was rebuilt (flow of bb46394, run "Tile rebuild for routing time, slew, hold and idle power"): it routed in 2 h 24 min with no slew violator and passed every sign-off check that finished except slack, on hold at one scan-input path (-9.8 ps at SS). It was built again from synthesis with an ECO hold repair (flow of d2d96d5, ECO of f316cfe), whose sign-off and the top on its views are the next runs. A preview of the top on that tile's global-route views (flow of f316cfe, run "Top clock balance on routed wires") gives the newest top figures where the table names it. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The last complete layout of the top is its first one-corner trial (layout from the flow of c620eb7 on the tile of aee6319, signed off with the constraints of ca2cd4e, run "Top rebuild on one-corner repair, first trial"), and the table gives its figures unless a row says otherwise. The tile was rebuilt (flow of bb46394, run "Tile rebuild for routing time, slew, hold and idle power"): it routed in 2 h 24 min with no slew violator and passed every sign-off check that finished except slack, on hold at one scan-input path (-9.8 ps at SS). It was built again from synthesis with an ECO hold repair (flow of d2d96d5, ECO of f316cfe) up to the ECO's routing, which was stopped in its second attempt; that routing, the tile's sign-off and the top on its views are the next runs. A preview of the top on that tile's global-route views (flow of f316cfe, run "Top clock balance on routed wires") gives the newest top figures where the table names it. Every miss stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Header interval with full tiles | at most 11 cycles | 11.00 | bench `+test=workload` |
-| Tile, routed, sign-off timing | no negative slack, every mode | rebuilt tile: hold -9.8 ps at SS, -6.2 ps at FF on `scan_in[2]` into an entry flop's scan input, setup met; its ECO now inserts 4 hold buffers and reads hold +0.004 ns at FF, setup +0.006 ns (sign-off not run yet) | runs/tile_rebuild.rst |
+| Tile, routed, sign-off timing | no negative slack, every mode | rebuilt tile: hold -9.8 ps at SS, -6.2 ps at FF on `scan_in[2]` into an entry flop's scan input, setup met; its ECO now inserts 4 hold buffers and reads hold +0.004 ns at FF, setup +0.006 ns (the ECO's routing and the sign-off have not finished) | runs/tile_rebuild.rst |
 | Top, routed, sign-off timing | no negative slack, every mode | setup -0.062 ns at SS (22 endpoints, all on `s_axil_aresetn` into the AXI4-Lite reset synchronizer), hold -0.004 ns at FF (5 endpoints, MBIST flag into steering scan inputs); was -0.104 and -0.063 ns | runs/top_one_corner_trial.rst |
 | Top, the flow's own timing after the ECO, one corner a session | no negative slack | preview at f316cfe: setup -28.6 ps at SS on `s_axil_aresetn` only, hold -0.1 ps at SS on the same input, FF met (trial: setup -49.7 ps, hold -3.2 ps) | runs/top_clock_balance.rst |
 | Top global route | no overflow | 0 (902 before) | runs/top_congestion.rst |
