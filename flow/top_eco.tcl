@@ -39,9 +39,11 @@ repair_session prepare SS $constraints/func.sdc $source 6_5_eco_repair placement
 # register at SS, and that input missed setup by 50 ps after its hold repair.
 repair_session balance SS $constraints/func.sdc 6_5_eco_repair 6_5_eco_repair $parasitics
 
-# Repair slew and capacitance at SS, then hold mode by mode at FF and at SS, then setup at SS
+# Repair slew and capacitance at SS, size up the drivers still over the slew limit on the extracted
+# wires, then repair hold mode by mode at FF and at SS, then setup at SS
 # Each mode is repaired from its own constraints, so that shift, whose clocking differs, is repaired too.
 repair_session design SS $constraints/func.sdc 6_5_eco_repair 6_5_eco_repair $parasitics
+repair_session slew SS $constraints/func.sdc 6_5_eco_repair 6_5_eco_repair $parasitics
 for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   foreach corner {FF SS} {
     foreach mode $::env(ECO_MODES) {

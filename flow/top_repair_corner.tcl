@@ -139,6 +139,85 @@ proc balance_early_divided_leaves {lead_ps buffer rounds} {
   }
 }
 
+# Size up the cells that drive a net over the slew limit on the extracted wires
+# repair_design times a changed net on estimated wires only (EST-0027 with a SPEF read), and on the
+# preview's extracted wires it reported 6 nets repaired with no cell changed, leaving 12 pins over the
+# limit (runs, "Top clock balance on routed wires"). A driver sized here keeps its net's extracted wire,
+# on which the new size is timed. A net fed by an input port has no driver to size and is only counted.
+proc size_slew_drivers {rounds} {
+  set corner $::env(REPAIR_CORNER)
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    set port_fed {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        lappend port_fed $name
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        lappend port_fed $name
+        continue
+      }
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+      set inst [[ord::get_db_block] findInst $name]
+      if {[$inst isDoNotTouch]} {
+        puts "Slew round $round: $name is dont_touch, left"
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set bigger [next_drive $master]
+      if {$bigger eq ""} {
+        puts "Slew round $round: $name has no larger size than $master"
+        continue
+      }
+      replace_cell [get_cells $name] $bigger
+      puts "Slew round $round: $name sized from $master to $bigger"
+      incr sized
+    }
+    puts "Slew round $round at $corner: [dict size $drivers] drivers, $sized sized, [llength $port_fed] pins fed by ports: $port_fed"
+    if {!$sized} {
+      break
+    }
+  }
+}
+
+# The next larger drive of a cell's family and Vt among the cells in use, or nothing
+proc next_drive {master} {
+  if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_.*)$} $master -> family drive flavour suffix]} {
+    return {}
+  }
+  set best {}
+  set best_drive 1e9
+  foreach cell [get_lib_cells -quiet */${family}*${suffix}] {
+    set name [get_name $cell]
+    if {![regexp "^${family}(\[0-9\]+)f?${suffix}\$" $name -> size]} {
+      continue
+    }
+    set excluded 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded && $size > $drive && $size < $best_drive} {
+      set best $name
+      set best_drive $size
+    }
+  }
+  return $best
+}
+
 # Repair
 switch $step {
   measure {
@@ -169,6 +248,9 @@ switch $step {
     } else {
       repair_design
     }
+  }
+  slew {
+    size_slew_drivers 4
   }
   hold {
     repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS) -repair_tns 100 -verbose
