@@ -20,7 +20,8 @@ foreach pin [[$tap findMTerm VDD] getMPins] {
 puts "Rail width $rail_width um"
 
 # Lay rails along the spine's rows
-define_pdn_grid -name core -voltage_domains CORE
+# The M9 straps are the unit's supply pins, so that its abstract gives the integrator both supplies.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_connect -grid core -layers {M1 M2}
@@ -73,9 +74,9 @@ add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
 # Check both supplies
-# The grid has no block pins, because the bumps feed it; sign-off takes them as power sources.
+# Sign-off takes the bumps over the M9 pins as the power sources.
 foreach net {VDD VSS} {
-  check_power_grid -net $net -dont_require_terminals
+  check_power_grid -net $net
 }
 
 # Collect the M9 straps of each supply
