@@ -3,7 +3,7 @@ Zeya-TMU design review
 
 The plan of Zeya-TMU was reviewed against its requirements before design work began. Each finding below is a case that failed in the plan as first written, and the plan now carries each fix. Findings R1 to R16 come from the first reading, and S1 to S5 from a second reading of the corrected plan.
 
-Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TMU verification*. Every run of the bench passes on the RTL and in gate simulation of the synthesized and final netlists, in the top's full sign-off run, which is recorded in run "Top rebuild on the routed tile". That run and the project's checks named below (``make`` targets) come from commit aee6319 unless another run is named. A finding that no run covers yet says so.
+Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TMU verification*. Every run of the bench passes on the RTL and in gate simulation of the synthesized and final netlists in the top's full sign-off, both at aee6319 (run "Top rebuild on the routed tile") and on the first one-corner trial (run "Top rebuild on one-corner repair, first trial"). The project's checks named below (``make`` targets) ran on the final databases of that trial unless another run or commit is named. A finding that no run covers yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - With one command per cycle, headers and retires took 2 slots in 11, so a burst of posts overflowed the post buffer or a header overtook older posts, and the descriptor store saw 12 accesses in 11 cycles.
      - Serious
      - Separate post, header and retire lanes, applied in a tile in the order retire, header, post. A post accepted with a header is ordered after it, and ``post_ready`` is low at edge n + 7 of every header.
-     - ``+test=match`` (posts at every edge with headers at full rate, and a post and a matching header accepted at the same edge) and ``+test=workload`` pass. The workload run measures 11.00 cycles per header with full tiles, against 11.
+     - ``+test=match`` (posts at every edge with headers at full rate, and a post and a matching header accepted at the same edge) and ``+test=workload`` pass. The workload run measures 11 cycles per header with full tiles, against 11, in the sign-off record of the first one-corner trial.
    * - R2
      - With ``cpl_ready`` low, a third header was accepted and retired its entry with no slot left for its completion, so a posted receive was lost.
      - Serious
@@ -48,12 +48,12 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - Clearing the divider with the core reset stopped ``axil_clk``, so an AXI4-Lite access during a core reset hung, and leaving the divider without reset made the four-state simulation unknown.
      - Serious
      - The divider and ``s_axil_phase`` are reset by the AXI4-Lite reset, never by the core reset.
-     - ``+test=resets`` (``rst_n`` held low while ``s_axil_aresetn`` is released, with AXI4-Lite reads) passes. The four-state reset simulation ``make reset_xsim`` passes all three of its cases. With ``rst_n`` held low and ``s_axil_aresetn`` released, no control output is unknown and ``s_axil_phase`` toggles at all 100 edges checked.
+     - ``+test=resets`` (``rst_n`` held low while ``s_axil_aresetn`` is released, with AXI4-Lite reads) passes. The four-state reset simulation ``make reset_xsim`` passes its three cases at aee6319. One of them holds ``rst_n`` low with ``s_axil_aresetn`` released and checks that no control output is unknown and that ``s_axil_phase`` alternates over 100 cycles.
    * - R8
      - A TRST pulse with TCK stopped, which IEEE 1149.1 allows, did not reset a TAP built from synchronous-reset flops.
      - Medium
      - The unscanned TAP flops take ``jtag_trst_n`` as an asynchronous reset.
-     - ``+test=resets`` (TRST alone in mid-traffic, then a scan from the first TCK) and ``+test=mbist_abort`` (TRST with TCK stopped during the March test) pass. ``make reset_xsim`` passes its case with a TRST pulse while TCK is stopped, which then reads IDCODE.
+     - ``+test=resets`` (TRST alone in mid-traffic, then a scan from the first TCK) and ``+test=mbist_abort`` (TRST with TCK stopped during the March test) pass. ``make reset_xsim`` passes its case with a TRST pulse while TCK is stopped, which then reads IDCODE (aee6319).
    * - R9
      - Draining before holding the ports never ended under steady traffic, and a post in the skid buffer or the write path could land during March C- or after the flush.
      - Serious
@@ -78,7 +78,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - With the divider bypassed in capture, the AXI4-Lite paths had 1176 - 940 - 35 = 201 ps, which an RVT flop and port buffer miss by about 58 ps, and the fall of ``scan_en`` was timed in no mode.
      - Serious
      - ``clk`` feeds the AXI4-Lite engine only while shifting, the divider runs in capture, capture is launch-on-capture, ``scan_en`` is timed at shift speed, and ``s_axil_phase`` is a register at its pin.
-     - Fails at the top, by less. In the top's first one-corner trial (run "Top rebuild on one-corner repair, first trial"), sign-off with ``scan_en`` free in shift misses setup in capture by 0.062 ns at SS on 22 endpoints, all ``s_axil_aresetn`` into its synchronizer, and hold by 0.004 ns at FF on 5 endpoints in every mode, the MBIST active flag into the steering unit's scan inputs; it was -0.104 and -0.063 ns at aee6319. The flat timing of the unit (``make flat_timing``) now times shift with the gated registers included and misses it at hold as it misses func and capture, mostly on port paths (hold -47.0 ps at SS, -35.8 ps at FF). Before, with ``scan_en`` held at 1, the clock gates' test enable had dropped 126,723 endpoints from its shift run (run "Scan data into the tiles, flat timing against sign-off"). The tile's sign-off (run "Tile clock tree, routing and sign-off, first pass", section "Second pass") meets capture and shift, with ``scan_en`` live in shift, and leaves the slew of its scan-enable net at 0.375 ns against 0.32 ns open.
+     - Fails at the top, by less. In the top's first one-corner trial (run "Top rebuild on one-corner repair, first trial"), sign-off with ``scan_en`` free in shift misses setup in capture by 0.062 ns at SS on 22 endpoints, all ``s_axil_aresetn`` into its synchronizer, and hold by 0.004 ns at FF on 5 endpoints in every mode, the MBIST active flag into the steering unit's scan inputs; it was -0.104 and -0.063 ns at aee6319. The flat timing of the unit (``make flat_timing``) now times shift with the gated registers included and misses it at hold as it misses func and capture, mostly on port paths (hold -47.0 ps at SS, -35.8 ps at FF). Before, with ``scan_en`` held at 1, the clock gates' test enable had dropped 126,723 endpoints from its shift run (run "Scan data into the tiles, flat timing against sign-off"). The rebuilt tile's sign-off (run "Tile rebuild for routing time, slew, hold and idle power") finds no slew violator, which closes the scan-enable slew of the tile of aee6319 (0.375 ns against 0.32 ns). It misses hold by 9.8 ps at SS and 6.2 ps at FF on one to three endpoints in func, shift and capture, all on ``scan_in[2]`` straight into the scan input of an entry flop. The tile's ECO inserts four hold buffers for that path and reads hold +0.004 ns at FF in its own timing, but its routing was stopped in its second attempt, so the tile's sign-off on it has not run.
    * - R14
      - A ``test_mode`` port did not let the TAP run scan, and leaving test mode with scan data in the state was undefined.
      - Medium
@@ -88,7 +88,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - Only the tiles were gated, so about 1,800 top flops were clocked in every cycle and idle power came to 20 to 28% of full load against 15%.
      - Serious
      - Every top register group is gated on its own activity, with a test enable, and leakage is counted.
-     - Fails. ``make idle_power`` on the final databases gives 1.81 mW idle against 9.56 mW for the workload, 18.9% against 15%. The placed databases gave 3.7%, so the clock trees, which an idle unit still runs, are the likely cause, but the idle power was not broken down.
+     - Fails. ``make idle_power`` gives 19.9% of the workload (1.967 of 9.891 mW) against 15%, with each tile of aee6319 at 0.132 mW and the top at 0.910 mW. The run "Power breakdown of the loads", on the final databases of aee6319, put half of the idle power then (0.895 mW) in one register of each tile, ``tile_rst_n_reg``, which the builder's tree clocked through a chain of 20 BUFx12f on the ungated clock. The rebuilt tile swaps those chains for BUFx2 cut back to length (run "Tile rebuild for routing time, slew, hold and idle power"), and its idle power has not been measured.
    * - R16
      - At 0.12 um2 per cell the tile came to 2,760 um2, while its 5,160 CAM flops alone take 1,881 um2.
      - Serious
@@ -108,14 +108,14 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - The capture IR analysis could pick a random scan load in which neither the scanned reset synchronizer stage nor the flush register is asserted, and so miss the load that opens every clock gate.
      - Serious
      - The capture power analysis runs at both levels with those two asserted and the other scan bits random, and the grid is sized for that load.
-     - ``make power_loads`` holds the scanned reset synchronizer stage and the flush register asserted at both levels and measures 260.9 mW in capture, the higher load. ``make ir_drop`` at 1.25 times that load fails, 3.48% against 3% (24.4 mV at tile 3, VDD). The top's grid reads 2.80% at the tile pins against its 2.25% share, and the tile alone 0.84% against 0.75%.
+     - ``make power_loads`` holds the scanned reset synchronizer stage and the flush register asserted at both levels and measures 264.2 mW in capture, the higher load. ``make ir_drop`` at 1.25 times that load passes at 2.68% against 3% (tile 7, VSS). The check models each tile's load as points along its supply pins, and on the same tile it read the tile alone at 0.84% against its 0.75% share (run "Tile load model of the IR check"). Sign-off's own IR analysis stopped on the six balance buffers whose supply pins are on no net.
    * - S4
      - ``s_axil_phase`` seemed to have only 201 ps after the insertion delay of the tree.
      - Medium
      - None to the plan. Port budgets count from the mean clock arrival, so the insertion delay cancels and 201 ps remain for the clock-to-output and the buffer, provided the phase register is clocked within the window of the clock check around the mean.
-     - Run "Top placement": +1.1 ps at placement with ideal clocks, +0.5 ps after the chains were joined. The top's sign-off passes ``s_axil_phase`` in every mode and corner. It is the worst output at TT and FF, with +0.095 ns and +0.112 ns of setup slack, and its hold slack is at least +0.070 ns.
+     - Run "Top placement": +1.1 ps at placement with ideal clocks. In the top's sign-off of the first one-corner trial, setup misses only on ``s_axil_aresetn`` and hold only on five scan inputs of the steering unit, so ``s_axil_phase`` meets both in every mode and corner.
    * - S5
      - Two capture pulses never test a path inside the AXI4-Lite slave, which takes every second ``clk`` edge.
      - Medium
      - Patterns for the slave use three pulses, with the divider loaded so that ``axil_clk`` passes the first and the third.
-     - ``make axil_capture_sim`` passes on the final netlists of aee6319: with the divider loaded so that ``axil_clk`` passes the first and third of three pulses, the slave's own paths and its paths into the register file launch at the first pulse and capture at the third. With the divider loaded so that ``axil_clk`` passes only the second pulse, the run fails. The procedure stands in the section "Capture of the AXI4-Lite engine" of *Zeya-TMU interface*.
+     - ``make axil_capture_sim`` passes on the final netlists. With the divider loaded so that ``axil_clk`` passes the first and third of three pulses, the slave's own paths and its paths into the register file launch at the first pulse and capture at the third. The check's bad input (``scripts/axil_capture_sim.sh --bad divider``), which loads the divider so that ``axil_clk`` passes only the second pulse, must make it fail, and its result is not recorded. The procedure stands in the section "Capture of the AXI4-Lite engine" of *Zeya-TMU interface*.

@@ -3,7 +3,7 @@ Zeya-TMU specification
 
 Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC NIC. Firmware posts receives on the post stream. The receive path of the NIC presents the match key of every arriving message on the header stream, and the unit answers each header with one completion. The completion carries the descriptor of the oldest posted receive that matches, or a no-match flag so that firmware can put the message on its unexpected list.
 
-The unit is built in ASAP7 at 850 MHz in two levels. A hardened match tile is placed eight times, and the top level holds everything else. What you see at the ports and registers is defined in *Zeya-TMU interface*, and this document describes how the unit is built to behave that way. Figures marked as estimates are replaced by measured ones after the first synthesis.
+The unit is built in ASAP7 at 850 MHz in two levels. A hardened match tile is placed eight times, and the top level holds everything else. What you see at the ports and registers is defined in *Zeya-TMU interface*, and this document describes how the unit is built to behave that way. The sizes estimated before synthesis are set against the measured ones in the section "Derived sizes".
 
 Data flow
 ---------
@@ -36,9 +36,9 @@ Units
    * - ``tmu_post_in``, ``tmu_header_in``
      - top
      - Port registers (skid buffers) of the two input streams
-   * - ``tmu_steer``
+   * - ``tmu_steer``, ``tmu_lowest_free``
      - top
-     - Sequence counter, hash, entry allocation, free-entry maps and reservations, the three command lanes, the header loop counter and the completion credit
+     - Sequence counter, hash, entry allocation with its search for the lowest free entry, free-entry maps and reservations, the three command lanes, the header loop counter and the completion credit
    * - ``tmu_min_tree``
      - top
      - Pipelined eight-way minimum over the tile results, and the grant
@@ -63,11 +63,14 @@ Units
    * - ``tmu_clock_div``
      - top
      - AXI reset synchronizer, divider register, ``s_axil_phase`` register and the gate that makes ``axil_clk``
-   * - ``tmu_clock_gate``, ``tmu_sync``, ``tmu_reset_sync``
+   * - ``tmu_clock_gate``
      - both
-     - Clock gate wrapper (``ICGx1_ASAP7_75t_R``), two-flop synchronizer and reset synchronizer
+     - Clock gate wrapper (``ICGx1_ASAP7_75t_R``, which the flow sizes up as described in the section "Clock structure")
+   * - ``tmu_sync``, ``tmu_reset_sync``
+     - top
+     - Two-flop synchronizer and reset synchronizer
 
-The tile depth ``TILE_ENTRIES`` may lie between 32 and 48, and it is set to 48, the value whose synthesized tile comes nearest to 23,000 cells (see Derived sizes). Shared constants are kept in the package ``tmu_pkg``.
+The tile depth ``TILE_ENTRIES`` may lie between 32 and 48, and it is set to 48, the value whose synthesized tile comes nearest to 23,000 cells (see the section "Derived sizes"). Shared constants are kept in the package ``tmu_pkg``.
 
 Formats
 -------
@@ -83,7 +86,7 @@ The command bus has three lanes (post, header and retire), and each lane can car
 
 Commands therefore reach every tile in the order in which the ports accepted them. A post that is accepted in the same cycle as a header is ordered after that header. A header sees exactly the posts accepted before it and never matches an entry that is retired in its own cycle. A retire reaches its tile before any later post that reuses the entry.
 
-The sequence counter is 64 bits wide and does not wrap within the life of the part, because at most 384 entries are live and the post rate cannot exceed the match rate for long. Sequence numbers are compared as plain unsigned numbers. Posts reach a tile in sequence order, so each tile finds its oldest match with an age matrix, which records for every pair of entries which one was posted first. A pipelined minimum over 64-bit sequence numbers, the first choice, needed two 64-bit compares per stage and missed the 1.176 ns period by about 250 ps at SS, while the age matrix met it with fewer cells. Only the tree across the tiles compares sequence numbers.
+The sequence counter is 64 bits wide and does not wrap within the life of the part, because at most 384 entries are live and the post rate cannot exceed the match rate for long. Sequence numbers are compared as plain unsigned numbers. Posts reach a tile in sequence order, so each tile finds its oldest match with an age matrix, which records for every pair of entries which one was posted first. A pipelined minimum over 64-bit sequence numbers, the first choice, needed two 64-bit compares per stage and missed the 1.176 ns period by about 250 ps at SS in a trial mapping at 40 entries, while the age matrix met it with fewer cells (run "Oldest-match select in the tile"). Only the tree across the tiles compares sequence numbers.
 
 A post whose home tile is full goes to the next tile that has a free entry, with tile 7 followed by tile 0. The entry is reserved when the port accepts the post, so an accepted post never waits for an entry and never blocks the headers behind it. Placement changes only the descriptor index, never which receive matches.
 
@@ -240,7 +243,7 @@ Modes
      - 0
      - March C- on the four macros through the BIST multiplexers
 
-A clock multiplexer gives the AXI engine ``clk`` only while ``test_mode`` and ``scan_en`` are both high, so every scan flop shifts on ``clk``. In capture the engine keeps ``axil_clk`` and its 2.352 ns paths. ``scan_en`` is timed as a live input at shift speed, because it changes only while the clocks are stopped and capture is launch-on-capture. The tile has the modes func, shift and capture, since it holds no memory.
+The test enable of the divider's clock gate (``test_mode & scan_en``) holds that gate open in shift, so ``axil_clk`` then pulses at every ``clk`` edge and every scan flop shifts on ``clk``. In capture the engine keeps ``axil_clk`` and its 2.352 ns paths. ``scan_en`` is timed as a live input at shift speed, because it changes only while the clocks are stopped and capture is launch-on-capture. The tile has the modes func, shift and capture, since it holds no memory.
 
 Test
 ----
@@ -250,7 +253,7 @@ Scan
 
 Every flop is a scan flop except those of the TAP (which include ``test_mode`` and the ``tck`` side of each crossing) and the first stage of each synchronizer. There are 72 chains. Each tile has nine, and each chain at the top is a segment of top flops followed by one tile chain, so the chains stay balanced to within a few flops whatever the number of top flops. The longest chain must lie within 3% of the mean.
 
-A ``DLLx1_ASAP7_75t_R`` lockup latch is placed wherever a chain crosses a tile boundary or a clock domain. Chains are ordered by placement and stitched by the flow's own script, because the stock DFT commands do not fit ASAP7 and add no lockup latches. No chain ends on a synchronizer stage. The chain definitions are written by the flow after stitching.
+A ``DLLx1_ASAP7_75t_R`` lockup latch is placed wherever a chain crosses a tile boundary or a clock domain. Chains are ordered by placement and stitched by the flow's own script, because the stock DFT commands do not fit ASAP7 and add no lockup latches. No chain ends on a synchronizer stage. The flow writes a chain report after stitching, and ``make chains`` writes the chain definitions of both levels in STIL from their final databases.
 
 Capture
 ~~~~~~~
@@ -312,7 +315,7 @@ The spine has 600 ps of each cycle outside the tile, counted from the mean clock
 
 The tiles stand in two rows of four, north and south of a horizontal spine that runs from the west edge to the east edge. Tile i sits in column i mod 4 (counted from the west) and row i / 4 (north row first). Tiles of the north row are placed R0 with their pins on the south edge. Tiles of the south row are mirrored (MX), so that their pins face the spine too. The gap between two tiles of a row is at most 12 um.
 
-The spine holds the input port registers and the steering unit at its west end and centre, the reduction tree along its middle, and the four macros and the completion logic at its east end. A macro is placed R0 (pins facing west) or MY (pins facing east) and is never rotated, because its supply straps are on M4. Its pins (on one edge, M4) face a logic channel that holds its wrapper registers and hold buffers.
+The spine holds the input port registers and the steering unit at its west end and centre, the reduction tree along its middle, and the completion logic at its east end. The four macros stand in two back-to-back pairs, one on the spine between tile columns 2 and 3, where the tile edges have no pins, and one at the east end. With all four at the east end, the wires of column 3's tiles crossed them and overflowed global routing (run "Top global-route overflow beside the SRAMs"). A macro is placed R0 (pins facing west) or MY (pins facing east) and is never rotated, because its supply straps are on M4. Its pins (on one edge, M4) face a logic channel that holds its wrapper registers and hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +439,7 @@ Each tile gates its whole tree at the root while no command is in flight, and ea
    * - Reduction tree
      - While a header is in flight
    * - SRAM wrappers
-     - On an access
+     - On an access. The macros themselves take ``clk`` ungated.
    * - AXI4-Lite engine and register file
      - On a request
    * - MBIST engine
@@ -447,7 +450,7 @@ Every gate goes through ``tmu_clock_gate``, whose test enable is ``test_mode & s
 Power structure
 ---------------
 
-A tile has M1 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7 straps over the whole die, joined to the M6 of every tile, and M8 and M9 meshes fed from bumps on a 50 um pitch over the whole outline, with VDD and VSS alternating. The M4 supply pins of the macros are joined from the straps above them.
+A tile has M1 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7 straps over the whole die, joined to the M6 of every tile, and M8 and M9 meshes fed from bumps on a 50 um pitch over the whole outline, with VDD and VSS alternating. The M9 straps are the unit's supply pins. The M4 supply pins of the macros are joined from the straps above them.
 
 The static drop may be at most 3% per rail at 1.25 times the higher load, which is 2.4% at that load itself. Because the drops of the two levels add, 0.6% is given to the tile and 1.8% to the top.
 
@@ -511,7 +514,7 @@ Port budgets count from the mean clock arrival at the registers, so the insertio
 Threshold voltages
 ------------------
 
-Synthesis maps to RVT cells, and timing repair may swap cells on failing paths to lower thresholds. SLVT cells may make up at most 32% of the cells of each level. Their leakage counts in both the idle and the full-load figure.
+Synthesis maps to RVT and LVT cells, and timing repair may swap cells on failing paths to LVT. The flow reads no SLVT library. SLVT cells may make up at most 32% of the cells of each level. Their leakage counts in both the idle and the full-load figure.
 
 Idle power
 ----------

@@ -10,11 +10,11 @@ The bench is built once with Verilator and run once for each test. Every run tak
 
 .. code-block:: sh
 
-   verilator --binary --timing --top tmu_tb rtl/tmu_pkg.sv rtl/*.sv model/fakeram_256x64.sv \
-       model/tmu_ref_model.sv tb/tmu_tb.sv
+   verilator --binary --timing -Wno-fatal --top tmu_tb rtl/tmu_pkg.sv $(ls rtl/*.sv | grep -v tmu_pkg.sv) \
+       model/fakeram_256x64.sv tests/cases/clock_gate_cell_model.v model/tmu_ref_model.sv tb/tmu_tb.sv
    obj_dir/Vtmu_tb +test=workload +period_ns=1.176
 
-The kit's clock gate cell needs a model in a plain RTL build, and sign-off supplies its own. Each run prints its progress, stops at the first failed check with ``BENCH FAIL`` and the reason, edge and time, and ends with ``BENCH PASS`` otherwise. ``+trace`` prints every edge, every AXI4-Lite edge and every TCK edge for debugging. A watchdog on the edge count ends a run that hangs.
+The package is listed once and first, because Verilator stops on a package that is read twice (MODDUP), and ``-Wno-fatal`` keeps its lint warnings (timescale, width) from stopping the build. The kit's clock gate cell (``ICGx1_ASAP7_75t_R``) needs a model in a plain RTL build, which ``tests/cases/clock_gate_cell_model.v`` provides. Sign-off supplies its own. Each run prints its progress, stops at the first failed check with ``BENCH FAIL`` and the reason, edge and time, and ends with ``BENCH PASS`` otherwise. ``+trace`` prints every edge, every AXI4-Lite edge and every TCK edge for debugging. A watchdog on the edge count ends a run that hangs.
 
 How the bench works
 -------------------
@@ -56,7 +56,7 @@ All runs together take about 9 s on the RTL with Verilator, of which ``+test=age
      - Review finding
    * - ``+test=workload``
      - All ``8 * TILE_ENTRIES`` entries filled, then a header offered at every edge, completions always taken and posts refilling every freed entry, for about 3,200 edges. Prints ``FIGURE header_interval_cycles``, the mean interval between headers accepted with full tiles, which must not exceed 11. Its activity is the one used for power.
-     -
+     - R1
    * - ``+test=match``
      - Specific, any-source and any-tag posts spread over all tiles. A post and a matching header accepted at the same edge (at least 20 times), where the header must not see the post, with posts at every edge and headers at full rate. All entries but one filled with posts whose home tile is 7, then posts and headers at every edge, so that placement wraps to tile 0. Age order inside every tile (see below). The counterexamples of the protocol model check, each replayed from an empty unit (see below).
      - R1, R5
@@ -77,10 +77,10 @@ All runs together take about 9 s on the RTL with Verilator, of which ``+test=age
      - R14
    * - ``+test=mbist``
      - A run with full idle tiles that sets EVENTS.MBIST_DISCARD, followed by a header for every discarded receive, none of which may match. No second run after the status read, after a TRST with the start bit set (receives kept) and after a core reset (result cleared). A run started under saturating traffic with full tiles. Three runs with the status polled as the TCK phase is swept against ``clk``.
-     - R4, R9, R10, R11, R12
+     - R4, R9, R10, R11, R12, S1
    * - ``+test=mbist_abort``
      - TRST during the drain with a completion waiting on ``cpl_ready``, which must lose no completion and no receive. TRST with TCK stopped during the March test, then an IR scan from the first TCK, with EVENTS.MBIST_DISCARD kept and done low. A core reset during a run. A flush written during a run, carried out after it.
-     - R8, R10, R12
+     - R8, R10, R12, S2
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Sixteen blocks of random rates, key styles, any flags, completion and response back-pressure, register accesses with random strobes, flushes and long ``cpl_ready`` stalls, all against the model.
      -
@@ -122,7 +122,7 @@ When the index bits of the younger entry lie within those of the older one (entr
 Fault bench
 -----------
 
-A fault in a descriptor SRAM cannot be inserted from the ports, so a second build of ``tmu_tb`` replaces the macro's behavioural model with ``tests/cases/fakeram_256x64_stuck.sv``. The replacement behaves like the model it replaces, except for one cell. Each macro finds its number (0 to 3, as in the macro table of *Zeya-TMU specification*) from the index in its instance path. The fault is chosen by plusargs:
+A fault in a descriptor SRAM cannot be inserted from the ports, so a second build of ``tmu_tb`` replaces the macro's behavioural model with ``tests/cases/fakeram_256x64_stuck.sv``. The replacement behaves like the model it replaces, except for one cell. Each macro finds its number (0 to 3, as in the macro table of *Zeya-TMU specification*, section "Memories") from the index in its instance path. The fault is chosen by plusargs:
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +144,8 @@ Build the fault bench as the main bench, with the test file in place of ``model/
 
 .. code-block:: sh
 
-   verilator --binary --timing --top tmu_tb rtl/tmu_pkg.sv rtl/*.sv tests/cases/fakeram_256x64_stuck.sv \
-       model/tmu_ref_model.sv tb/tmu_tb.sv
+   verilator --binary --timing -Wno-fatal --top tmu_tb rtl/tmu_pkg.sv $(ls rtl/*.sv | grep -v tmu_pkg.sv) \
+       tests/cases/fakeram_256x64_stuck.sv tests/cases/clock_gate_cell_model.v model/tmu_ref_model.sv tb/tmu_tb.sv
    obj_dir/Vtmu_tb +test=mbist_fault +fault_macro=3 +fault_address=255 +fault_bit=63 +fault_value=1 \
        +fault_aggressor=254 +sweep=8 +period_ns=1.176
 
@@ -178,7 +178,7 @@ What is not covered
 
 The first failing macro when several macros fail at the same read is not exercised, because the fault bench places one faulty cell.
 
-Scan shift and capture are covered by the chain shift simulation, not by this bench, because the chain order comes with the layout. ``scan_en`` stays low in every run, so clock gates opened only by test mode with ``scan_en`` high are not exercised here. Saturation of MATCH_COUNT and NOMATCH_COUNT at ``32'hFFFF_FFFF`` would take four billion headers and is not run. A write that a W1C clear and a new event reach in the same cycle is not forced.
+Scan shift is simulated on the final netlists by the chain shift simulation (``make scan_shift_sim``), not by this bench, because the chain order comes with the layout. Capture is simulated only for the AXI4-Lite engine (``make axil_capture_sim``), and no other capture pattern is checked in simulation. ``scan_en`` stays low in every run, so clock gates opened only by test mode with ``scan_en`` high are not exercised here. Saturation of MATCH_COUNT and NOMATCH_COUNT at ``32'hFFFF_FFFF`` would take four billion headers and is not run. A write that a W1C clear and a new event reach in the same cycle is not forced.
 
 Surviving mutants
 -----------------
