@@ -71,10 +71,11 @@ GROUTE_LEVEL_SETTINGS = REPAIR_SLEW_MARGIN
 # Fill with plain fillers of each Vt, because decap cells added after routing can break spacing to wires
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
-# ECO on extracted wires: the rebuilt tile's routing left scan_in[2] 10 ps short of hold at SS and 6 ps
-# at FF in sign-off, and the ECO's own timing reads the same path within 0.1 ps of sign-off. A margin of
-# 15 ps took 1,780 scan-input paths under it and inserted as many buffers, with 17,000 neighbouring nets
-# to route again, so the margin is the flow's default
-export ECO_REPAIR = 1
+# Pass the routed tile on without an ECO
+# The ECO's repair of scan_in[2] (4 hold buffers at a 4 ps margin) ended its routing with 280 spacing
+# markers between clock nets of the tile and the supply rails or cell pins, far from the changed cells,
+# which the full route had ended without (runs, "Tile rebuild for routing time, slew,
+# hold and idle power"). The hold miss stays listed in signoff/pending until that is understood.
+export ECO_REPAIR = 0
 export ECO_SETUP_MARGIN_PS = 0
 export ECO_HOLD_MARGIN_PS = 4
