@@ -269,6 +269,26 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - 0
      - not run yet
      - 5,330.7 um2 (29,498 cells)
+   * - :doc:`tile_rebuild` ECO routing, third run
+     - d2d96d5, ECO of f316cfe
+     - tmu_tile
+     - ECO (routing ended with 280 markers on untouched clock nets; ECO turned off)
+     - +0.006
+     - 0
+     - +0.004
+     - 0
+     - 280 router markers
+     - 5,330.7 um2 (29,498 cells)
+   * - :doc:`tile_rebuild` sign-off without the ECO
+     - flow of d2d96d5 with the ECO off (18f7c14), signed off at 3322ba3
+     - tmu_tile
+     - sign-off, SIGNOFF OPEN (slack)
+     - +0.0059
+     - 0
+     - -0.0062 (-0.0098 at SS)
+     - 0
+     - passes
+     - 5,330.4 um2
 
 .. toctree::
    :hidden:

@@ -107,3 +107,62 @@ The ECO's first run, with a 15 ps hold margin, found 1,780 endpoints under the m
    ECO: 4 cells changed, 193 neighbouring nets unrouted as well
 
 Routing those 201 nets is most of the ECO's time, because each pass of the detailed router walks the whole tile: its first pass took 26 min and left 871 markers, the second 282. The third pass stopped on DRT-1231 (``hdr_key[16]_reg/SE`` and ``g_entry[42].u_entry.seq[59]_reg/D`` without an access point), although pin access had found one for every pin at the start of the run, and the ECO unrouted the two nets and started a second attempt, as it is written to do. That attempt's first pass took 23 min and left 1,174 markers, and the run was stopped in its second pass. The tile's ECO database, its sign-off and the top on its views are therefore still to be run, with the ECO's routing about an hour and a half of that.
+
+ECO routing, third run
+----------------------
+
+The ECO ran again on the same filled database (``make tile-layout THREADS=12``, tile flow of d2d96d5, ECO of f316cfe). Its timing and its 4 buffers repeated the previous run exactly, and so did its routing. The first attempt stopped on DRT-1231 at the third pass on the same two pins, and the second attempt routed to the router's pass limit in 73 min:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 871.     attempt 1, pass 0
+   [INFO DRT-0199]   Number of violations = 282.     attempt 1, pass 1
+   [ERROR DRT-1231] Pin hdr_key\[16\]_reg/SE does not have access point
+   [INFO DRT-0199]   Number of violations = 1174.    attempt 2, pass 0
+   [INFO DRT-0199]   Number of violations = 563.     attempt 2, passes 1 and 2
+   [INFO DRT-0199]   Number of violations = 283.     attempt 2, pass 3
+   [INFO DRT-0199]   Number of violations = 280.     attempt 2, passes 4 to 20
+   Router markers after the ECO: 280
+   Error: eco.tcl, 54 the ECO's routing left 280 markers
+
+Of the 280 markers, 274 are metal spacing (90 on M1, 182 on M2), and nearly all are between the tile's clock nets and the supply rails or a cell's own pins: the nets of the clock delay chain (``delaynet_0_clk`` to ``delaynet_12_clk`` against VSS and their ``delaybuf`` cells), the entry gates' clock nets (``clknet_0_g_entry[*].u_entry.entry_clk``) and the entry clocks. None of them lies near the four new buffers, and none was unrouted by the ECO. The first attempt's first pass already held the same set (92 and 185), and passes 4 to 20 took no time at all, so the router treated those markers as beyond its reach. The full route had ended with no marker, and the earlier sign-off of the same flow passed its routing check (its DRC did not finish), so the markers look like an artefact of routing a routed tile again in a new session rather than faults of the routed tile. Their cause was not found in this session; the sign-off of the tile without the ECO, below, judges the same nets.
+
+The tile's ECO is therefore off (``ECO_REPAIR = 0`` in ``flow/tmu_tile.mk``, commit 18f7c14): the filled database passes through unchanged, and the hold miss on ``scan_in[2]`` stays in ``signoff/pending`` with three attempts (the repair at global route, the ECO at 15 ps, the ECO at 4 ps).
+
+The iterations of the full route also show where its time goes. Of its 12,475 markers after the first pass, 3,813 were end-of-line keep-out on M2, and the second and third passes (40 and 38 min) left the M2 keep-out markers at 690 and 696, so that only the fourth pass, with its other window offsets, cleared them. That is where the next rebuild should look for routing time (M2 pin access and the M2 global-route adjustment of 0.55); it was not tried in this session.
+
+Sign-off of the tile without the ECO
+------------------------------------
+
+With the ECO off, the tile's final database is the filled one of the build above, and its views came out byte for byte equal to those written from the filled database (insertion 317.0 ps at SS, 224.5 ps at TT, 173.0 ps at FF). The tile's sign-off (``signoff run signoff/tmu_tile.toml -j 8 --record``, at 3322ba3, 19 min) gave:
+
+.. code-block:: text
+
+   OPEN  slack        36 of 45 items passed, 262 s
+   PASS  routing      6 of 6 items passed, 680 s
+   PASS  drc          3 of 3 items passed, 1070 s
+   SIGNOFF OPEN tmu_tile (not signed off): 26 passed; open: slack; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Every check passed but slack, including DRC, LVS, routing, electrical (no slew violator), grid and IR, so the clock nets that the ECO's router marked are clean in the layout. Slack misses hold only on ``scan_in[2]`` into ``g_entry[10].u_entry.key[45]_reg/SI``, listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (tile of aee6319)
+     - This build
+   * - Setup slack
+     - +0.0437 ns
+     - +0.0059 ns
+   * - Hold slack
+     - +0.0028 ns
+     - -0.0098 ns (SS, capture), -0.0062 ns at FF
+   * - Cell area
+     - 5,365.3 um2
+     - 5,330.4 um2
+   * - Wire length
+     - 240,183 um
+     - 240,825 um
+   * - Power (sign-off's workload)
+     - 1.059 mW
+     - 0.964 mW
