@@ -197,7 +197,7 @@ The modes set ``test_mode`` and ``scan_en`` as in the section "Modes" of *Zeya-T
 Power
 -----
 
-The unit has one supply (VDD, 0.7 V nominal) and one ground (VSS). The LEF gives both as pins that carry the whole grid. The grid ends in an M8 mesh (1.6 um straps at a 6.25 um pitch) and an M9 mesh (1.6 um straps at a 12.5 um pitch) over the whole outline, on M7 straps at a 5.4 um pitch. The M9 mesh has a VDD and a VSS pair on each side of every bump column, so that each pad covers two straps of its own net.
+The unit has one supply (VDD, 0.7 V nominal) and one ground (VSS). The LEF gives both as pins on the straps of the M9 mesh, 32 straps a net (abstract of the second one-corner trial). The grid ends in an M8 mesh (1.6 um straps at a 6.25 um pitch) and an M9 mesh (1.6 um straps at a 12.5 um pitch) over the whole outline, on M7 straps at a 5.4 um pitch. The M9 mesh has a VDD and a VSS pair on each side of every bump column, so that each pad covers two straps of its own net.
 
 Feed the M9 mesh from package bumps with 16 um pads on a 50 um pitch, in 8 columns and 5 rows. The first bump is at (28.688, 21.500) um from the south-west corner and carries VDD, and VDD and VSS alternate along both rows and columns, 20 bumps each. The bump pattern follows from the die alone, so the new SRAM placement leaves it unchanged.
 

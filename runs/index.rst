@@ -289,6 +289,16 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - 0
      - passes
      - 5,330.4 um2
+   * - :doc:`top_second_trial`
+     - flow of 1791015 on the tile of 18f7c14, signed off at 3322ba3
+     - tmu_top
+     - sign-off, SIGNOFF FAIL on six stale pending rows; open: slack, electrical, levels
+     - -0.0193
+     - -0.0223
+     - +0.0008
+     - 0
+     - passes
+     - 2,873 um2 (21,506 cells)
 
 .. toctree::
    :hidden:
@@ -311,3 +321,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    flat_scan_in
    tile_rebuild
    top_clock_balance
+   top_second_trial
