@@ -118,3 +118,22 @@ Not checked
 -----------
 
 The TT view and the top's views were not compared. The views' clock insertion arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) were not compared. Only one driving cell and one output load were timed, so the clock-to-output tables were not checked at other loads.
+
+On the rebuilt tile
+-------------------
+
+``make view_check`` at 55de458 on the rebuilt tile's final netlist, parasitics and views (tile flow of d2d96d5 without its ECO) fails for the same two causes, with smaller figures:
+
+.. code-block:: text
+
+   SS     setup                   436       -7.5        436  cmd_post_seq[28] rise (flat -132.9, view -140.4)
+   SS     hold                    436       +7.0        418  cmd_post_seq[28] rise (flat 180.0, view 187.1)
+   SS     clock_to_output_max     160       -1.2          0  res_valid rise (flat 565.3, view 564.0)
+   SS     clock_to_output_min     160      +36.6        160  scan_out[8] fall (flat 587.3, view 623.9)
+   FF     setup                   436       -2.9          0  cmd_post_seq[28] fall (flat -85.2, view -88.0)
+   FF     hold                    436       +2.7          0  cmd_post_seq[28] fall (flat 110.3, view 113.0)
+   FF     clock_to_output_max     160       -1.2          0  res_valid rise (flat 278.2, view 277.0)
+   FF     clock_to_output_min     160      +17.0        160  scan_out[8] fall (flat 311.1, view 328.1)
+   view_check: worst difference +36.6 ps (clock_to_output_min at SS, scan_out[8] fall), tolerance 5 ps
+
+The late clock-to-output agrees within 1.2 ps at both corners. The early one is up to 36.6 ps late at SS and 17.0 ps at FF (45.1 and 19.1 ps on the earlier tile), so the 20 ps hold margin that the tile's flow keeps at its result outputs still covers FF.
