@@ -209,14 +209,14 @@ The static drop may be at most 3% of 0.7 V (21 mV) on each rail at 1.25 times th
    * - Figure
      - Value
      - Run
-   * - Static drop at 1.25 times the capture load, final databases of aee6319
-     - 2.69% (18.8 mV at tile 7, VSS), of which the top's grid 1.86% and the tile alone 0.84% against its 0.75% share
-     - ``make ir_drop`` at fba076c, run "Tile load model of the IR check"
+   * - Static drop at 1.25 times the capture load, final databases of the second one-corner trial
+     - 2.62% (18.3 mV at tile 7, VSS), of which the top's grid 1.83% and a tile alone 0.81% against its 0.75% share
+     - ``make ir_drop``, run "Top rebuild on the rebuilt tile, second one-corner trial"
    * - Static drop of the chosen grid on the placed top, at the placed capture load
      - 2.67% (18.7 mV), of which the top's grid 12.7 mV
      - Run "Top power grid for the IR limit"
 
-The capture load rose from 169.4 mW on the placed databases to 260.9 mW on the routed ones, almost all of it in the tiles' clock trees below their root gates (run "Power breakdown of the loads"). The check loads each tile at every crossing of a top strap with the tile's supply pins, in proportion to the tile's own current map, and it reads a higher drop than an analysis with the tile's cells in place.
+On the first trial, the capture load rose from 169.4 mW on the placed databases to 260.9 mW on the routed ones, almost all of it in the tiles' clock trees below their root gates (run "Power breakdown of the loads"). The check loads each tile at every crossing of a top strap with the tile's supply pins, in proportion to the tile's own current map, and it reads a higher drop than an analysis with the tile's cells in place.
 
 Power is the standard-cell power at TT, measured on the final databases by ``make power_loads idle_power``. It leaves out the four macros, which the power and IR analyses count at 3 mW each, so plan for 12 mW more.
 
@@ -228,15 +228,15 @@ Power is the standard-cell power at TT, measured on the final databases by ``mak
      - Power
    * - Full load (workload)
      - Full tiles and a header every 11 cycles, from the bench's workload run
-     - 9.56 mW
+     - 8.81 mW
    * - Capture
      - One capture cycle after a scan load with the scanned reset synchronizer stage and the flush register asserted at both levels, and the other bits random
-     - 260.9 mW
+     - 257.0 mW
    * - Idle
      - Full tiles and no traffic
-     - 1.81 mW, 18.9% of full load against 15%
+     - 1.14 mW, 12.9% of full load against 15%
 
-Of the 1.81 mW idle power, 0.89 mW was a chain of delay buffers in each tile's clock tree ahead of its ungated reset register, and 0.6 mW the top's trunks and cluster buffers (run "Power breakdown of the loads"). The tile's tree script now rebuilds that chain from BUFx2 and cuts it back until the registers behind it are within 10 ps of the mean arrival. The figures above come from the layout before that change.
+The figures come from the final databases of the second one-corner trial with sign-off's parasitics (``make power_loads idle_power``, run "Top rebuild on the rebuilt tile, second one-corner trial"). On the first trial, idle power was 1.81 mW, of which 0.89 mW was a chain of delay buffers in each tile's clock tree ahead of its ungated reset register (run "Power breakdown of the loads"). The rebuilt tile's tree script builds that chain from BUFx2 and cuts it back until the registers behind it are within 10 ps of the mean arrival, and a tile now takes 0.052 mW at idle.
 
 Test controller
 ---------------
