@@ -135,3 +135,43 @@ Clock skew
    clock_skew: FAIL, core-clock skew 149.7 ps at SS exceeds 100 ps; core-clock skew 101.3 ps at FF exceeds 100 ps
 
 A probe session on the top's final database, one corner at a time with sign-off's parasitics and the tiles as their views, listed the earliest clock pins. The four SRAMs are the earliest sinks of the top (497.7 to 511.8 ps at SS, 267.7 to 288.0 ps at FF), and the earliest register follows at 553.5 ps at SS and 294.0 ps at FF. Without the SRAMs the unit spans 553.5 to 647.4 ps at SS (93.9 ps) and 294.0 to 369.0 ps at FF (75.0 ps). The ECO's clock round measures the top's registers with sign-off's ``clock_arrival`` procedures, which leave macros out, so it delayed the registers' leaf buffers by up to three BUFx2 and left the SRAMs' four leaf buffers (``clkleaf_216`` to ``clkleaf_219``) where they were. The check counts the SRAMs as sinks of the register tree, as the specification's clock structure does, so the fix belongs in the round: take the SRAM clock pins into its groups. It was not made in this session.
+
+Checks on the final netlists
+----------------------------
+
+The project's checks ran on the final netlists of both levels with sign-off's parasitics, beside the sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make vt_mix``
+     - passes, 0% SLVT
+   * - ``make reset_xsim``
+     - passes its three cases
+   * - ``make scan_shift_sim``
+     - passes, 72 top and 9 tile chains shifted as the STIL definitions give them (after the ICGx3 model was added; the first attempt failed to build)
+   * - ``make mbist_netlist_sim``
+     - passes fault-free and finds the stuck cell
+   * - ``make axil_capture_sim``
+     - passes, launch at pulse 1 and capture at pulse 3; with ``--bad divider`` it fails as it must (45 errors in 8 captures)
+   * - ``make power_loads idle_power``
+     - workload 8.812 mW, capture 256.996 mW, idle 1.136 mW of standard cells at TT; idle 12.89% of the workload, passes (19.9% on the first trial); a tile takes 0.052 mW at idle
+   * - ``make ir_drop``
+     - passes, 2.62% at tile 7 VSS at 1.25 times the capture load; the top's grid 1.83% against its 2.25% share, a tile alone 0.81% against its 0.75% share
+   * - ``make clock_skew``
+     - fails, 149.7 ps at SS and 101.3 ps at FF (above)
+   * - ``make flat_timing``
+     - fails on setup at SS, -49.1 ps on 41 endpoints; hold met everywhere (+14.8 ps at SS, +0.8 ps at FF)
+
+.. code-block:: text
+
+   mode     corner     setup ps  failing      hold ps  failing
+   func     SS            -49.1       41         14.8        0
+   shift    SS            977.2        0         14.8        0
+   func     FF             54.7        0          0.8        0
+   shift    FF           1075.2        0          0.8        0
+   flat_timing: FAIL, negative slack in SS func; negative slack in SS capture; negative slack in SS mbist
+
+The flat setup misses are ``s_axil_aresetn`` (-49.1 ps), ``post_valid`` into the steering unit's control gate (-30.1 ps), ``cpl_ready`` into the completion registers (up to -11.8 ps) and ``g_tile[3].u_tile/res_seq[19]_reg`` into the reduction tree's column registers (up to -11.5 ps). Flat timing counts the port budgets from the whole unit's mean arrival, which the tiles pull 26 ps later than the top's own at SS, so the port paths read worse than in sign-off. The tile-result paths pass in sign-off through the tile's view; why flat timing reads them 12 ps worse was not found in this session. Flat timing took 75 min with two sessions at a time on the loaded machine.

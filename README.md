@@ -4,57 +4,61 @@ Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC 
 
 ![Routed top level](runs/tmu_top_routed.png)
 
-*Routed top level of the first one-corner trial (layout of c620eb7, drawn by `flow/routed_picture.py`): the eight tiles, the SRAM pairs between tile columns 2 and 3 and at the east end, the top's cells by unit, and the clock trunks.*
+*Routed top level of the second one-corner trial (layout of 1791015, drawn by `flow/routed_picture.py`): the eight tiles, the SRAM pairs between tile columns 2 and 3 and at the east end, the top's cells by unit, and the clock trunks.*
 
 ## Targets and results
 
-The design is **not signed off**. The last complete layout of the top is its first one-corner trial (layout from the flow of c620eb7 on the tile of aee6319, signed off with the constraints of ca2cd4e, run "Top rebuild on one-corner repair, first trial"), and the table gives its figures unless a row says otherwise. The tile was rebuilt (flow of bb46394, run "Tile rebuild for routing time, slew, hold and idle power"): it routed in 2 h 24 min with no slew violator and passed every sign-off check that finished except slack, on hold at one scan-input path (-9.8 ps at SS). It was built again from synthesis with an ECO hold repair (flow of d2d96d5, ECO of f316cfe) up to the ECO's routing, which was stopped in its second attempt; that routing, the tile's sign-off and the top on its views are the next runs. A preview of the top on that tile's global-route views (flow of f316cfe, run "Top clock balance on routed wires") gives the newest top figures where the table names it. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. Both levels were built to GDS and signed off in this state (runs "Tile rebuild for routing time, slew, hold and idle power" and "Top rebuild on the rebuilt tile, second one-corner trial"):
+
+- The tile is the rebuild of d2d96d5 without its ECO (18f7c14), signed off at 3322ba3: **SIGNOFF OPEN**, every check passing but slack, which misses hold by 9.8 ps at SS on one scan-input path.
+- The top is the second one-corner trial (flow of 1791015 on that tile's views), signed off at 3322ba3: every check of substance passes but slack (setup -19.3 ps at SS on `s_axil_aresetn`), electrical (6 slews) and levels (the tile is open). That run said **SIGNOFF FAIL**, because six rows of `signoff/pending` named misses of the first trial that this layout no longer has (open nets, unconnected supply pins, hold); the rows are removed since.
+
+The table gives the figures of those runs unless a row names another. Every miss stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Header interval with full tiles | at most 11 cycles | 11.00 | bench `+test=workload` |
-| Tile, routed, sign-off timing | no negative slack, every mode | rebuilt tile: hold -9.8 ps at SS, -6.2 ps at FF on `scan_in[2]` into an entry flop's scan input, setup met; its ECO now inserts 4 hold buffers and reads hold +0.004 ns at FF, setup +0.006 ns (the ECO's routing and the sign-off have not finished) | runs/tile_rebuild.rst |
-| Top, routed, sign-off timing | no negative slack, every mode | setup -0.062 ns at SS (22 endpoints, all on `s_axil_aresetn` into the AXI4-Lite reset synchronizer), hold -0.004 ns at FF (5 endpoints, MBIST flag into steering scan inputs); was -0.104 and -0.063 ns | runs/top_one_corner_trial.rst |
-| Top, the flow's own timing after the ECO, one corner a session | no negative slack | preview at f316cfe: setup -28.6 ps at SS on `s_axil_aresetn` only, hold -0.1 ps at SS on the same input, FF met (trial: setup -49.7 ps, hold -3.2 ps) | runs/top_clock_balance.rst |
-| Top global route | no overflow | 0 (902 before) | runs/top_congestion.rst |
-| Tile DRC, LVS, routing | clean | clean (aee6319) | runs/tile_backend.rst |
-| Top DRC, routing and LVS | clean | DRC passes; **83 open nets** in routing and LVS (ECO repair buffers without guides, fixed in the flow since); 0 router markers | runs/top_one_corner_trial.rst |
-| Top supply connections | every pin on its net | **12 pins of six balance buffers on no net** (fixed in the flow since) | runs/top_one_corner_trial.rst |
-| Tile size | 23,000 cells planned, 46,000 ceiling | 23,148 at synthesis, 30,010 routed | runs/tile_size.rst, runs/tile_backend.rst |
-| Top's own size | 16,000 cells planned, 32,000 ceiling | 21,606 routed | runs/top_one_corner_trial.rst |
+| Header interval with full tiles | at most 11 cycles | 11.00 | bench `+test=workload`, sign-off `bench` |
+| Tile, routed, sign-off timing | no negative slack, every mode | setup +0.0059 ns; hold -9.8 ps at SS, -6.2 ps at FF on `scan_in[2]` into an entry flop's scan input (1 to 3 endpoints in func, shift and capture) | runs/tile_rebuild.rst |
+| Top, routed, sign-off timing | no negative slack, every mode | setup -0.0193 ns at SS (3 endpoints, all `s_axil_aresetn` into the AXI4-Lite reset synchronizer), hold +0.0008 ns, met in every mode and corner (first trial: -0.062 and -0.004 ns) | runs/top_second_trial.rst |
+| Top, the flow's own timing after the ECO, one corner a session | no negative slack | SS: setup -10.2 ps and hold -8.4 ps on `s_axil_aresetn`, shift hold -6.0 ps; FF: shift hold -1.1 ps, the rest met | runs/top_second_trial.rst |
+| Top global route | no overflow | 0 | runs/top_second_trial.rst |
+| Tile DRC, LVS, routing | clean | clean | runs/tile_rebuild.rst |
+| Top DRC, routing, LVS, grid and IR in sign-off | clean | clean, with 0 router markers (the first trial's 83 open nets and 12 unconnected supply pins are gone) | runs/top_second_trial.rst |
+| Tile size | 23,000 cells planned, 46,000 ceiling | 23,148 at synthesis, 29,494 routed | runs/tile_size.rst, runs/tile_rebuild.rst |
+| Top's own size | 16,000 cells planned, 32,000 ceiling | 15,283 at synthesis, 21,506 routed | runs/top_second_trial.rst |
 | Outline | tile 8,530 um2, top 99,000 um2 | 8,521.7 and 98,992.4 um2 | sign-off `size` |
 | SLVT share | at most 32% of cells | 0% | `make vt_mix` |
 | Line and branch coverage | 90% each | 100% and 100% with the fault bench (99.0% and 96.5% by the main bench alone) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20; tile 28 of 30 and 20 of 20 | sign-off `mutants` |
-| Core-clock skew | 100 ps | 128.8 ps at SS, 112.6 ps at FF on the trial (163.5 and 127.9 before); the preview's ECO predicts 72.1 ps, with the tiles' clock pins within 15 ps at SS (42 ps before the trunk fix) | `make clock_skew`, runs/top_clock_balance.rst |
-| Port skew | 58.8 ps | passes (76 ps before) | sign-off `clocks` |
-| Slew | 0.32 ns | top: 37 pins up to 0.366 ns at SS on the trial, 12 up to 0.366 ns in the preview's ECO, on the free gates' enable net, which a second slew repair on the extracted wires did not change; tile: none on the rebuilt tile (0.375 ns on aee6319) | sign-off `electrical`, runs/tile_rebuild.rst |
-| Flat timing of the unit | no negative slack | SS: setup -46.2 ps (27 endpoints, output ports such as s_axil_phase), hold -47.0 ps (41, input ports); FF: hold -35.8 ps (274), 69 of them tile results into the reduction tree (up to -9.9 ps) on the old tile. Flat timing counts port budgets from the unit's mean, and the top's registers arrive about 40 ps after the tiles' at FF | `make flat_timing` |
-| Power, workload / capture / idle | idle at most 15% of the workload | 9.89 / 264.2 / 1.97 mW: idle is 19.9%, with the tiles of aee6319 (0.13 mW each, most of it their trees' delay chains) and 0.91 mW in the top | `make idle_power`, runs/power_breakdown.rst |
-| Static IR drop | 3% at 1.25 times the higher load | 2.68% at tile 7 (VSS) | `make ir_drop` |
-| Scan | 72 chains, longest within 3% of the mean | 72 chains of 895 or 896 flops; shift through every chain passes against the STIL chain definitions | `make scan_shift_sim` |
+| Core-clock skew | 100 ps | **149.7 ps at SS, 101.3 ps at FF**, set by the four SRAMs' clock pins, 42 to 56 ps ahead of the earliest top register at SS; over the registers alone 93.9 ps at SS and 75.0 ps at FF | `make clock_skew`, runs/top_second_trial.rst |
+| Port skew | 58.8 ps | passes | sign-off `clocks` |
+| Slew | 0.32 ns | top: 6 pins up to 0.362 ns at SS, each the first buffer behind a south-edge input port; tile: none | sign-off `electrical` |
+| Flat timing of the unit | no negative slack | hold met in every mode at both corners (+14.8 ps at SS, +0.8 ps at FF; first trial -47.0 and -35.8 ps); setup at SS -49.1 ps on 41 endpoints in func, capture and mbist: `s_axil_aresetn`, `post_valid` and `cpl_ready` (flat timing counts port budgets from the unit's mean) and tile 3's results into the reduction tree (up to -11.5 ps), which sign-off passes through the tile's view | `make flat_timing` |
+| Power, workload / capture / idle | idle at most 15% of the workload | 8.81 / 257.0 / 1.14 mW of standard cells at TT: idle is 12.9% (19.9% on the first trial, whose tiles clocked delay chains of BUFx12f) | `make power_loads idle_power` |
+| Static IR drop | 3% at 1.25 times the higher load | 2.62% at tile 7 (VSS), of which the top's grid 1.83% against its 2.25% share and a tile alone 0.81% against its 0.75% share | `make ir_drop` |
+| Scan | 72 chains, longest within 3% of the mean | 72 chains; shift through every chain passes against the STIL chain definitions | `make scan_shift_sim` |
 | MBIST on the final netlist | passes | passes through the TAP, and reports a stuck cell at the right macro and address | `make mbist_netlist_sim` |
-| AXI4-Lite capture | launch at the first, capture at the third of three pulses | passes | `make axil_capture_sim` |
-| Four-state reset | no unknown control output after reset | passes (aee6319) | `make reset_xsim` |
-| Sign-off | SIGNOFF PASS at both levels | tile: OPEN on its scan-enable slew (aee6319); top: FAIL, 20 checks pass including DRC; routing, LVS and parasitics fail on the 83 open nets, grid and IR on the six unconnected buffers, and timing, slew and the stale tile level are open | build/signoff/ |
+| AXI4-Lite capture | launch at the first, capture at the third of three pulses | passes; fails as it must with the divider loaded wrongly | `make axil_capture_sim` |
+| Four-state reset | no unknown control output after reset | passes | `make reset_xsim` |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN (slack); top FAIL on stale pending rows, OPEN items slack, electrical and levels | build/signoff/ |
 
 ## Status
 
 RTL freeze is declared at commit 75e9d21. From there on, an RTL change needs a reason from a report, a review or a failing test; none was made since.
 
-Closed since aee6319: the flow's timing repairs and the ECO run one corner a session, from each mode's constraints; global routing ends without overflow and repairs slew; port skew passes; the IR check models each tile's load along its pins and passes; the chain definitions are written in STIL and hold the shift simulation; the AXI4-Lite capture runs on the final netlists; the hand-off views build with self-contained mode constraints; the power loads are broken down; the interface, integration notes and design review are brought to their runs.
+Closed since the first one-corner trial: the top's open nets and unconnected supply pins, the top's hold in every mode and corner, sign-off's IR run at the top, the tile's scan-enable slew, the drivers of the top's output and gate-enable nets over the slew limit, and the supply pins of the top's abstract (the M9 mesh).
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's layout of the trial has 83 open nets and 12 supply pins on no net. Both are faults of the flow that the trial found, fixed since (the ECO routes globally again where a net has no guide and fails on an open net; balance buffers are tied before they are made dont_touch), and need the next top run.
-- The AXI4-Lite reset input misses setup by 62 ps on the trial and by 28.6 ps in the preview. Its synchronizer's clock shares no path with the budget's reference register, so the derate acts on both whole latencies, and the divided clock's branch is wire-heavier than the register trunk, so it runs 49 ps ahead at SS and level at FF. Setup at SS and hold at FF together miss by 25 ps, so no buffer closes it; it needs the branch to track the trunk across corners or less insertion on both. Five scan inputs in the steering unit miss hold by 4 ps at FF on the trial.
-- Slews on 37 top pins up to 0.366 ns at SS on the trial. The old tile's scan-enable slew (0.375 ns) is closed: the rebuilt tile's sign-off found no slew violator.
-- The rebuilt tile's hold on `scan_in[2]` into an entry flop's scan input (-9.8 ps at SS, -6.2 ps at FF in sign-off), which the tile's ECO now repairs with 4 buffers; its sign-off has not run yet.
-- Core-clock skew 128.8 ps at SS on the trial, from the top's registers, which arrive later and spread wider than the tiles'. The tree script now balances against the routed tile's own insertion and keeps the trunk buffers off the SRAMs, and the ECO balances the leaves on the extracted wires; the preview predicts 72.1 ps.
-- Idle power 19.9% with the old tiles. The rebuilt tile swaps its tree's delay chains for BUFx2 cut back to length, which the breakdown puts at about 0.9 mW of the 1.97 mW.
-- The tile's own grid reads 0.84% against its 0.75% share of the IR limit, inside a unit total that passes.
-- The tile's Liberty view reads early clock-to-output up to 45 ps later than flat timing at SS (`make view_check` fails); the tile's flow keeps 20 ps of hold at its result outputs for that.
-- The tile's sign-off on its ECO build, the top on its views (about two hours) and the top's sign-off, then the release.
+- The AXI4-Lite reset input misses setup by 19.3 ps at SS (62 ps on the first trial). Its synchronizer's clock shares no path with the budget's reference register, so the derate acts on both whole latencies. In the flow's timing the same input misses setup by 10.2 ps and hold by 8.4 ps at SS, so no buffer on either path closes it; it needs the divided branch to track the register trunk or less insertion on both.
+- Six slews at SS up to 0.362 ns on the first buffer behind a south-edge input port. These ports stand over the south row of tiles, which has no rows, so each feeds about 100 um of M7 from the interface's BUFx4; no cell of the unit drives those nets.
+- The tile's hold on `scan_in[2]` into an entry flop's scan input (-9.8 ps at SS). The ECO that repairs it with 4 buffers left 280 router markers on untouched clock nets in two attempts, so it is off until that is understood; the top's level check is open on it.
+- Core-clock skew: the ECO's clock round measures registers as sign-off does, without the macros, and delayed the registers' leaf buffers but not the SRAMs'. The round should take the SRAM clock pins into its groups.
+- Flat timing misses setup at SS by up to 49.1 ps on 41 endpoints: three input ports, whose budgets flat timing counts from the unit's mean rather than the top's, and tile 3's results into the reduction tree (up to 11.5 ps), which sign-off passes through the tile's view. Its hold is met everywhere.
+- A tile's own grid reads 0.81% against its 0.75% share of the IR limit, inside a unit total that passes (2.62%).
+- The tile's Liberty view reads early clock-to-output later than flat timing (`make view_check`); the tile's flow keeps 20 ps of hold at its result outputs for that.
+- The top's ECO repairs hold before setup in one pass, and the setup repair left two shift hold misses in its own timing (-6.0 ps at SS, -1.1 ps at FF) that sign-off did not find; `ECO_PASSES = 2` would repair them again.
+- The next runs: the clock round with the SRAMs, a second ECO pass, a full `make signoff` from a clean checkout, then the release.
 - The kit has no layout for `fakeram_256x64`: the four SRAMs are black boxes in LVS and empty cells in the top's GDS, and the integrator merges the memory's layout into that cell (see the integration notes).
 
 Three top mutants and two tile mutants survive, for the reasons given in `doc/verification.rst`.
@@ -78,7 +82,7 @@ The project needs the tools of this machine: `signoff` (the sign-off command, in
 | `make views-only`, `make view_check` | The hand-off views from the present build, and the tile's views against flat timing |
 | `make power_breakdown` | The power loads by clock tree level and cell kind |
 
-`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met. The back-end stages (`make -f flow/flow.mk LEVEL=tmu_tile gds`) run the clock tree, routing, fill, an ECO round, the final views and the GDS; they are not part of CI. Detailed routing of the tile took 2 h 32 min on 10 threads (build of d2d96d5), and the routing of its ECO over an hour, because each pass of the router walks the whole tile, and the top's whole back end about three hours on 4 threads beside other runs (preview at f316cfe).
+`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met. The back-end stages (`make -f flow/flow.mk LEVEL=tmu_tile gds`) run the clock tree, routing, fill, an ECO round, the final views and the GDS; they are not part of CI. Detailed routing of the tile took 2 h 32 min on 10 threads (build of d2d96d5), and the top's whole back end about 1 h 40 min on 6 threads beside other runs (second trial at 1791015). A full sign-off run of the top takes about 52 minutes with `-j 10`, most of it DRC.
 
 ## Layout
 
