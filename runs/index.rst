@@ -292,7 +292,7 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    * - :doc:`top_second_trial`
      - flow of 1791015 on the tile of 18f7c14, signed off at 3322ba3
      - tmu_top
-     - sign-off, SIGNOFF FAIL on six stale pending rows; open: slack, electrical, levels
+     - sign-off, SIGNOFF FAIL on six stale pending rows, then SIGNOFF OPEN (slack, electrical, levels) with them removed
      - -0.0193
      - -0.0223
      - +0.0008

@@ -175,3 +175,13 @@ The project's checks ran on the final netlists of both levels with sign-off's pa
    flat_timing: FAIL, negative slack in SS func; negative slack in SS capture; negative slack in SS mbist
 
 The flat setup misses are ``s_axil_aresetn`` (-49.1 ps), ``post_valid`` into the steering unit's control gate (-30.1 ps), ``cpl_ready`` into the completion registers (up to -11.8 ps) and ``g_tile[3].u_tile/res_seq[19]_reg`` into the reduction tree's column registers (up to -11.5 ps). Flat timing counts the port budgets from the whole unit's mean arrival, which the tiles pull 26 ps later than the top's own at SS, so the port paths read worse than in sign-off. The tile-result paths pass in sign-off through the tile's view; why flat timing reads them 12 ps worse was not found in this session. Flat timing took 75 min with two sessions at a time on the loaded machine.
+
+The sign-off ran again on the same layout with the corrected list (pending rows of 4b6dfdf, ``--out build/signoff/tmu_top.open``, 79 min with ``-j 8`` beside the flat checks):
+
+.. code-block:: text
+
+   OPEN  electrical   21 of 25 items passed, 723 s
+   OPEN  slack        81 of 84 items passed, 732 s
+   PASS  drc          3 of 3 items passed, 4719 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN tmu_top (not signed off): 26 passed; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record

@@ -11,7 +11,7 @@ Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC 
 The design is **not signed off**. Both levels were built to GDS and signed off in this state (runs "Tile rebuild for routing time, slew, hold and idle power" and "Top rebuild on the rebuilt tile, second one-corner trial"):
 
 - The tile is the rebuild of d2d96d5 without its ECO (18f7c14), signed off at 3322ba3: **SIGNOFF OPEN**, every check passing but slack, which misses hold by 9.8 ps at SS on one scan-input path.
-- The top is the second one-corner trial (flow of 1791015 on that tile's views), signed off at 3322ba3: every check of substance passes but slack (setup -19.3 ps at SS on `s_axil_aresetn`), electrical (6 slews) and levels (the tile is open). That run said **SIGNOFF FAIL**, because six rows of `signoff/pending` named misses of the first trial that this layout no longer has (open nets, unconnected supply pins, hold); the rows are removed since.
+- The top is the second one-corner trial (flow of 1791015 on that tile's views): **SIGNOFF OPEN**, every check passing but slack (setup -19.3 ps at SS on `s_axil_aresetn`), electrical (6 slews) and levels (the tile is open), each listed in `signoff/pending`. That is the second sign-off run on that layout, with the pending rows of 4b6dfdf (`build/signoff/tmu_top.open`, 79 min); the first run on the same layout, at 3322ba3, said SIGNOFF FAIL only because six rows of the list named misses of the first trial that this layout no longer has.
 
 The table gives the figures of those runs unless a row names another. Every miss stands in `signoff/pending` with its figure.
 
@@ -40,7 +40,7 @@ The table gives the figures of those runs unless a row names another. Every miss
 | MBIST on the final netlist | passes | passes through the TAP, and reports a stuck cell at the right macro and address | `make mbist_netlist_sim` |
 | AXI4-Lite capture | launch at the first, capture at the third of three pulses | passes; fails as it must with the divider loaded wrongly | `make axil_capture_sim` |
 | Four-state reset | no unknown control output after reset | passes | `make reset_xsim` |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN (slack); top FAIL on stale pending rows, OPEN items slack, electrical and levels | build/signoff/ |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN (slack); top OPEN (slack, electrical, levels) | build/signoff/tmu_tile, build/signoff/tmu_top.open |
 
 ## Status
 
@@ -82,7 +82,7 @@ The project needs the tools of this machine: `signoff` (the sign-off command, in
 | `make views-only`, `make view_check` | The hand-off views from the present build, and the tile's views against flat timing |
 | `make power_breakdown` | The power loads by clock tree level and cell kind |
 
-`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met. The back-end stages (`make -f flow/flow.mk LEVEL=tmu_tile gds`) run the clock tree, routing, fill, an ECO round, the final views and the GDS; they are not part of CI. Detailed routing of the tile took 2 h 32 min on 10 threads (build of d2d96d5), and the top's whole back end about 1 h 40 min on 6 threads beside other runs (second trial at 1791015). A full sign-off run of the top takes about 52 minutes with `-j 10`, most of it DRC.
+`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met. The back-end stages (`make -f flow/flow.mk LEVEL=tmu_tile gds`) run the clock tree, routing, fill, an ECO round, the final views and the GDS; they are not part of CI. Detailed routing of the tile took 2 h 32 min on 10 threads (build of d2d96d5), and the top's whole back end about 1 h 40 min on 6 threads beside other runs (second trial at 1791015). A full sign-off run of the top takes 52 to 79 minutes with `-j 8` to `-j 10` beside other runs, most of it DRC.
 
 ## Layout
 
