@@ -78,7 +78,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - With the divider bypassed in capture, the AXI4-Lite paths had 1176 - 940 - 35 = 201 ps, which an RVT flop and port buffer miss by about 58 ps, and the fall of ``scan_en`` was timed in no mode.
      - Serious
      - ``clk`` feeds the AXI4-Lite engine only while shifting, the divider runs in capture, capture is launch-on-capture, ``scan_en`` is timed at shift speed, and ``s_axil_phase`` is a register at its pin.
-     - Fails at the top, by less. In the top's first one-corner trial (run "Top rebuild on one-corner repair, first trial"), sign-off with ``scan_en`` free in shift misses setup in capture by 0.062 ns at SS on 22 endpoints, all ``s_axil_aresetn`` into its synchronizer, and hold by 0.004 ns at FF on 5 endpoints in every mode, the MBIST active flag into the steering unit's scan inputs; it was -0.104 and -0.063 ns at aee6319. The flat timing of the unit (``make flat_timing``) now times shift with the gated registers included and misses it at hold as it misses func and capture, mostly on port paths (hold -47.0 ps at SS, -35.8 ps at FF). Before, with ``scan_en`` held at 1, the clock gates' test enable had dropped 126,723 endpoints from its shift run (run "Scan data into the tiles, flat timing against sign-off"). The rebuilt tile's sign-off (run "Tile rebuild for routing time, slew, hold and idle power") finds no slew violator, which closes the scan-enable slew of the tile of aee6319 (0.375 ns against 0.32 ns). It misses hold by 9.8 ps at SS and 6.2 ps at FF on one to three endpoints in func, shift and capture, all on ``scan_in[2]`` straight into the scan input of an entry flop. The tile's ECO inserts four hold buffers for that path and reads hold +0.004 ns at FF in its own timing, but its routing was stopped in its second attempt, so the tile's sign-off on it has not run.
+     - Fails at the top, by less. In the top's first one-corner trial (run "Top rebuild on one-corner repair, first trial"), sign-off with ``scan_en`` free in shift misses setup in capture by 0.062 ns at SS on 22 endpoints, all ``s_axil_aresetn`` into its synchronizer, and hold by 0.004 ns at FF on 5 endpoints in every mode, the MBIST active flag into the steering unit's scan inputs; it was -0.104 and -0.063 ns at aee6319. The flat timing of the unit (``make flat_timing``) now times shift with the gated registers included and misses it at hold as it misses func and capture, mostly on port paths (hold -47.0 ps at SS, -35.8 ps at FF). Before, with ``scan_en`` held at 1, the clock gates' test enable had dropped 126,723 endpoints from its shift run (run "Scan data into the tiles, flat timing against sign-off"). The rebuilt tile's sign-off (run "Tile rebuild for routing time, slew, hold and idle power") finds no slew violator, which closes the scan-enable slew of the tile of aee6319 (0.375 ns against 0.32 ns). It misses hold by 9.8 ps at SS and 6.2 ps at FF on one to three endpoints in func, shift and capture, all on ``scan_in[2]`` straight into the scan input of an entry flop. The tile's ECO inserts four hold buffers for that path and reads hold +0.004 ns at FF in its own timing, but its routing was stopped in its second attempt, so the tile's sign-off on it has not run. In the second one-corner trial (run "Top rebuild on the rebuilt tile, second one-corner trial"), the top's sign-off meets hold in every mode and corner and misses setup only on ``s_axil_aresetn`` (-19.3 ps at SS), and flat timing meets hold everywhere. The tile's ECO was then turned off because its routing left 280 markers on untouched clock nets, and the tile's sign-off is open on the ``scan_in[2]`` hold miss alone.
    * - R14
      - A ``test_mode`` port did not let the TAP run scan, and leaving test mode with scan data in the state was undefined.
      - Medium
@@ -88,7 +88,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - Only the tiles were gated, so about 1,800 top flops were clocked in every cycle and idle power came to 20 to 28% of full load against 15%.
      - Serious
      - Every top register group is gated on its own activity, with a test enable, and leakage is counted.
-     - Fails. ``make idle_power`` gives 19.9% of the workload (1.967 of 9.891 mW) against 15%, with each tile of aee6319 at 0.132 mW and the top at 0.910 mW. The run "Power breakdown of the loads", on the final databases of aee6319, put half of the idle power then (0.895 mW) in one register of each tile, ``tile_rst_n_reg``, which the builder's tree clocked through a chain of 20 BUFx12f on the ungated clock. The rebuilt tile swaps those chains for BUFx2 cut back to length (run "Tile rebuild for routing time, slew, hold and idle power"), and its idle power has not been measured.
+     - Passes on the second one-corner trial. ``make idle_power`` gives 12.9% of the workload (1.136 of 8.812 mW) against 15%, with each rebuilt tile at 0.052 mW at idle (run "Top rebuild on the rebuilt tile, second one-corner trial"). On the first trial it was 19.9%, half of it in a chain of 20 BUFx12f in each tile's tree ahead of ``tile_rst_n_reg`` (run "Power breakdown of the loads"), which the rebuilt tile builds from BUFx2 cut back to length.
    * - R16
      - At 0.12 um2 per cell the tile came to 2,760 um2, while its 5,160 CAM flops alone take 1,881 um2.
      - Serious
@@ -108,7 +108,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - The capture IR analysis could pick a random scan load in which neither the scanned reset synchronizer stage nor the flush register is asserted, and so miss the load that opens every clock gate.
      - Serious
      - The capture power analysis runs at both levels with those two asserted and the other scan bits random, and the grid is sized for that load.
-     - ``make power_loads`` holds the scanned reset synchronizer stage and the flush register asserted at both levels and measures 264.2 mW in capture, the higher load. ``make ir_drop`` at 1.25 times that load passes at 2.68% against 3% (tile 7, VSS). The check models each tile's load as points along its supply pins, and on the same tile it read the tile alone at 0.84% against its 0.75% share (run "Tile load model of the IR check"). Sign-off's own IR analysis stopped on the six balance buffers whose supply pins are on no net.
+     - ``make power_loads`` holds the scanned reset synchronizer stage and the flush register asserted at both levels and measures 257.0 mW in capture, the higher load, on the second one-corner trial. ``make ir_drop`` at 1.25 times that load passes at 2.62% against 3% (tile 7, VSS), with a tile alone at 0.81% against its 0.75% share, and sign-off's own IR check passes at the top (run "Top rebuild on the rebuilt tile, second one-corner trial").
    * - S4
      - ``s_axil_phase`` seemed to have only 201 ps after the insertion delay of the tree.
      - Medium
