@@ -1,7 +1,7 @@
 # Final views
 
 source $::env(FLOW)/backend.tcl
-load_stage 6_5_eco
+load_stage $::env(ROUTED)
 set final $::env(BUILD)/6_final
 
 # Write the database, DEF and netlist ahead of extraction, which drops the router's patches

@@ -259,9 +259,22 @@ $(BUILD)/6_5_eco.odb: $(BUILD)/6_4_fill.odb FORCE
 	  $(CTS_SETTINGS) FILL_CELLS ECO_REPAIR ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_NEIGHBOUR_UM $(ECO_LEVEL_SETTINGS), \
 	  { $(OPENROAD_RUN) $(ECO_SCRIPT) || test -f $(BUILD)/6_5_eco.written; })
 
-$(BUILD)/6_final.odb: $(BUILD)/6_5_eco.odb FORCE
+# Post-route round, where a level names its script: the routed ECO timed on its own extraction and repaired
+# again where its routing moved the wires, before the final views
+POST_ECO_SCRIPT ?=
+POST_ECO_INPUTS ?=
+POST_ECO_SETTINGS ?=
+export ROUTED := $(if $(POST_ECO_SCRIPT),6_6_post,6_5_eco)
+.PHONY: post_eco
+post_eco: $(BUILD)/6_6_post.odb
+$(BUILD)/6_6_post.odb: $(BUILD)/6_5_eco.odb FORCE
+	$(call stage,post_eco,$(POST_ECO_SCRIPT) $(FLOW)/eco_procs.tcl $(FLOW)/extract_stage.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS) $(POST_ECO_INPUTS), \
+	  $(CTS_SETTINGS) FILL_CELLS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_NEIGHBOUR_UM $(ECO_LEVEL_SETTINGS) $(POST_ECO_SETTINGS), \
+	  { $(OPENROAD_RUN) $(POST_ECO_SCRIPT) || test -f $(BUILD)/6_6_post.written; })
+
+$(BUILD)/6_final.odb: $(BUILD)/$(ROUTED).odb FORCE
 	$(call stage,finish,$(FLOW)/finish.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS), \
-	  $(CTS_SETTINGS), \
+	  $(CTS_SETTINGS) ROUTED, \
 	  $(OPENROAD_RUN) $(FLOW)/finish.tcl)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE

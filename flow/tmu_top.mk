@@ -141,6 +141,12 @@ export ECO_PASSES = 2
 export ECO_MODES = func shift capture mbist
 export ECO_SETUP_MODES = func capture mbist
 ECO_LEVEL_SETTINGS = ECO_PASSES ECO_MODES ECO_SETUP_MODES ECO_CLOCK_MAX_CELLS ECO_GATE_DELAY_BUFFER ECO_SKEW_TARGET_PS
+# Post-route round: the routed ECO extracted and timed again, drivers sized, hold and setup repaired, and routed
+POST_ECO_SCRIPT = $(FLOW)/top_eco_post.tcl
+POST_ECO_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl
+# Setup margin of the round, in ps, for the wires that its own routing moves again
+export POST_ECO_SETUP_MARGIN_PS = 5
+POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS
 
 # Views of the tile and SRAMs for the stream; the kit ships the SRAM without a layout
 LEVEL_LEFS = $(TILE_LEF) $(SRAM_LEF)

@@ -1,0 +1,61 @@
+# Top level ECO, post-route round: time the routed ECO on its own extraction and repair what its routing moved
+# The ECO times its repairs on the wires extracted before them, and its routing then moves the changed nets
+# and their neighbours: in the third one-corner trial its own timing met tile 3's results and the scan-path
+# hold, and the routed result missed them by up to 28 ps and 0.4 ps (runs, "Top on the signed-off tile,
+# third one-corner trial").
+
+set build $::env(BUILD)
+set reports $build/reports
+file delete $build/6_6_post.written
+source $::env(FLOW)/top_repair.tcl
+set constraints constraints/$::env(DESIGN)
+set parasitics $build/6_5_eco_parasitics.txt
+set ::env(REPAIR_HOLD_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS)
+
+# Extract the routed ECO, note its nets and cells, and take the fill out
+if {[catch {exec env EXTRACT_STAGE=6_5_eco openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    $::env(FLOW)/extract_stage.tcl >& $build/logs/post_extract.log} message]} {
+  error "the routed ECO's extraction failed: $message, see $build/logs/post_extract.log"
+}
+set ::env(REPAIR_SPEF) $build/6_5_eco.spef
+repair_session prepare SS $constraints/func.sdc 6_5_eco 6_6_post_repair placement
+
+# Time every mode at both corners on the routed wires, before the round
+proc report_modes {input name} {
+  global constraints parasitics reports
+  set file [open $reports/$name.txt w]
+  foreach corner {SS FF} {
+    foreach mode $::env(ECO_MODES) {
+      puts $file [repair_session report $corner $constraints/$mode.sdc $input {} $parasitics \
+        $reports/${name}_${mode}_$corner.rpt]
+    }
+  }
+  close $file
+}
+report_modes 6_6_post_repair post_routed
+
+# Size the drivers still over the slew limit and repair setup at SS, then hold mode by mode at FF and at SS
+# Hold comes last, because setup repair removes buffers, and the ECO's two passes moved the miss on
+# s_axil_aresetn between setup and hold each time.
+set ::env(REPAIR_SETUP_MARGIN_PS) $::env(POST_ECO_SETUP_MARGIN_PS)
+repair_session slew SS $constraints/func.sdc 6_6_post_repair 6_6_post_repair $parasitics
+foreach mode $::env(ECO_SETUP_MODES) {
+  repair_session setup SS $constraints/$mode.sdc 6_6_post_repair 6_6_post_repair $parasitics
+}
+foreach corner {FF SS} {
+  foreach mode $::env(ECO_MODES) {
+    repair_session hold $corner $constraints/$mode.sdc 6_6_post_repair 6_6_post_repair $parasitics
+  }
+}
+
+# Time every mode at both corners after the last repair, so that a fix in one mode is seen to break no other
+report_modes 6_6_post_repair post_modes
+
+# Legalize, route what changed and fill
+source $::env(FLOW)/backend.tcl
+load_stage 6_6_post_repair
+set block [ord::get_db_block]
+source $::env(FLOW)/eco_procs.tcl
+source $build/6_5_eco_before.tcl
+finish_eco_kept $before $masters $placed 6_6_post 0
+close [open $build/6_6_post.written w]
