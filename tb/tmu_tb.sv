@@ -307,7 +307,6 @@ module tmu_tb;
   bit     rst_s2;
   bit     axil_s0;
   bit     axil_s1;
-  bit     axil_s2;
   bit     core_reset_now;
   bit     core_reset_last_axil;
   bit     core_reset_prev;
@@ -2721,13 +2720,15 @@ module tmu_tb;
     rst_s0 = 1'b0;
     rst_s1 = 1'b0;
     rst_s2 = 1'b0;
-    axil_s0 = 1'b0;
-    axil_s1 = 1'b0;
-    axil_s2 = 1'b0;
+    // Start the AXI4-Lite reset model released, because the design's synchronizer can power up released and
+    // then passes the reset only at its second axil_clk edge. Started in reset, the model armed the checks
+    // two edges early, while s_axil_phase still alternated.
+    axil_s0 = 1'b1;
+    axil_s1 = 1'b1;
     armed = 1'b0;
     axil_armed = 1'b0;
     core_reset_now = 1'b1;
-    axil_reset_now = 1'b1;
+    axil_reset_now = 1'b0;
     core_reset_entry_edge = -100;
     last_header_edge = -100;
     cpl_ready_rate = 100;
