@@ -18,8 +18,8 @@ if {$::env(ECO_REPAIR) == 0} {
 # Extract the routed wires in a session of its own
 # The ECO reads no file of a later stage: sign-off's parasitics, read here before, made the stage depend
 # on the sign-off of its own result, so that a make after a sign-off ran the ECO again.
-exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW)/eco_extract.tcl \
-  >& $::env(BUILD)/logs/eco_extract.log
+exec env EXTRACT_STAGE=6_4_fill openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+  $::env(FLOW)/extract_stage.tcl >& $::env(BUILD)/logs/extract_6_4_fill.log
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(BUILD)/6_4_fill.spef
 }

@@ -1,5 +1,8 @@
 # ECO procedures shared by the levels
 
+# Log of the session that routes, where the router names pins without access points
+set ::eco_log $::env(BUILD)/logs/eco.log
+
 # Mark the database as whole once it is written
 # OpenROAD can crash on exit after an incremental global route (signal 11 in the global router's database
 # callback), and the stage then accepts the database only with this mark.
@@ -47,7 +50,7 @@ proc route_eco {attempts} {
     if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
       return
     }
-    set file [open $::env(BUILD)/logs/eco.log]
+    set file [open $::eco_log]
     set matches [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
     close $file
     set names [lsort -unique [lmap {match pin} $matches {set pin}]]

@@ -255,7 +255,7 @@ $(BUILD)/6_4_fill.odb: $(BUILD)/6_3_route.odb FORCE
 # The ECO extracts the routed wires itself and reads nothing of a later stage
 # A crash of OpenROAD on exit after the ECO's database is written and marked does not fail the stage.
 $(BUILD)/6_5_eco.odb: $(BUILD)/6_4_fill.odb FORCE
-	$(call stage,eco,$(ECO_SCRIPT) $(FLOW)/eco_procs.tcl $(FLOW)/eco_extract.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS) $(ECO_INPUTS), \
+	$(call stage,eco,$(ECO_SCRIPT) $(FLOW)/eco_procs.tcl $(FLOW)/extract_stage.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS) $(ECO_INPUTS), \
 	  $(CTS_SETTINGS) FILL_CELLS ECO_REPAIR ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_NEIGHBOUR_UM $(ECO_LEVEL_SETTINGS), \
 	  { $(OPENROAD_RUN) $(ECO_SCRIPT) || test -f $(BUILD)/6_5_eco.written; })
 

@@ -5,7 +5,6 @@ set reports $build/reports
 file delete $build/6_5_eco.written
 source $::env(FLOW)/top_repair.tcl
 set constraints constraints/$::env(DESIGN)
-set parasitics $build/6_5_eco_parasitics.txt
 set ::env(REPAIR_SETUP_MARGIN_PS) $::env(ECO_SETUP_MARGIN_PS)
 set ::env(REPAIR_HOLD_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS)
 
@@ -15,6 +14,7 @@ set ::env(REPAIR_HOLD_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS)
 # balance on routed wires"). The repair below then times the balanced tree on its own extraction.
 set ::env(REPAIR_SPEF) ""
 repair_session prepare SS $constraints/func.sdc 6_4_fill 6_5_eco_clock placement
+set parasitics $build/6_5_eco_clock_parasitics.txt
 repair_session measure FF $constraints/func.sdc 6_5_eco_clock {} $parasitics
 repair_session clock SS $constraints/func.sdc 6_5_eco_clock 6_5_eco_clock $parasitics
 set file [open $build/6_5_eco_clock_cells.txt]
@@ -33,6 +33,7 @@ puts "ECO clock round: $clock_cells delay cells, repair from $source"
 
 # Choose the parasitics, note the routed nets and cells, and take the fill out
 repair_session prepare SS $constraints/func.sdc $source 6_5_eco_repair placement
+set parasitics $build/6_5_eco_repair_parasitics.txt
 
 # Balance the divided clock's registers against the core registers on the routed wires
 # On the routed wires the AXI4-Lite reset synchronizer was clocked 83 ps ahead of its input's reference
@@ -70,5 +71,5 @@ source $::env(FLOW)/backend.tcl
 load_stage 6_5_eco_repair
 set block [ord::get_db_block]
 source $::env(FLOW)/eco_procs.tcl
-source $build/6_5_eco_before.tcl
+source $build/6_5_eco_repair_before.tcl
 finish_eco_kept $before $masters $placed 6_5_eco 1

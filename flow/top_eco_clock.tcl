@@ -4,7 +4,8 @@ source $::env(FLOW)/backend.tcl
 load_stage 6_5_eco_clock
 set block [ord::get_db_block]
 source $::env(FLOW)/eco_procs.tcl
-source $::env(BUILD)/6_5_eco_before.tcl
+source $::env(BUILD)/6_5_eco_clock_before.tcl
+set ::eco_log $::env(BUILD)/logs/eco_clock.log
 
 source $::env(FLOW)/top_repair.tcl
 finish_eco_kept $before $masters $placed 6_5_eco_clocked 0

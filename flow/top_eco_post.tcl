@@ -9,16 +9,12 @@ set reports $build/reports
 file delete $build/6_6_post.written
 source $::env(FLOW)/top_repair.tcl
 set constraints constraints/$::env(DESIGN)
-set parasitics $build/6_5_eco_parasitics.txt
 set ::env(REPAIR_HOLD_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS)
 
 # Extract the routed ECO, note its nets and cells, and take the fill out
-if {[catch {exec env EXTRACT_STAGE=6_5_eco openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-    $::env(FLOW)/extract_stage.tcl >& $build/logs/post_extract.log} message]} {
-  error "the routed ECO's extraction failed: $message, see $build/logs/post_extract.log"
-}
-set ::env(REPAIR_SPEF) $build/6_5_eco.spef
+set ::env(REPAIR_SPEF) ""
 repair_session prepare SS $constraints/func.sdc 6_5_eco 6_6_post_repair placement
+set parasitics $build/6_6_post_repair_parasitics.txt
 
 # Time every mode at both corners on the routed wires, before the round
 proc report_modes {input name} {
@@ -34,10 +30,13 @@ proc report_modes {input name} {
 }
 report_modes 6_6_post_repair post_routed
 
-# Size the drivers still over the slew limit and repair setup at SS, then hold mode by mode at FF and at SS
-# Hold comes last, because setup repair removes buffers, and the ECO's two passes moved the miss on
-# s_axil_aresetn between setup and hold each time.
+# Size the drivers still over the slew limit and repair setup at SS by sizing alone, then hold mode by mode
+# at FF and at SS
+# Setup repair neither adds nor removes buffers here, because a new net has no extracted wire to be timed on,
+# and removing a buffer on the routed database stopped OpenROAD (signal 11 in the global router). Hold comes
+# last, because the ECO's two passes moved the miss on s_axil_aresetn between setup and hold each time.
 set ::env(REPAIR_SETUP_MARGIN_PS) $::env(POST_ECO_SETUP_MARGIN_PS)
+set ::env(REPAIR_SETUP_OPTIONS) "-skip_buffering -skip_buffer_removal -skip_gate_cloning"
 repair_session slew SS $constraints/func.sdc 6_6_post_repair 6_6_post_repair $parasitics
 foreach mode $::env(ECO_SETUP_MODES) {
   repair_session setup SS $constraints/$mode.sdc 6_6_post_repair 6_6_post_repair $parasitics
@@ -56,6 +55,7 @@ source $::env(FLOW)/backend.tcl
 load_stage 6_6_post_repair
 set block [ord::get_db_block]
 source $::env(FLOW)/eco_procs.tcl
-source $build/6_5_eco_before.tcl
+source $build/6_6_post_repair_before.tcl
+set ::eco_log $build/logs/post_eco.log
 finish_eco_kept $before $masters $placed 6_6_post 0
 close [open $build/6_6_post.written w]

@@ -30,20 +30,21 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Choose the ECO's parasitics and note the nets and cells, ahead of its first change
 if {$step eq "prepare"} {
   source $::env(FLOW)/eco_procs.tcl
-  # The clock round's own extraction, where it has run, else a new one
+  # The clock round's own extraction, where it has run, else one of the input
   # The ECO reads no file of a later stage, so that a sign-off of its result does not make it run again.
   if {[info exists ::env(REPAIR_SPEF)] && $::env(REPAIR_SPEF) ne ""} {
-    set files [dict create SS $::env(REPAIR_SPEF) FF $::env(REPAIR_SPEF)]
+    set spef $::env(REPAIR_SPEF)
   } else {
-    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW)/eco_extract.tcl \
-      >& $build/logs/eco_extract.log
-    set files [dict create SS $build/6_4_fill.spef FF $build/6_4_fill.spef]
+    set input $::env(REPAIR_INPUT)
+    exec env EXTRACT_STAGE=$input openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+      $::env(FLOW)/extract_stage.tcl >& $build/logs/extract_$input.log
+    set spef $build/$input.spef
   }
-  set file [open $build/6_5_eco_parasitics.txt w]
-  puts $file $files
+  set file [open $build/$::env(REPAIR_OUTPUT)_parasitics.txt w]
+  puts $file [dict create SS $spef FF $spef]
   close $file
 
-  set file [open $build/6_5_eco_before.tcl w]
+  set file [open $build/$::env(REPAIR_OUTPUT)_before.tcl w]
   puts $file [list set before [net_pins]]
   lassign [cell_state] masters placed
   puts $file [list set masters $masters]
@@ -186,6 +187,7 @@ proc size_slew_drivers {rounds} {
 }
 
 # The next larger drive of a cell's family and Vt among the cells in use, or nothing
+# Scan flops count as in use, because the flow places them itself.
 proc next_drive {master} {
   if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_.*)$} $master -> family drive flavour suffix]} {
     return {}
@@ -199,7 +201,7 @@ proc next_drive {master} {
     }
     set excluded 0
     foreach pattern $::env(DONT_USE_CELLS) {
-      if {[string match $pattern $name]} {
+      if {![string match SDF* $pattern] && [string match $pattern $name]} {
         set excluded 1
       }
     }
@@ -249,7 +251,8 @@ switch $step {
     repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS) -repair_tns 100 -verbose
   }
   setup {
-    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+    set options [expr {[info exists ::env(REPAIR_SETUP_OPTIONS)] ? $::env(REPAIR_SETUP_OPTIONS) : {}}]
+    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns 100 -verbose {*}$options
   }
   report {
   }
