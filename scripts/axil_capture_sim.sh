@@ -43,7 +43,7 @@ build_cell_models "$out/cells_build.log"
 bench_sources model/fakeram_256x64.sv axil_capture_tb
 binary="$out/obj/axil_capture_tb"
 stale=""
-for source in "${sources[@]}"; do
+for source in "${sources[@]}" tests/cases/tmu_top_dut.svh tests/cases/scan_entry.svh; do
   [ -f "$binary" ] && [ "$binary" -nt "$source" ] || stale="$source"
 done
 if [ -n "$stale" ]; then

@@ -78,7 +78,7 @@ build_bench() {
   rm -rf "$objects"
   mkdir -p "$objects"
   timeout "$limit" verilator --binary --timing --hierarchical -j "$jobs" --build-jobs "$jobs" -Wno-fatal -Wno-lint \
-    -Wno-style --x-assign unique --x-initial unique --timescale 1ps/1ps --top-module "$bench" \
+    -Wno-style --x-assign unique --x-initial unique --timescale 1ps/1ps --top-module "$bench" -Itests/cases \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir "$(realpath "$objects")" -o "$bench" \
     "$@" > "$log" 2>&1 || { tail -n 20 "$log"; return 1; }
 }

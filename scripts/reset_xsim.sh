@@ -19,7 +19,7 @@ echo "reset_xsim: $(echo $files | wc -w) RTL files from design.json"
 
 # Compile with Icarus
 echo "reset_xsim: compiling with $(iverilog -V 2>&1 | head -n 1)"
-if ! iverilog -g2012 -o "$out/reset_xsim_tb.vvp" -s reset_xsim_tb $files model/fakeram_256x64.sv \
+if ! iverilog -g2012 -I tests/cases -o "$out/reset_xsim_tb.vvp" -s reset_xsim_tb $files model/fakeram_256x64.sv \
     tests/cases/clock_gate_cell_model.v tests/cases/reset_xsim_tb.sv > "$out/compile.log" 2>&1; then
   cat "$out/compile.log"
   fail "Icarus cannot compile the RTL"

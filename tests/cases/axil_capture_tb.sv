@@ -21,80 +21,15 @@ module axil_capture_tb;
     behaviour_t behaviour;
   } watched_t;
 
-  logic         clk;
-  logic         rst_n;
-  logic         hdr_ready;
-  logic         post_ready;
-  logic         cpl_valid;
-  logic [175:0] cpl_data;
-  logic         s_axil_aresetn;
-  logic         s_axil_phase;
-  logic         s_axil_awvalid;
-  logic         s_axil_awready;
-  logic [7:0]   s_axil_awaddr;
-  logic         s_axil_wvalid;
-  logic         s_axil_wready;
-  logic [31:0]  s_axil_wdata;
-  logic [3:0]   s_axil_wstrb;
-  logic         s_axil_bvalid;
-  logic         s_axil_bready;
-  logic [1:0]   s_axil_bresp;
-  logic         s_axil_arvalid;
-  logic         s_axil_arready;
-  logic [7:0]   s_axil_araddr;
-  logic         s_axil_rvalid;
-  logic         s_axil_rready;
-  logic [31:0]  s_axil_rdata;
-  logic [1:0]   s_axil_rresp;
-  logic         jtag_tck;
-  logic         jtag_tms;
-  logic         jtag_tdi;
-  logic         jtag_tdo;
-  logic         jtag_trst_n;
-  logic         scan_en;
-  logic [71:0]  scan_in;
-  logic [71:0]  scan_out;
+  `include "tmu_top_dut.svh"
+  `include "scan_entry.svh"
 
-  tmu_top dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .hdr_valid      (1'b0),
-    .hdr_ready      (hdr_ready),
-    .hdr_data       (96'b0),
-    .post_valid     (1'b0),
-    .post_ready     (post_ready),
-    .post_data      (192'b0),
-    .cpl_valid      (cpl_valid),
-    .cpl_ready      (1'b1),
-    .cpl_data       (cpl_data),
-    .s_axil_aresetn (s_axil_aresetn),
-    .s_axil_phase   (s_axil_phase),
-    .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp),
-    .jtag_tck       (jtag_tck),
-    .jtag_tms       (jtag_tms),
-    .jtag_tdi       (jtag_tdi),
-    .jtag_tdo       (jtag_tdo),
-    .jtag_trst_n    (jtag_trst_n),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  // Hold the inputs that the capture leaves idle
+  assign hdr_valid = 1'b0;
+  assign hdr_data = '0;
+  assign post_valid = 1'b0;
+  assign post_data = '0;
+  assign cpl_ready = 1'b1;
 
   // Chains and top scan cells, from the chain trace
   // A chain word is its length times two plus its inversion from scan in to scan out. A cell's inversion counts from
@@ -143,13 +78,6 @@ module axil_capture_tb;
       $display("axil_capture: chain lengths unusable, longest %0d", longest);
       errors++;
     end
-  endtask
-
-  task automatic tck_cycle(input logic tms, input logic tdi);
-    jtag_tms = tms;
-    jtag_tdi = tdi;
-    #(TCK_HALF_PS) jtag_tck = 1'b1;
-    #(TCK_HALF_PS) jtag_tck = 1'b0;
   endtask
 
   function automatic bit known(input string name);
@@ -432,27 +360,10 @@ module axil_capture_tb;
     jtag_tms = 1'b1;
     jtag_tdi = 1'b0;
 
-    // Give TRST a falling edge, because a randomly initialized TRST that starts low would never reset the TAP
-    jtag_trst_n = 1'b1;
-    #(TCK_HALF_PS);
-    jtag_trst_n = 1'b0;
-    #(TCK_HALF_PS);
-    jtag_trst_n = 1'b1;
-    #(TCK_HALF_PS);
-
-    // Load SCAN into the instruction register and update it
+    // Reset the TAP and load SCAN into its instruction register
+    reset_tap();
     $display("axil_capture: entering test mode through the TAP");
-    tck_cycle(1'b1, 1'b0);
-    tck_cycle(1'b0, 1'b0);
-    tck_cycle(1'b1, 1'b0);
-    tck_cycle(1'b1, 1'b0);
-    tck_cycle(1'b0, 1'b0);
-    tck_cycle(1'b0, 1'b0);
-    for (int i = 0; i < 4; i++) begin
-      tck_cycle(i == 3, 1'((4'b0010 >> i) & 1));
-    end
-    tck_cycle(1'b1, 1'b0);
-    tck_cycle(1'b0, 1'b0);
+    load_scan_instruction();
 
     // Raise scan_en, then release the resets so that the first synchronizer stages load 1 while shifting
     // The AXI4-Lite reset stays low when it is held on purpose, which keeps axil_clk passing every pulse.

@@ -10,69 +10,25 @@ module mbist_netlist_tb;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b0011;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0100;
 
-  logic         clk;
-  logic         rst_n;
-  logic         hdr_ready;
-  logic         post_ready;
-  logic         cpl_valid;
-  logic [175:0] cpl_data;
-  logic         s_axil_aresetn;
-  logic         s_axil_phase;
-  logic         s_axil_awready;
-  logic         s_axil_wready;
-  logic         s_axil_bvalid;
-  logic [1:0]   s_axil_bresp;
-  logic         s_axil_arready;
-  logic         s_axil_rvalid;
-  logic [31:0]  s_axil_rdata;
-  logic [1:0]   s_axil_rresp;
-  logic         jtag_tck;
-  logic         jtag_tms;
-  logic         jtag_tdi;
-  logic         jtag_tdo;
-  logic         jtag_trst_n;
-  logic [71:0]  scan_out;
+  `include "tmu_top_dut.svh"
 
-  tmu_top dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .hdr_valid      (1'b0),
-    .hdr_ready      (hdr_ready),
-    .hdr_data       (96'b0),
-    .post_valid     (1'b0),
-    .post_ready     (post_ready),
-    .post_data      (192'b0),
-    .cpl_valid      (cpl_valid),
-    .cpl_ready      (1'b1),
-    .cpl_data       (cpl_data),
-    .s_axil_aresetn (s_axil_aresetn),
-    .s_axil_phase   (s_axil_phase),
-    .s_axil_awvalid (1'b0),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_awaddr  (8'b0),
-    .s_axil_wvalid  (1'b0),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_wdata   (32'b0),
-    .s_axil_wstrb   (4'b0),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (1'b1),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_arvalid (1'b0),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_araddr  (8'b0),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (1'b1),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp),
-    .jtag_tck       (jtag_tck),
-    .jtag_tms       (jtag_tms),
-    .jtag_tdi       (jtag_tdi),
-    .jtag_tdo       (jtag_tdo),
-    .jtag_trst_n    (jtag_trst_n),
-    .scan_en        (1'b0),
-    .scan_in        (72'b0),
-    .scan_out       (scan_out)
-  );
+  // Hold the inputs that MBIST leaves idle
+  assign hdr_valid = 1'b0;
+  assign hdr_data = '0;
+  assign post_valid = 1'b0;
+  assign post_data = '0;
+  assign cpl_ready = 1'b1;
+  assign s_axil_awvalid = 1'b0;
+  assign s_axil_awaddr = '0;
+  assign s_axil_wvalid = 1'b0;
+  assign s_axil_wdata = '0;
+  assign s_axil_wstrb = '0;
+  assign s_axil_bready = 1'b1;
+  assign s_axil_arvalid = 1'b0;
+  assign s_axil_araddr = '0;
+  assign s_axil_rready = 1'b1;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
 
   initial clk = 1'b0;
   always #(CLK_HALF_PS) clk = ~clk;

@@ -8,46 +8,7 @@ module reset_xsim_tb;
   localparam int TCK_HALF_PS = 20000;
   localparam logic [31:0] IDCODE_VALUE = 32'h17A3_C001;
 
-  logic         clk;
-  logic         rst_n;
-  logic         hdr_valid;
-  logic         hdr_ready;
-  logic [95:0]  hdr_data;
-  logic         post_valid;
-  logic         post_ready;
-  logic [191:0] post_data;
-  logic         cpl_valid;
-  logic         cpl_ready;
-  logic [175:0] cpl_data;
-  logic         s_axil_aresetn;
-  logic         s_axil_phase;
-  logic         s_axil_awvalid;
-  logic         s_axil_awready;
-  logic [7:0]   s_axil_awaddr;
-  logic         s_axil_wvalid;
-  logic         s_axil_wready;
-  logic [31:0]  s_axil_wdata;
-  logic [3:0]   s_axil_wstrb;
-  logic         s_axil_bvalid;
-  logic         s_axil_bready;
-  logic [1:0]   s_axil_bresp;
-  logic         s_axil_arvalid;
-  logic         s_axil_arready;
-  logic [7:0]   s_axil_araddr;
-  logic         s_axil_rvalid;
-  logic         s_axil_rready;
-  logic [31:0]  s_axil_rdata;
-  logic [1:0]   s_axil_rresp;
-  logic         jtag_tck;
-  logic         jtag_tms;
-  logic         jtag_tdi;
-  logic         jtag_tdo;
-  logic         jtag_trst_n;
-  logic         scan_en;
-  logic [71:0]  scan_in;
-  logic [71:0]  scan_out;
-
-  tmu_top dut (.*);
+  `include "tmu_top_dut.svh"
 
   // Free-running core clock
   initial clk = 1'b0;

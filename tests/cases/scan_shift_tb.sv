@@ -10,30 +10,24 @@ module scan_shift_tb;
   localparam int TCK_HALF_PS = 20000;
   localparam int PATTERN_BITS = 73;
 
-  logic         clk;
-  logic         rst_n;
-  logic         hdr_ready;
-  logic         post_ready;
-  logic         cpl_valid;
-  logic [175:0] cpl_data;
-  logic         s_axil_aresetn;
-  logic         s_axil_phase;
-  logic         s_axil_awready;
-  logic         s_axil_wready;
-  logic         s_axil_bvalid;
-  logic [1:0]   s_axil_bresp;
-  logic         s_axil_arready;
-  logic         s_axil_rvalid;
-  logic [31:0]  s_axil_rdata;
-  logic [1:0]   s_axil_rresp;
-  logic         jtag_tck;
-  logic         jtag_tms;
-  logic         jtag_tdi;
-  logic         jtag_tdo;
-  logic         jtag_trst_n;
-  logic         scan_en;
-  logic [71:0]  scan_in;
-  logic [71:0]  scan_out;
+  `include "tmu_top_dut.svh"
+  `include "scan_entry.svh"
+
+  // Hold the inputs that the shift leaves idle
+  assign hdr_valid = 1'b0;
+  assign hdr_data = '0;
+  assign post_valid = 1'b0;
+  assign post_data = '0;
+  assign cpl_ready = 1'b1;
+  assign s_axil_awvalid = 1'b0;
+  assign s_axil_awaddr = '0;
+  assign s_axil_wvalid = 1'b0;
+  assign s_axil_wdata = '0;
+  assign s_axil_wstrb = '0;
+  assign s_axil_bready = 1'b1;
+  assign s_axil_arvalid = 1'b0;
+  assign s_axil_araddr = '0;
+  assign s_axil_rready = 1'b1;
 
   logic         tile_test_mode;
   logic [8:0]   tile_scan_in;
@@ -41,47 +35,6 @@ module scan_shift_tb;
   logic         tile_res_valid;
   logic [5:0]   tile_res_entry;
   logic [63:0]  tile_res_seq;
-
-  tmu_top dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .hdr_valid      (1'b0),
-    .hdr_ready      (hdr_ready),
-    .hdr_data       (96'b0),
-    .post_valid     (1'b0),
-    .post_ready     (post_ready),
-    .post_data      (192'b0),
-    .cpl_valid      (cpl_valid),
-    .cpl_ready      (1'b1),
-    .cpl_data       (cpl_data),
-    .s_axil_aresetn (s_axil_aresetn),
-    .s_axil_phase   (s_axil_phase),
-    .s_axil_awvalid (1'b0),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_awaddr  (8'b0),
-    .s_axil_wvalid  (1'b0),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_wdata   (32'b0),
-    .s_axil_wstrb   (4'b0),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (1'b1),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_arvalid (1'b0),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_araddr  (8'b0),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (1'b1),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp),
-    .jtag_tck       (jtag_tck),
-    .jtag_tms       (jtag_tms),
-    .jtag_tdi       (jtag_tdi),
-    .jtag_tdo       (jtag_tdo),
-    .jtag_trst_n    (jtag_trst_n),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
 
   // Tile netlist on its own, for chains that the top does not reach
   tmu_tile tile (
@@ -122,13 +75,6 @@ module scan_shift_tb;
     if (position < 65) return position == 48;
     return 1'((chain >> (position - 65)) & 1);
   endfunction
-
-  task automatic tck_cycle(input logic tms, input logic tdi);
-    jtag_tms = tms;
-    jtag_tdi = tdi;
-    #(TCK_HALF_PS) jtag_tck = 1'b1;
-    #(TCK_HALF_PS) jtag_tck = 1'b0;
-  endtask
 
   int errors;
   int longest;
@@ -173,27 +119,10 @@ module scan_shift_tb;
     jtag_tms = 1'b1;
     jtag_tdi = 1'b0;
 
-    // Give TRST a falling edge, because a randomly initialized TRST that starts low would never reset the TAP
-    jtag_trst_n = 1'b1;
-    #(TCK_HALF_PS);
-    jtag_trst_n = 1'b0;
-    #(TCK_HALF_PS);
-    jtag_trst_n = 1'b1;
-    #(TCK_HALF_PS);
-
-    // Load SCAN into the instruction register and update it
+    // Reset the TAP and load SCAN into its instruction register
+    reset_tap();
     $display("scan_shift: entering test mode through the TAP");
-    tck_cycle(1'b1, 1'b0);
-    tck_cycle(1'b0, 1'b0);
-    tck_cycle(1'b1, 1'b0);
-    tck_cycle(1'b1, 1'b0);
-    tck_cycle(1'b0, 1'b0);
-    tck_cycle(1'b0, 1'b0);
-    for (int i = 0; i < 4; i++) begin
-      tck_cycle(i == 3, 1'((4'b0010 >> i) & 1));
-    end
-    tck_cycle(1'b1, 1'b0);
-    tck_cycle(1'b0, 1'b0);
+    load_scan_instruction();
 
     // Raise scan_en while the clock is stopped
     scan_en = 1'b1;
