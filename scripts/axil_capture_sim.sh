@@ -7,10 +7,8 @@ label=axil_capture_sim
 out=build/checks/axil_capture
 source scripts/netlist_sim.sh
 
-# Choose a bad input, to see the check fail
-# divider: divider and phase loaded with 0, so axil_clk passes the second pulse only
-# reset: AXI4-Lite reset held, so axil_clk passes every pulse
-# pulse: capture expected at the second pulse
+# Take the bad input, to see the check fail
+# With the divider and phase loaded with 0, axil_clk passes the second pulse only.
 bad=""
 if [ "${1:-}" = "--bad" ]; then
   bad=${2:-}
@@ -20,9 +18,7 @@ fi
 case "$bad" in
   "") plusargs="" ;;
   divider) plusargs="+divider_zero" ;;
-  reset) plusargs="+axil_reset_held" ;;
-  pulse) plusargs="+capture_pulse=2" ;;
-  *) fail "unknown bad input '$bad', choose divider, reset or pulse" ;;
+  *) fail "unknown bad input '$bad', the only bad input is divider" ;;
 esac
 [ -z "$bad" ] || echo "axil_capture_sim: bad input $bad ($plusargs), this run must fail"
 

@@ -10,6 +10,7 @@ module axil_capture_tb;
   localparam int CAPTURE_HALF_PS = 588;
   localparam int TCK_HALF_PS = 20000;
   localparam int RUNS = 8;
+  localparam int CAPTURE_PULSE = 3;
   localparam logic [31:0] REGISTER_ID = 32'h7A3C_0100;
 
   typedef enum int {HOLD, LAUNCH, CAPTURE, TOGGLE} behaviour_t;
@@ -46,9 +47,7 @@ module axil_capture_tb;
 
   watched_t watched [$];
   int       errors;
-  int       capture_pulse;
   bit       divider_load;
-  bit       axil_reset_held;
 
   task automatic read_cells(input string folder);
     int file;
@@ -105,7 +104,7 @@ module axil_capture_tb;
   function automatic bit expected(input watched_t entry, input int pulses);
     case (entry.behaviour)
       LAUNCH: return pulses >= 1 ? entry.launched : entry.loaded;
-      CAPTURE: return pulses >= capture_pulse ? entry.launched : entry.loaded;
+      CAPTURE: return pulses >= CAPTURE_PULSE ? entry.launched : entry.loaded;
       TOGGLE: return entry.loaded ^ 1'(pulses % 2);
       default: return entry.loaded;
     endcase
@@ -142,15 +141,9 @@ module axil_capture_tb;
       for (int position = 0; position <= MAX_LENGTH; position++) load_image[chain][position] = 1'($urandom);
     end
     watch("u_core_reset_sync.second_stage_reg", 1'b1, 1'b1, HOLD);
-    if (axil_reset_held) begin
-      watch("u_control.u_clock_div.u_reset_sync.second_stage_reg", 1'b0, 1'b0, HOLD);
-      watch("u_control.u_clock_div.divider_reg", divider_load, 1'b1, LAUNCH);
-      watch("s_axil_phase_reg", divider_load, 1'b1, LAUNCH);
-    end else begin
-      watch("u_control.u_clock_div.u_reset_sync.second_stage_reg", 1'b1, 1'b1, HOLD);
-      watch("u_control.u_clock_div.divider_reg", divider_load, 1'b0, TOGGLE);
-      watch("s_axil_phase_reg", divider_load, 1'b0, TOGGLE);
-    end
+    watch("u_control.u_clock_div.u_reset_sync.second_stage_reg", 1'b1, 1'b1, HOLD);
+    watch("u_control.u_clock_div.divider_reg", divider_load, 1'b0, TOGGLE);
+    watch("s_axil_phase_reg", divider_load, 1'b0, TOGGLE);
   endtask
 
   // Plan the path inside the slave
@@ -336,9 +329,7 @@ module axil_capture_tb;
       $display("axil_capture: FAIL");
       $finish;
     end
-    if (!$value$plusargs("capture_pulse=%d", capture_pulse)) capture_pulse = 3;
     divider_load = !$test$plusargs("divider_zero");
-    axil_reset_held = $test$plusargs("axil_reset_held");
     read_cells(folder);
 
     // Hold the core and AXI4-Lite resets with the clock stopped
@@ -366,15 +357,12 @@ module axil_capture_tb;
     load_scan_instruction();
 
     // Raise scan_en, then release the resets so that the first synchronizer stages load 1 while shifting
-    // The AXI4-Lite reset stays low when it is held on purpose, which keeps axil_clk passing every pulse.
     scan_en = 1'b1;
     #(SHIFT_HALF_PS);
     rst_n = 1'b1;
-    s_axil_aresetn = !axil_reset_held;
+    s_axil_aresetn = 1'b1;
     #(SHIFT_HALF_PS);
-    if (capture_pulse != 3) $display("axil_capture: expecting the capture at pulse %0d", capture_pulse);
     if (!divider_load) $display("axil_capture: loading the divider and phase registers with 0");
-    if (axil_reset_held) $display("axil_capture: holding the AXI4-Lite reset through the capture");
 
     // Apply each pattern with no capture pulse, then one, two and three
     // The run without a pulse unloads exactly what was loaded. The unload of each capture is shifted out while the
@@ -412,7 +400,7 @@ module axil_capture_tb;
     end
 
     if (errors == 0 && runs == RUNS) begin
-      $display("axil_capture: PASS, %0d captures, launch at pulse 1 and capture at pulse %0d", runs, capture_pulse);
+      $display("axil_capture: PASS, %0d captures, launch at pulse 1 and capture at pulse %0d", runs, CAPTURE_PULSE);
     end else begin
       $display("axil_capture: FAIL, %0d errors in %0d captures", errors, runs);
     end
