@@ -8,11 +8,7 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift_sim_trace import BUFFER, INVERTER, LATCH, SCAN_FLOP, parse_netlist  # noqa: E402
-
-
-class LoadError(Exception):
-    pass
+from scan_shift_sim_trace import BUFFER, INVERTER, SCAN_FLOP, ChainError, Tracer, parse_netlist  # noqa: E402
 
 
 def drivers_of(module):
@@ -22,68 +18,6 @@ def drivers_of(module):
         if (BUFFER.match(cell) or INVERTER.match(cell)) and pins.get("Y") and pins.get("A"):
             drivers[pins["Y"][0]] = (pins["A"][0], 1 if INVERTER.match(cell) else 0)
     return drivers
-
-
-def chain_order(modules, module_name, chain, memo):
-    """Flops from scan_in[chain] to scan_out[chain], each with the inversion from the port to its SI pin,
-    and the inversion from port to port."""
-    key = (module_name, chain)
-    if key in memo:
-        return memo[key]
-    module = modules[module_name]
-    net = f"scan_in[{chain}]"
-    parity = 0
-    order = []
-    visited = set()
-    while True:
-        destinations = []
-        frontier = [(net, parity)]
-        seen = set()
-        while frontier:
-            bit, bit_parity = frontier.pop()
-            if bit in seen:
-                continue
-            seen.add(bit)
-            if bit == f"scan_out[{chain}]" and "scan_out" in module.ports:
-                destinations.append(("port", None, None, bit_parity))
-            for instance, pin, index in module.loads.get(bit, []):
-                cell, pins = module.instances[instance]
-                if BUFFER.match(cell) and pin == "A":
-                    frontier.append((pins["Y"][0], bit_parity))
-                elif INVERTER.match(cell) and pin == "A":
-                    frontier.append((pins["Y"][0], bit_parity ^ 1))
-                elif SCAN_FLOP.match(cell) and pin == "SI":
-                    destinations.append(("flop", instance, None, bit_parity))
-                elif LATCH.match(cell) and pin == "D":
-                    destinations.append(("latch", instance, None, bit_parity))
-                elif cell in modules and pin == "scan_in":
-                    destinations.append(("block", instance, index, bit_parity))
-        if len(destinations) != 1:
-            raise LoadError(f"{module_name} chain {chain}: {len(destinations)} destinations after {len(order)} flops")
-        kind, name, index, parity = destinations[0]
-        if kind == "port":
-            break
-        if name in visited:
-            raise LoadError(f"{module_name} chain {chain}: loops at {name}")
-        visited.add(name)
-        cell, pins = module.instances[name]
-        if kind == "flop":
-            order.append((name, parity))
-            parity ^= 1 if "QN" in pins else 0
-            net = (pins.get("QN") or pins.get("Q"))[0]
-        elif kind == "latch":
-            net = pins["Q"][0]
-        else:
-            inner_order, inner_parity = chain_order(modules, cell, index, memo)
-            for inner_name, flop_parity in inner_order:
-                order.append((f"{name}/{inner_name}", parity ^ flop_parity))
-            parity ^= inner_parity
-            bits = pins.get("scan_out", [])
-            net = bits[len(bits) - 1 - index] if index < len(bits) else None
-            if net is None or net.startswith("const:"):
-                raise LoadError(f"{module_name} chain {chain}: {name} scan_out[{index}] is unconnected")
-    memo[key] = (order, parity)
-    return memo[key]
 
 
 def forward_parity(module, net, parity, targets):
@@ -185,12 +119,13 @@ def main():
         print(f"scan_load: {level} {label} is {name}, held at {stored}")
 
     # Order every chain, tile segments included
-    memo = {}
+    tracer = Tracer(modules)
     orders = []
     try:
         for chain in range(arguments.chains):
-            orders.append(chain_order(modules, arguments.top, chain, memo)[0])
-    except LoadError as error:
+            traced = tracer.trace(arguments.top, "scan_in", "scan_out", chain)
+            orders.append([(name, inverted) for kind, name, inverted in traced["cells"] if kind == "flop"])
+    except ChainError as error:
         print(f"scan_load: FAIL, {error}")
         return 1
     longest = max(len(order) for order in orders)
@@ -199,7 +134,9 @@ def main():
 
     # Draw the stored values, then the bits that put them there
     # The bit shifted in at cycle c of `longest` ends in position longest - 1 - c of every chain.
+    # The trace names the cells without their escapes.
     generator = random.Random(arguments.seed)
+    held_values = {(level, name.lstrip("\\")): value for (level, name), value in forced.items()}
     columns = [[0] * longest for _ in range(arguments.chains)]
     held = 0
     for chain, order in enumerate(orders):
@@ -209,7 +146,7 @@ def main():
                 key = (arguments.block, inner)
             else:
                 key = (arguments.top, path)
-            value = forced.get(key)
+            value = held_values.get(key)
             if value is None:
                 value = generator.getrandbits(1)
             else:
