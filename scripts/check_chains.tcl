@@ -1,20 +1,9 @@
 # Top level scan chain check
 
-set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/tmu_top"}]
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/5_4_place.odb"}]
-set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "$build/settings.tcl"}]
-set chain_file [expr {[info exists ::env(CHECK_CHAIN_FILE)] ? $::env(CHECK_CHAIN_FILE) : "$build/reports/chains.txt"}]
-set failures 0
-
-proc check {what condition detail} {
-  global failures
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "check: $what: ok ($detail)"
-  } else {
-    puts "check: $what: FAILED ($detail)"
-    incr failures
-  }
-}
+source scripts/check_procs.tcl
+set database $::env(BUILD)/5_4_place.odb
+set settings_file $::env(BUILD)/settings.tcl
+set chain_file $::env(BUILD)/reports/chains.txt
 
 # Read the flow settings, both placed databases and the chain file
 if {![file exists $settings_file]} {
@@ -22,7 +11,7 @@ if {![file exists $settings_file]} {
   exit 1
 }
 source $settings_file
-set tile_database [expr {[info exists ::env(CHECK_TILE_DB)] ? $::env(CHECK_TILE_DB) : $settings(SCAN_TILE_DB)}]
+set tile_database $settings(SCAN_TILE_DB)
 foreach file [list $database $tile_database $chain_file] {
   if {![file exists $file]} {
     puts "check: FAILED, $file is missing"
@@ -340,9 +329,4 @@ dict for {chain entry} $file_chains {
 check "chain file" {[llength $mismatched] == 0 && [dict size $listed] == $settings(SCAN_CHAINS)} \
   "[dict size $listed] chains listed, differing from the database: [expr {[llength $mismatched] ? [lrange $mismatched 0 9] : {none}}]"
 
-if {$failures} {
-  puts "check: $failures FAILED"
-  exit 1
-}
-puts "check: all passed"
-exit 0
+finish

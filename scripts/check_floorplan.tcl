@@ -1,19 +1,8 @@
 # Floorplan and scan check
 
-set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/tmu_tile"}]
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/5_4_place.odb"}]
-set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "$build/settings.tcl"}]
-set failures 0
-
-proc check {what condition detail} {
-  global failures
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "check: $what: ok ($detail)"
-  } else {
-    puts "check: $what: FAILED ($detail)"
-    incr failures
-  }
-}
+source scripts/check_procs.tcl
+set database $::env(BUILD)/5_4_place.odb
+set settings_file $::env(BUILD)/settings.tcl
 
 # Read the flow settings and the placed database
 foreach file [list $settings_file $database] {
@@ -35,17 +24,6 @@ proc um {value} {
 proc layer_level {name} {
   global tech
   return [[$tech findLayer $name] getRoutingLevel]
-}
-
-# Sum up and leave
-proc finish {} {
-  global failures
-  if {$failures} {
-    puts "check: $failures FAILED"
-    exit 1
-  }
-  puts "check: all passed"
-  exit 0
 }
 
 # Hold the top level to its floorplan
