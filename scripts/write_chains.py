@@ -13,6 +13,8 @@ INVERTING = re.compile(r"^(INV|CKINVDC)")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDFH")
 LATCH = re.compile(r"^DLL")
+SCAN_IN = "scan_in"
+SCAN_OUT = "scan_out"
 
 
 def fail(message):
@@ -30,7 +32,7 @@ def bit_index(name):
 
 
 class Level:
-    def __init__(self, path, scan_in, scan_out):
+    def __init__(self, path):
         if not os.path.isfile(path):
             fail(f"{path} is missing")
         self.path = path
@@ -41,8 +43,6 @@ class Level:
             fail(f"{path} holds no design")
         self.block = chip.getBlock()
         self.name = self.block.getName()
-        self.scan_in = scan_in
-        self.scan_out = scan_out
         self.sources = {}
 
     def port(self, name):
@@ -55,7 +55,7 @@ class Level:
         """Scan inputs and scan out ports that a net reaches through buffers and inverters."""
         found = []
         for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT" and plain(bterm.getName()).startswith(f"{self.scan_out}["):
+            if bterm.getIoType() == "OUTPUT" and plain(bterm.getName()).startswith(f"{SCAN_OUT}["):
                 found.append(("port", bterm, inverted))
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
@@ -72,7 +72,7 @@ class Level:
                 found.append(("flop", iterm, inverted))
             elif LATCH.match(master.getName()) and pin == "D":
                 found.append(("latch", iterm, inverted))
-            elif master.isBlock() and plain(pin).startswith(f"{self.scan_in}["):
+            elif master.isBlock() and plain(pin).startswith(f"{SCAN_IN}["):
                 found.append(("block", iterm, inverted))
         return found
 
@@ -154,14 +154,14 @@ class Level:
     def own_chains(self):
         """Chains from each scan in port to the scan out port of the same index, in this level alone."""
         chains = []
-        while self.block.findBTerm(f"{self.scan_in}[{len(chains)}]") is not None:
+        while self.block.findBTerm(f"{SCAN_IN}[{len(chains)}]") is not None:
             index = len(chains)
-            start = self.port(f"{self.scan_in}[{index}]").getNet()
+            start = self.port(f"{SCAN_IN}[{index}]").getNet()
             if start is None:
-                fail(f"{self.name}: {self.scan_in}[{index}] is unconnected")
+                fail(f"{self.name}: {SCAN_IN}[{index}] is unconnected")
             cells, end = self.walk(start, f"chain {index}")
-            if end[:2] != ("port", f"{self.scan_out}[{index}]"):
-                fail(f"{self.name} chain {index} ends at {end[0]} {end[1]}, not at {self.scan_out}[{index}]")
+            if end[:2] != ("port", f"{SCAN_OUT}[{index}]"):
+                fail(f"{self.name} chain {index} ends at {end[0]} {end[1]}, not at {SCAN_OUT}[{index}]")
             chains.append((cells, end[2]))
         return chains
 
@@ -252,26 +252,24 @@ def main():
     parser.add_argument("--database", required=True)
     parser.add_argument("--tile-database")
     parser.add_argument("--chains", type=int, required=True)
-    parser.add_argument("--scan-in", default="scan_in")
-    parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     print(f"write_chains: reading {arguments.database}", flush=True)
-    level = Level(arguments.database, arguments.scan_in, arguments.scan_out)
+    level = Level(arguments.database)
     tile = None
     if arguments.tile_database:
         print(f"write_chains: reading {arguments.tile_database}", flush=True)
-        tile = Level(arguments.tile_database, arguments.scan_in, arguments.scan_out)
+        tile = Level(arguments.tile_database)
         tile_chains = tile.own_chains()
         print(f"write_chains: {tile.name}: {len(tile_chains)} chains traced", flush=True)
 
     # Trace every chain, through a tile where it enters one
     chains = []
     for index in range(arguments.chains):
-        start = level.port(f"{arguments.scan_in}[{index}]").getNet()
+        start = level.port(f"{SCAN_IN}[{index}]").getNet()
         if start is None:
-            fail(f"{level.name}: {arguments.scan_in}[{index}] is unconnected")
+            fail(f"{level.name}: {SCAN_IN}[{index}] is unconnected")
         walked, end = level.walk(start, f"chain {index}")
         cells = cells_of(level, walked, 0)
         crossed = []
@@ -290,14 +288,14 @@ def main():
                                    f"{sum(1 for cell in tile_cells if cell.kind == 'flop')} cells")
             cells.extend(tile_cells)
             crossed.append((instance, tile_chain))
-            out_pin = block_inst.findITerm(f"{arguments.scan_out}[{tile_chain}]")
+            out_pin = block_inst.findITerm(f"{SCAN_OUT}[{tile_chain}]")
             if out_pin is None or out_pin.getNet() is None:
-                fail(f"{level.name} chain {index}: {instance} {arguments.scan_out}[{tile_chain}] is unconnected")
+                fail(f"{level.name} chain {index}: {instance} {SCAN_OUT}[{tile_chain}] is unconnected")
             rest, end = level.walk(out_pin.getNet(), f"chain {index}")
             cells.extend(cells_of(level, rest, entry_inverted ^ tile_out_inverted))
             end = end[:-1] + (end[-1] ^ entry_inverted ^ tile_out_inverted,)
-        if end[:2] != ("port", f"{arguments.scan_out}[{index}]"):
-            fail(f"{level.name} chain {index} ends at {end[0]} {end[1]}, not at {arguments.scan_out}[{index}]")
+        if end[:2] != ("port", f"{SCAN_OUT}[{index}]"):
+            fail(f"{level.name} chain {index} ends at {end[0]} {end[1]}, not at {SCAN_OUT}[{index}]")
         clock, enable = chain_summary(cells, f"{level.name} chain {index}")
         chains.append({"index": index, "cells": cells, "invert": end[2], "crossed": crossed, "notes": notes,
                        "clock": clock, "enable": enable})
@@ -348,8 +346,8 @@ def main():
     signals = sorted({chain["clock"] for chain in chains} | {chain["enable"] for chain in chains})
     lines.append("Signals {")
     lines.extend(f"  {quoted(name)} In;" for name in signals)
-    lines.extend(f"  {quoted(f'{arguments.scan_in}[{chain}]')} In;" for chain in range(arguments.chains))
-    lines.extend(f"  {quoted(f'{arguments.scan_out}[{chain}]')} Out;" for chain in range(arguments.chains))
+    lines.extend(f"  {quoted(f'{SCAN_IN}[{chain}]')} In;" for chain in range(arguments.chains))
+    lines.extend(f"  {quoted(f'{SCAN_OUT}[{chain}]')} Out;" for chain in range(arguments.chains))
     lines.append("}")
     lines.append("")
     lines.append(f"ScanStructures {quoted(level.name)} {{")
@@ -360,8 +358,8 @@ def main():
         chain["lockups"] = len(chain["cells"]) - length
         lines.append(f"  ScanChain {quoted(f'chain_{index}')} {{")
         lines.append(f"    ScanLength {length};")
-        lines.append(f"    ScanIn {quoted(f'{arguments.scan_in}[{index}]')};")
-        lines.append(f"    ScanOut {quoted(f'{arguments.scan_out}[{index}]')};")
+        lines.append(f"    ScanIn {quoted(f'{SCAN_IN}[{index}]')};")
+        lines.append(f"    ScanOut {quoted(f'{SCAN_OUT}[{index}]')};")
         lines.append(f"    ScanEnable {quoted(chain['enable'])};")
         lines.append(f"    ScanMasterClock {quoted(chain['clock'])};")
         lines.append(f"    ScanInversion {chain['invert']};")
@@ -379,8 +377,8 @@ def main():
     rows = []
     for chain in chains:
         crossed = ", ".join(f"{instance} chain {tile_chain}" for instance, tile_chain in chain["crossed"]) or "none"
-        rows.append([str(chain["index"]), f"``{arguments.scan_in}[{chain['index']}]``",
-                     f"``{arguments.scan_out}[{chain['index']}]``", str(chain["length"]), str(chain["lockups"]),
+        rows.append([str(chain["index"]), f"``{SCAN_IN}[{chain['index']}]``",
+                     f"``{SCAN_OUT}[{chain['index']}]``", str(chain["length"]), str(chain["lockups"]),
                      "yes" if chain["invert"] else "no", crossed])
     heading = ["Chain", "Scan in", "Scan out", "Length", "Lockup latches", "Inverted", "Tiles crossed"]
     if not tile:
