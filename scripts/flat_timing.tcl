@@ -3,6 +3,7 @@
 cd [file dirname [file dirname [file normalize [info script]]]]
 set check [expr {[info exists ::env(FLAT_CHECK)] ? $::env(FLAT_CHECK) : "timing"}]
 set label [expr {$check eq "skew" ? "clock_skew" : "flat_timing"}]
+source scripts/sta_procs.tcl
 set scratch build/checks/flat
 file mkdir $scratch
 set tile_count 8
@@ -245,56 +246,19 @@ suppress_msg 1212
 
 # Read the corner's cells, the sequential ones from the copies, then the descriptor SRAM
 # The SRAM's view comes last, because the first library read sets the units of the SDC, and its unit is 1 ns.
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    lappend libraries $kit/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
-  }
-  lappend libraries $scratch/liberty/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-lappend libraries $kit/fakeram_256x64.lib
-foreach library $libraries {
-  if {![file exists $library]} {
-    fail "$library is missing"
-  }
-  read_liberty $library
-}
+set libraries [cell_libraries $corner {RVT LVT SLVT} $scratch/liberty]
+lappend libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+read_libraries $libraries
 if {abs([sta::time_ui_sta 1.0] / 1e-12 - 1.0) > 1e-6} {
   fail "the session's time unit is not 1 ps, so the SDC would be misread"
 }
 puts "$label: read [llength $libraries] libraries at $corner"
 
 # Link the top with the tiles as hierarchy
-read_verilog $::env(FLAT_TILE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design tmu_top
-set tiles [get_cells -quiet g_tile*]
-if {[llength $tiles] != $tile_count} {
-  fail "found [llength $tiles] tile instances in the top, not $tile_count"
-}
-foreach tile $tiles {
-  if {![get_property $tile is_hierarchical]} {
-    fail "[get_full_name $tile] is linked as a black box, not as the tile's netlist"
-  }
-}
+set tiles [link_unit $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_NETLIST) $tile_count]
 
 # Check that every cell but taps and fillers has a timing view
-set missing {}
-set iterator [sta::leaf_instance_iterator]
-while {[$iterator has_next]} {
-  set instance [$iterator next]
-  if {[$instance liberty_cell] eq "NULL"} {
-    set cell [get_property $instance ref_name]
-    if {![string match TAPCELL* $cell] && ![string match FILLER* $cell] && ![string match DECAP* $cell]} {
-      dict incr missing $cell
-    }
-  }
-}
-$iterator finish
-if {[dict size $missing]} {
-  fail "cells without a timing view: $missing"
-}
+check_cell_views timing
 puts "$label: linked tmu_top with [llength $tiles] tiles, [sta::network_leaf_instance_count] cells"
 
 # Read each level's parasitics

@@ -112,7 +112,7 @@ session() {
   local fresh=1
   for file in $activity/$load.vcd ${netlist[$stage,tmu_tile]} ${netlist[$stage,tmu_top]} ${spef[$stage,tmu_tile]} \
       ${spef[$stage,tmu_top]} $out/classes_$stage/classes_tile.tsv $out/classes_$stage/classes_top.tsv \
-      scripts/power_breakdown.tcl; do
+      scripts/power_breakdown.tcl scripts/sta_procs.tcl; do
     [ "$out/${stage}_$load.tsv" -nt "$file" ] || fresh=0
   done
   if [ $fresh = 1 ]; then

@@ -1,6 +1,7 @@
 # Power of one load by clock tree level and cell kind
 
 cd [file dirname [file dirname [file normalize [info script]]]]
+source scripts/sta_procs.tcl
 set load $::env(POWER_LOAD)
 set stage $::env(BREAKDOWN_STAGE)
 set tile_count 8
@@ -21,21 +22,9 @@ proc accumulate {name key values} {
 }
 
 # Read the libraries, netlists, mode, parasitics and activity as the power loads do
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    lappend libraries $kit/asap7sc7p5t_${group}_${vt}_TT_nldm_$date.lib.gz
-  }
-  lappend libraries $kit/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-lappend libraries $kit/fakeram_256x64.lib
-foreach library $libraries {
-  if {![file exists $library]} {
-    fail "$library is missing"
-  }
-  read_liberty $library
-}
+set libraries [cell_libraries TT {RVT LVT SLVT}]
+lappend libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+read_libraries $libraries
 read_verilog $::env(POWER_TILE_NETLIST)
 read_verilog $::env(POWER_TOP_NETLIST)
 link_design tmu_top

@@ -56,7 +56,8 @@ sources=build/tmu_top/power_sources.toml
 input_list() {
   local files="${odb[tmu_tile]} ${odb[tmu_top]} $sources tb/tmu_tb.sv tests/cases/power_loads_tb.sv
     tests/cases/power_workload_tb.sv tests/cases/clock_gate_cell_model.v model/fakeram_256x64.sv
-    scripts/power_loads.sh scripts/power_loads.tcl scripts/power_scan_load.py scripts/scan_shift_sim_trace.py"
+    scripts/power_loads.sh scripts/power_loads.tcl scripts/sta_procs.tcl scripts/power_scan_load.py
+    scripts/scan_shift_sim_trace.py"
   for level in tmu_tile tmu_top; do
     [ "${stage[$level]}" = final ] && files="$files $(ls build/$level/6_final.v build/signoff/$level/parasitics/*.spef 2>/dev/null)"
   done

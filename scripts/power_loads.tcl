@@ -1,6 +1,7 @@
 # Flat power of one load
 
 cd [file dirname [file dirname [file normalize [info script]]]]
+source scripts/sta_procs.tcl
 set load $::env(POWER_LOAD)
 set tile_count 8
 suppress_msg 1212
@@ -16,52 +17,15 @@ proc milliwatts {watts} {
 
 # Read the typical corner's cells, then the descriptor SRAM
 # The SRAM's view comes last, because the first library read sets the units of the SDC, and its unit is 1 ns.
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    lappend libraries $kit/asap7sc7p5t_${group}_${vt}_TT_nldm_$date.lib.gz
-  }
-  lappend libraries $kit/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-lappend libraries $kit/fakeram_256x64.lib
-foreach library $libraries {
-  if {![file exists $library]} {
-    fail "$library is missing"
-  }
-  read_liberty $library
-}
+set libraries [cell_libraries TT {RVT LVT SLVT}]
+lappend libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+read_libraries $libraries
 
 # Link the top with the tiles as hierarchy
-read_verilog $::env(POWER_TILE_NETLIST)
-read_verilog $::env(POWER_TOP_NETLIST)
-link_design tmu_top
-set tiles [get_cells -quiet g_tile*]
-if {[llength $tiles] != $tile_count} {
-  fail "found [llength $tiles] tile instances in the top, not $tile_count"
-}
-foreach tile $tiles {
-  if {![get_property $tile is_hierarchical]} {
-    fail "[get_full_name $tile] is linked as a black box, not as the tile's netlist"
-  }
-}
+set tiles [link_unit $::env(POWER_TILE_NETLIST) $::env(POWER_TOP_NETLIST) $tile_count]
 
 # Check that every cell but taps and fillers has a Liberty view
-set missing {}
-set iterator [sta::leaf_instance_iterator]
-while {[$iterator has_next]} {
-  set instance [$iterator next]
-  if {[$instance liberty_cell] eq "NULL"} {
-    set cell [get_property $instance ref_name]
-    if {![string match TAPCELL* $cell] && ![string match FILLER* $cell] && ![string match DECAP* $cell]} {
-      dict incr missing $cell
-    }
-  }
-}
-$iterator finish
-if {[dict size $missing]} {
-  fail "cells without a Liberty view: $missing"
-}
+check_cell_views Liberty
 puts "power_loads: \[$load\] linked tmu_top with [llength $tiles] tiles, [sta::network_leaf_instance_count] cells"
 
 # Read the mode's constraints, with the clocks propagated as the trees are built

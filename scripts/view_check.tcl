@@ -1,6 +1,7 @@
 # Tile view against flat timing
 
 cd [file dirname [file dirname [file normalize [info script]]]]
+source scripts/sta_procs.tcl
 set label view_check
 set scratch build/checks/view_check
 set tolerance_ps 5.0
@@ -185,12 +186,8 @@ lassign [inputs $corner] netlist parasitics view
 suppress_msg 1212
 
 # Read the corner's cells
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $kit/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
-  }
-  read_liberty $kit/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+foreach library [cell_libraries $corner {RVT LVT SLVT}] {
+  read_liberty $library
 }
 if {abs([sta::time_ui_sta 1.0] / 1e-12 - 1.0) > 1e-6} {
   fail "the session's time unit is not 1 ps"
@@ -218,21 +215,7 @@ if {$side eq "flat"} {
   # Link the tile's own netlist with its parasitics
   read_verilog $netlist
   link_design tmu_tile
-  set missing {}
-  set iterator [sta::leaf_instance_iterator]
-  while {[$iterator has_next]} {
-    set instance [$iterator next]
-    if {[$instance liberty_cell] eq "NULL"} {
-      set cell [get_property $instance ref_name]
-      if {![string match TAPCELL* $cell] && ![string match FILLER* $cell] && ![string match DECAP* $cell]} {
-        dict incr missing $cell
-      }
-    }
-  }
-  $iterator finish
-  if {[dict size $missing]} {
-    fail "cells without a timing view: $missing"
-  }
+  check_cell_views timing
   read_spef $parasitics
 
   # Check that every driver with a load has its parasitics

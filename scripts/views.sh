@@ -48,7 +48,8 @@ for tool in openroad sta "${PYTHON_EXE:-python3}"; do
 done
 "${PYTHON_EXE:-python3}" -c "import klayout.db" 2>/dev/null || fail "no klayout module in ${PYTHON_EXE:-python3}"
 commit=$(git rev-parse --short HEAD)
-[ -z "$(git status --porcelain -- constraints ':!constraints/*/flow.sdc' scripts/views.sh scripts/views_sdc.tcl)" ] \
+[ -z "$(git status --porcelain -- constraints ':!constraints/*/flow.sdc' scripts/views.sh scripts/views_sdc.tcl \
+  scripts/sta_procs.tcl)" ] \
   || commit="$commit with uncommitted changes to the constraints or this script"
 echo "views: building $out from $builds/tmu_tile and $builds/tmu_top at $commit"
 

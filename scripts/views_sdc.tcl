@@ -5,41 +5,11 @@ set mode $::env(VIEW_MODE)
 set step $::env(VIEW_STEP)
 set corners {SS TT FF}
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source scripts/sta_procs.tcl
 
 proc fail {message} {
   puts "views: FAIL, $message"
   exit 1
-}
-
-# Standard cells of a corner, in the Vt flavours the flow synthesizes with
-proc cell_libraries {corner} {
-  set libraries {}
-  foreach vt {RVT LVT} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      lappend libraries $::kit/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
-    }
-    lappend libraries $::kit/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  return $libraries
-}
-
-# Check that every cell but taps and fillers has a timing view
-proc check_views {} {
-  set missing {}
-  set iterator [sta::leaf_instance_iterator]
-  while {[$iterator has_next]} {
-    set instance [$iterator next]
-    if {[$instance liberty_cell] eq "NULL"} {
-      set cell [get_property $instance ref_name]
-      if {![string match TAPCELL* $cell] && ![string match FILLER* $cell] && ![string match DECAP* $cell]} {
-        dict incr missing $cell
-      }
-    }
-  }
-  $iterator finish
-  if {[dict size $missing]} {
-    fail "cells without a timing view: $missing"
-  }
 }
 
 if {$step eq "write"} {
@@ -51,7 +21,8 @@ if {$step eq "write"} {
   # The SRAM has a typical view only, which every corner reads.
   define_corners {*}$corners
   foreach corner $corners {
-    foreach library [cell_libraries $corner] {
+    # Read the cells in the Vt flavours that the flow synthesizes with
+    foreach library [cell_libraries $corner {RVT LVT}] {
       read_liberty -corner $corner $library
     }
     if {$level eq "tmu_top"} {
@@ -60,7 +31,7 @@ if {$step eq "write"} {
     }
   }
   read_db $::env(VIEW_SOURCE)/$level/6_final.odb
-  check_views
+  check_cell_views timing
   foreach corner $corners {
     read_spef -corner $corner $::env(VIEW_SOURCE)/$level/${level}_$corner.spef
   }
@@ -79,7 +50,7 @@ if {$step eq "write"} {
 # Read a written mode back on the hand-off netlist and views at SS, with plain OpenSTA
 set views $::env(VIEW_DIR)
 suppress_msg 1111 1212
-foreach library [cell_libraries SS] {
+foreach library [cell_libraries SS {RVT LVT}] {
   read_liberty $library
 }
 if {$level eq "tmu_top"} {
@@ -88,7 +59,7 @@ if {$level eq "tmu_top"} {
 }
 read_verilog $views/6_final.v
 link_design $level
-check_views
+check_cell_views timing
 puts "views: reading $::env(VIEW_SDC)"
 read_sdc $::env(VIEW_SDC)
 puts "views: read $::env(VIEW_SDC), clocks [lmap clock [all_clocks] {get_name $clock}]"
