@@ -21,6 +21,8 @@ How the bench works
 
 Inputs change at the falling edge of ``clk``, and outputs are sampled a quarter period before the rising edge, so that the bench never races the design. The AXI4-Lite inputs change only in the cycle after an ``axil_clk`` edge, and the AXI4-Lite outputs are judged only at the edges that ``s_axil_phase`` marks. The TAP is driven at 25 MHz with edges that drift against ``clk``, and TMS and TDI change on the falling edge of TCK.
 
+The bench models each reset synchronizer to know when a reset acts. Its AXI4-Lite model samples ``s_axil_aresetn`` at the edges that ``s_axil_phase`` marks and starts released, because the design's two synchronizer stages can power up released and then pass the first reset only at their second ``axil_clk`` edge. The AXI4-Lite checks start four edges after the model's reset has acted. A model that started in reset judged ``s_axil_phase`` at edge 4 from such a start, while the divider was still free.
+
 Checks made at every edge once the first reset has acted:
 
 .. list-table::
