@@ -30,17 +30,24 @@ proc report_modes {input name} {
 }
 report_modes 6_6_post_repair post_routed
 
-# Size the drivers still over the slew limit and repair setup at SS by sizing alone, then hold mode by mode
-# at FF and at SS
-# Setup repair neither adds nor removes buffers here, because a new net has no extracted wire to be timed on,
-# and removing a buffer on the routed database stopped OpenROAD (signal 11 in the global router). Hold comes
-# last, because the ECO's two passes moved the miss on s_axil_aresetn between setup and hold each time.
+# Size the drivers still over the slew limit and the slowest stage of each path within the margin at SS,
+# then repair hold mode by mode at FF and at SS
+# The sizing is a script of its own, because repair_timing -setup stopped OpenROAD on this database
+# (signal 11 in the global router, at its first resize or buffer removal). Capture and mbist time as func
+# here. Hold comes last, because the ECO's two passes moved the miss on s_axil_aresetn between setup and hold.
 set ::env(REPAIR_SETUP_MARGIN_PS) $::env(POST_ECO_SETUP_MARGIN_PS)
-set ::env(REPAIR_SETUP_OPTIONS) "-skip_buffering -skip_buffer_removal -skip_gate_cloning"
 repair_session slew SS $constraints/func.sdc 6_6_post_repair 6_6_post_repair $parasitics
-foreach mode $::env(ECO_SETUP_MODES) {
-  repair_session setup SS $constraints/$mode.sdc 6_6_post_repair 6_6_post_repair $parasitics
+set settings [list REPAIR_CORNER=SS REPAIR_SDC=$constraints/func.sdc REPAIR_INPUT=6_6_post_repair \
+  REPAIR_OUTPUT=6_6_post_repair REPAIR_PARASITICS=$parasitics REPAIR_REPORT=$reports/post_size_before.rpt]
+if {[catch {exec env {*}$settings openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    $::env(FLOW)/top_post_size.tcl >& $build/logs/post_size.log} message]} {
+  error "the sizing session failed: $message, see $build/logs/post_size.log"
 }
+set file [open $build/logs/post_size.log]
+puts [lindex [regexp -all -inline -line {^REPAIR size.*$} [read $file]] end]
+close $file
+
+# Repair hold mode by mode at FF and at SS
 foreach corner {FF SS} {
   foreach mode $::env(ECO_MODES) {
     repair_session hold $corner $constraints/$mode.sdc 6_6_post_repair 6_6_post_repair $parasitics
