@@ -130,7 +130,7 @@ $(BUILD)/5_1_global.odb: $(BUILD)/4_scan.odb FORCE
 	  $(OPENROAD_RUN) $(FLOW)/place.tcl)
 
 $(BUILD)/5_2_stitch.odb: $(BUILD)/5_1_global.odb FORCE
-	$(call stage,stitch,$(STITCH_SCRIPT) $(FLOW)/platform.tcl $< $(SDC_DEPENDS) $(STITCH_INPUTS), \
+	$(call stage,stitch,$(STITCH_SCRIPT) $(FLOW)/stitch_procs.tcl $(FLOW)/platform.tcl $< $(SDC_DEPENDS) $(STITCH_INPUTS), \
 	  SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_EXCLUDE SCAN_SYNC_STAGES $(STITCH_SETTINGS), \
 	  $(OPENROAD_RUN) $(STITCH_SCRIPT))
 

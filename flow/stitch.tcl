@@ -1,6 +1,7 @@
 # Scan chain stitching
 
 source $::env(FLOW)/platform.tcl
+source $::env(FLOW)/stitch_procs.tcl
 read_db $::env(BUILD)/5_1_global.odb
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
@@ -43,33 +44,6 @@ if {$count < $chains} {
   error "only $count scan flops for $chains chains"
 }
 
-# Remove a net that nothing reads, its drivers, and whatever fed only them
-proc remove_unread {net} {
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-    lappend drivers [$iterm getInst]
-  }
-  if {[llength [$net getBTerms]]} {
-    return
-  }
-  odb::dbNet_destroy $net
-  foreach driver $drivers {
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    puts "  removed [[$driver getMaster] getName] [$driver getName]"
-    odb::dbInst_destroy $driver
-    foreach input $inputs {
-      remove_unread $input
-    }
-  }
-}
 
 # Cut the core into one band per chain with equal flop counts, south to north
 set flops [lsort -integer -index 2 $flops]
@@ -135,12 +109,6 @@ puts "Stitched $count scan flops into $chains chains of [tcl::mathfunc::min {*}$
 # Fail on an endpoint that the constraints leave untimed, now that every scan input is driven
 apply_platform_settings
 read_sdc $::env(SDC_FILE)
-sta::redirect_string_begin
-check_setup -unconstrained_endpoints -verbose
-set messages [sta::redirect_string_end]
-if {[string trim $messages] ne ""} {
-  puts $messages
-  error "unconstrained endpoints remain"
-}
+check_constrained
 
 write_db $::env(BUILD)/5_2_stitch.odb

@@ -94,20 +94,8 @@ foreach row [$block getRows] {
 }
 puts "Rows: $kept kept in the spine"
 
-# Lay tracks on the kit's pitches; M2 has seven tracks in each 0.27 um row
-foreach {layer x_offset x_pitch y_offset y_pitch} {
-  M1 0.009 0.036 0.009 0.036
-  M3 0.009 0.036 0.009 0.036
-  M4 0.009 0.036 0.012 0.048
-  M5 0.012 0.048 0.012 0.048
-  M6 0.012 0.048 0.016 0.064
-  M7 0.016 0.064 0.016 0.064
-} {
-  make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
-}
-foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
-  make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $y_offset -y_pitch 0.270
-}
+# Lay tracks on the kit's pitches
+make_kit_tracks
 
 # Place the tiles: north row upright, south row mirrored, so that every tile's pins face the spine
 foreach entry $tiles {

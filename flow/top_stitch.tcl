@@ -1,6 +1,7 @@
 # Top level scan chain stitching
 
 source $::env(FLOW)/platform.tcl
+source $::env(FLOW)/stitch_procs.tcl
 read_db $::env(BUILD)/5_1_global.odb
 apply_platform_settings
 read_sdc $::env(SDC_FILE)
@@ -94,33 +95,6 @@ proc clock_of {pin_name} {
   return [lindex $names 0]
 }
 
-# Remove a net that nothing reads, its drivers, and whatever fed only them
-proc remove_unread {net} {
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-    lappend drivers [$iterm getInst]
-  }
-  if {[llength [$net getBTerms]]} {
-    return
-  }
-  odb::dbNet_destroy $net
-  foreach driver $drivers {
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    puts "  removed [[$driver getMaster] getName] [$driver getName]"
-    odb::dbInst_destroy $driver
-    foreach input $inputs {
-      remove_unread $input
-    }
-  }
-}
 
 # Trace the tile's own chains in its placed database
 set tile_db [odb::dbDatabase_create]
@@ -369,12 +343,6 @@ puts [format "Chains: %d of %d to %d flops, mean %.1f, longest %.2f%% over the m
   [expr {100.0 * ([tcl::mathfunc::max {*}$lengths] - $mean) / $mean}]]
 
 # Fail on an endpoint that the constraints leave untimed, now that every scan input is driven
-sta::redirect_string_begin
-check_setup -unconstrained_endpoints -verbose
-set messages [sta::redirect_string_end]
-if {[string trim $messages] ne ""} {
-  puts $messages
-  error "unconstrained endpoints remain"
-}
+check_constrained
 
 write_db $::env(BUILD)/5_2_stitch.odb
