@@ -144,8 +144,9 @@ ECO_LEVEL_SETTINGS = ECO_PASSES ECO_MODES ECO_SETUP_MODES ECO_CLOCK_MAX_CELLS EC
 # Post-route round: the routed ECO extracted and timed again, drivers sized, hold and setup repaired, and routed
 POST_ECO_SCRIPT = $(FLOW)/top_eco_post.tcl
 POST_ECO_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/top_post_size.tcl
-# Setup margin of the round, in ps, for the wires that its own routing moves again
-export POST_ECO_SETUP_MARGIN_PS = 5
+# Setup margin of the round, in ps, for the wires that its own routing moves again: with 5 ps, a tree register
+# that met before the round's routing missed by 10.6 ps after it
+export POST_ECO_SETUP_MARGIN_PS = 20
 # Rounds of sizing the slowest stage of each path within that margin
 export POST_SIZE_ROUNDS = 6
 POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS
