@@ -339,6 +339,26 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - 0
      - passes
      - 2,878 um2 (21,568 cells)
+   * - :doc:`top_post_route` post-route round
+     - flow of 77721ee with the 20 ps margin of 2615a41, tile of a307795
+     - tmu_top
+     - post-route sizing and hold round, slack and electrical of sign-off; the full sign-off was cut off in DRC by a machine stop
+     - -0.0360
+     - -0.0360
+     - +0.0033
+     - 0
+     - 0 router markers; sign-off DRC not ended
+     - 2,879 um2
+   * - :doc:`top_post_route` tile sign-off after the bench's reset model change
+     - tile of a307795, signed off at 5fc96a8
+     - tmu_tile
+     - sign-off, SIGNOFF PASS
+     - +0.0063
+     - 0
+     - +0.0041
+     - 0
+     - passes
+     - as signed off before
 
 .. toctree::
    :hidden:
@@ -364,3 +384,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    top_second_trial
    tile_view_edge
    top_third_trial
+   top_post_route
