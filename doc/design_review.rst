@@ -3,7 +3,7 @@ Zeya-TMU design review
 
 The plan of Zeya-TMU was reviewed against its requirements before design work began. Each finding below is a case that failed in the plan as first written, and the plan now carries each fix. Findings R1 to R16 come from the first reading, and S1 to S5 from a second reading of the corrected plan.
 
-Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TMU verification*. Every run of the bench passes on the RTL and in gate simulation of the synthesized and final netlists in the top's full sign-off, both at aee6319 (run "Top rebuild on the routed tile") and on the first one-corner trial (run "Top rebuild on one-corner repair, first trial"). The project's checks named below (``make`` targets) ran on the final databases of that trial unless another run or commit is named. A finding that no run covers yet says so.
+Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TMU verification*. Every run of the bench passes on the RTL and in gate simulation of the synthesized and final netlists in the top's full sign-off, both at aee6319 (run "Top rebuild on the routed tile") and on the first one-corner trial (run "Top rebuild on one-corner repair, first trial"). The project's checks named below (``make`` targets) ran on the final databases of that trial unless another run or commit is named. On the third one-corner trial's final netlist every bench run failed from one random start (seed 2): the AXI4-Lite reset synchronizer powered up released, which the design allows, and the bench's model of it started in reset and armed its checks two edges early. The model now starts released (5fc96a8), and on the post-route round's final netlist all 22 bench runs of sign-off's gatesim check pass (run "Top post-route round and the bench's AXI4-Lite reset model"). A finding that no run covers yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - Clearing the divider with the core reset stopped ``axil_clk``, so an AXI4-Lite access during a core reset hung, and leaving the divider without reset made the four-state simulation unknown.
      - Serious
      - The divider and ``s_axil_phase`` are reset by the AXI4-Lite reset, never by the core reset.
-     - ``+test=resets`` (``rst_n`` held low while ``s_axil_aresetn`` is released, with AXI4-Lite reads) passes. The four-state reset simulation ``make reset_xsim`` passes its three cases at aee6319. One of them holds ``rst_n`` low with ``s_axil_aresetn`` released and checks that no control output is unknown and that ``s_axil_phase`` alternates over 100 cycles.
+     - ``+test=resets`` (``rst_n`` held low while ``s_axil_aresetn`` is released, with AXI4-Lite reads) passes. The four-state reset simulation ``make reset_xsim`` passes its three cases at aee6319. One of them holds ``rst_n`` low with ``s_axil_aresetn`` released and checks that no control output is unknown and that ``s_axil_phase`` alternates over 100 cycles. On the post-route round's final netlist it passes its three cases again (32 s).
    * - R8
      - A TRST pulse with TCK stopped, which IEEE 1149.1 allows, did not reset a TAP built from synchronous-reset flops.
      - Medium
@@ -78,7 +78,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - With the divider bypassed in capture, the AXI4-Lite paths had 1176 - 940 - 35 = 201 ps, which an RVT flop and port buffer miss by about 58 ps, and the fall of ``scan_en`` was timed in no mode.
      - Serious
      - ``clk`` feeds the AXI4-Lite engine only while shifting, the divider runs in capture, capture is launch-on-capture, ``scan_en`` is timed at shift speed, and ``s_axil_phase`` is a register at its pin.
-     - Fails at the top, by less. In the top's first one-corner trial (run "Top rebuild on one-corner repair, first trial"), sign-off with ``scan_en`` free in shift misses setup in capture by 0.062 ns at SS on 22 endpoints, all ``s_axil_aresetn`` into its synchronizer, and hold by 0.004 ns at FF on 5 endpoints in every mode, the MBIST active flag into the steering unit's scan inputs; it was -0.104 and -0.063 ns at aee6319. The flat timing of the unit (``make flat_timing``) now times shift with the gated registers included and misses it at hold as it misses func and capture, mostly on port paths (hold -47.0 ps at SS, -35.8 ps at FF). Before, with ``scan_en`` held at 1, the clock gates' test enable had dropped 126,723 endpoints from its shift run (run "Scan data into the tiles, flat timing against sign-off"). The rebuilt tile's sign-off (run "Tile rebuild for routing time, slew, hold and idle power") finds no slew violator, which closes the scan-enable slew of the tile of aee6319 (0.375 ns against 0.32 ns). It misses hold by 9.8 ps at SS and 6.2 ps at FF on one to three endpoints in func, shift and capture, all on ``scan_in[2]`` straight into the scan input of an entry flop. The tile's ECO inserts four hold buffers for that path and reads hold +0.004 ns at FF in its own timing, but its routing was stopped in its second attempt, so the tile's sign-off on it has not run. In the second one-corner trial (run "Top rebuild on the rebuilt tile, second one-corner trial"), the top's sign-off meets hold in every mode and corner and misses setup only on ``s_axil_aresetn`` (-19.3 ps at SS), and flat timing meets hold everywhere. The tile's ECO was then turned off because its routing left 280 markers on untouched clock nets, and the tile's sign-off is open on the ``scan_in[2]`` hold miss alone. With the tree's spacing rule taken off the standing clock wires, the tile's ECO then routed clean and the tile's sign-off passes (hold +0.0041 ns; run "Tile rebuild for routing time, slew, hold and idle power"). In the third one-corner trial (run "Top on the signed-off tile, third one-corner trial"), the top misses setup by 36.4 ps at SS on ``s_axil_aresetn`` and by up to 28.0 ps on tile 3's results, hold by 0.4 ps at FF on one scan path, and flat timing misses hold by 2.1 ps at FF; shift meets setup and hold at both corners there.
+     - Fails at the top, by less. In the top's first one-corner trial (run "Top rebuild on one-corner repair, first trial"), sign-off with ``scan_en`` free in shift misses setup in capture by 0.062 ns at SS on 22 endpoints, all ``s_axil_aresetn`` into its synchronizer, and hold by 0.004 ns at FF on 5 endpoints in every mode, the MBIST active flag into the steering unit's scan inputs; it was -0.104 and -0.063 ns at aee6319. The flat timing of the unit (``make flat_timing``) now times shift with the gated registers included and misses it at hold as it misses func and capture, mostly on port paths (hold -47.0 ps at SS, -35.8 ps at FF). Before, with ``scan_en`` held at 1, the clock gates' test enable had dropped 126,723 endpoints from its shift run (run "Scan data into the tiles, flat timing against sign-off"). The rebuilt tile's sign-off (run "Tile rebuild for routing time, slew, hold and idle power") finds no slew violator, which closes the scan-enable slew of the tile of aee6319 (0.375 ns against 0.32 ns). It misses hold by 9.8 ps at SS and 6.2 ps at FF on one to three endpoints in func, shift and capture, all on ``scan_in[2]`` straight into the scan input of an entry flop. The tile's ECO inserts four hold buffers for that path and reads hold +0.004 ns at FF in its own timing, but its routing was stopped in its second attempt, so the tile's sign-off on it has not run. In the second one-corner trial (run "Top rebuild on the rebuilt tile, second one-corner trial"), the top's sign-off meets hold in every mode and corner and misses setup only on ``s_axil_aresetn`` (-19.3 ps at SS), and flat timing meets hold everywhere. The tile's ECO was then turned off because its routing left 280 markers on untouched clock nets, and the tile's sign-off is open on the ``scan_in[2]`` hold miss alone. With the tree's spacing rule taken off the standing clock wires, the tile's ECO then routed clean and the tile's sign-off passes (hold +0.0041 ns; run "Tile rebuild for routing time, slew, hold and idle power"). In the third one-corner trial (run "Top on the signed-off tile, third one-corner trial"), the top misses setup by 36.4 ps at SS on ``s_axil_aresetn`` and by up to 28.0 ps on tile 3's results, hold by 0.4 ps at FF on one scan path, and flat timing misses hold by 2.1 ps at FF; shift meets setup and hold at both corners there. After the post-route round (run "Top post-route round and the bench's AXI4-Lite reset model"), sign-off's slack check misses setup only on ``s_axil_aresetn`` (-36.0 ps at SS) and meets hold in every mode and corner (+0.0033 ns); flat timing of that layout did not end before the machine stopped.
    * - R14
      - A ``test_mode`` port did not let the TAP run scan, and leaving test mode with scan data in the state was undefined.
      - Medium
