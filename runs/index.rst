@@ -359,6 +359,16 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - 0
      - passes
      - as signed off before
+   * - :doc:`clean_build`
+     - 1755bf0, clean checkout, 10 threads
+     - tmu_tile
+     - sign-off, SIGNOFF PASS
+     - +0.0063
+     - 0
+     - +0.0041
+     - 0
+     - passes
+     - 5,331 um2
 
 .. toctree::
    :hidden:
@@ -385,3 +395,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    tile_view_edge
    top_third_trial
    top_post_route
+   clean_build
