@@ -67,4 +67,4 @@ The sizing met 21 of the 23 paths. Two were left:
 - ``column_seq[232]``: the slowest stage of this path is the buffer ``wire8000`` (BUFx6f). One size up made the path slower (-32.8 ps as BUFx8), so the script kept the old size. It tries only the slowest stage of each path, so it never sized the stage behind it. That limits the script.
 - ``s_axil_aresetn``: its hold buffer behaves as in the earlier round. A larger size slows the input (-55.0 ps).
 
-The flow's own timing after the round still shows five slews over 0.32 ns at SS: two port-fed (0.3636 and 0.3507 ns) and three in the logic (up to 0.3291 ns).
+The flow's own timing after the round (``reports/post_modes_func_SS.rpt``) still shows 16 slews over 0.32 ns at SS. Five are port-fed first buffers (``wire9625/A`` 0.3636 ns, the worst). Eleven are in the logic, up to 0.3291 ns, most on the net of ``_18656_``, whose own output reads 0.3271 ns. The round's slew step left them.
