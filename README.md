@@ -13,7 +13,7 @@ The design is **not signed off**: the tile is, the top is not. The figures below
 - The tile is the rebuild of d2d96d5 with its ECO's four hold buffers (tile flow of a307795). It was signed off again at 5fc96a8, after the bench's change, on the unchanged layout: **SIGNOFF PASS**, every check, setup +0.0063 ns and hold +0.0041 ns (runs "Tile rebuild for routing time, slew, hold and idle power" and "Top post-route round and the bench's AXI4-Lite reset model").
 - The top is the third one-corner trial (flow of f8b26ea) taken on by the post-route round (flow of 77721ee with the 20 ps margin of 2615a41, on the same tile's views). Sign-off's slack and electrical checks on it (`--only slack,electrical`) leave setup -0.0360 ns at SS on `s_axil_aresetn` alone, hold met (+0.0033 ns), and 9 port-fed slews at SS and one at TT. Its full sign-off (`-j 6 --record` with the pending rows of 1755bf0) had passed every check up to DRC, gatesim among them (22 of 22), when the machine stopped; the stop also lost that layout, so DRC, routing and the top's verdict on it are not known, and flat timing, skew, power and IR did not end on it (run "Top post-route round and the bench's AXI4-Lite reset model").
 - Where a row names the third trial, the figure is that layout's full sign-off (`signoff run signoff/tmu_top.toml -j 8 --record` at f8b26ea, 58 min: SIGNOFF FAIL on gatesim, slack and electrical open, every other check passing, DRC and LVS among them) or its project checks (run "Top on the signed-off tile, third one-corner trial").
-- A release run, `make signoff THREADS=10` from a clean clone of 1755bf0 with an empty build folder, started at 14:11 on 2026-12-22 and had not ended when these figures were written. It rebuilds both layouts from committed files and is the run that decides the verdict.
+- `make signoff THREADS=10` from a clean clone of 1755bf0 with an empty build folder (run "Both levels from a clean checkout", 14:11 on 2026-12-22) rebuilt both layouts from committed files in 2 h 20 min. Its tile gave **SIGNOFF PASS** with the same figures to the last digit. Its top came out as a layout of its own: the post-route round left `s_axil_aresetn` at -50.3 ps, one path of tile 3 into the reduction tree at -8.8 ps and 16 slews at SS. The top's sign-off in that run had not ended when these figures were written. The clone stood outside the project's place, so the lock check was not applicable, and the run is not the release run.
 
 The table gives the figures of those runs unless a row names another. Every miss stands in `signoff/pending` with its figure.
 
