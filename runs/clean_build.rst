@@ -68,3 +68,20 @@ The sizing met 21 of the 23 paths. Two were left:
 - ``s_axil_aresetn``: its hold buffer behaves as in the earlier round. A larger size slows the input (-55.0 ps).
 
 The flow's own timing after the round (``reports/post_modes_func_SS.rpt``) still shows 16 slews over 0.32 ns at SS. Five are port-fed first buffers (``wire9625/A`` 0.3636 ns, the worst). Eleven are in the logic, up to 0.3291 ns, most on the net of ``_18656_``, whose own output reads 0.3271 ns. The round's slew step left them.
+
+``signoff run signoff/tmu_top.toml -j 10`` on this top (26 min on an idle machine) passed every check but three. DRC, LVS, routing, grid, IR, parasitics, gatesim (22 of 22), clocks, coverage and mutants all passed. The three:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 25 items passed, 317 s
+           fail slew/func/SS: 5 pins over; worst wire9625/A 0.3636 ns (at most 0.32), wire9681/A 0.3507 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst wire9625/A 0.3325 ns (at most 0.32)
+   OPEN  slack        81 of 84 items passed, 318 s
+           fail setup/func/SS: -0.049748 ns (at least 0), s_axil_aresetn to u_control.u_clock_div.u_reset_sync.first_stage_reg/D; 2 of 6558 endpoints miss, by 0.05751 ns in all
+   PASS  drc          3 of 3 items passed, 1528 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail excepted_endpoints: 826, recorded as 832 (within 0.02)
+   figures: ... cell_area_um2=2880.5 wire_length_um=4.0716e+05 power_mw=32.069 period_ns=1.176 setup_slack_ns=-0.049748 hold_slack_ns=0.00419 timed_endpoints=29707 ...
+   SIGNOFF FAIL tmu_top (not signed off): 26 passed; failed: record; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Slack and electrical sit under their pending rows. The record check failed because ``runs/signoff.csv`` held the earlier layout's figures. The slews in the logic that the flow's report listed before the round's routing are gone in sign-off; the five port-fed pins are left. Hold is met in every mode and corner (+0.0042 ns).

@@ -369,6 +369,16 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - 0
      - passes
      - 5,331 um2
+   * - :doc:`clean_build`
+     - 1755bf0, clean checkout, 10 threads
+     - tmu_top
+     - sign-off, SIGNOFF FAIL on the record of the earlier layout; slack and electrical open
+     - -0.0497
+     - -0.0575
+     - +0.0042
+     - 0
+     - passes
+     - 2,881 um2
 
 .. toctree::
    :hidden:
