@@ -85,3 +85,5 @@ The flow's own timing after the round (``reports/post_modes_func_SS.rpt``) still
    SIGNOFF FAIL tmu_top (not signed off): 26 passed; failed: record; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Slack and electrical sit under their pending rows. The record check failed because ``runs/signoff.csv`` held the earlier layout's figures. The slews in the logic that the flow's report listed before the round's routing are gone in sign-off; the five port-fed pins are left. Hold is met in every mode and corner (+0.0042 ns).
+
+The same sign-off ran again with ``--record`` (``-j 12``, 22 min) and gave the same figures. It wrote them to ``runs/signoff.csv`` for the top's lines, and the tile's lines stand as they were. Verdict: ``SIGNOFF OPEN tmu_top (not signed off): 26 passed; open: slack, electrical``. Everything that fails is on the pending list; the top is not signed off.

@@ -372,7 +372,7 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    * - :doc:`clean_build`
      - 1755bf0, clean checkout, 10 threads
      - tmu_top
-     - sign-off, SIGNOFF FAIL on the record of the earlier layout; slack and electrical open
+     - sign-off, SIGNOFF OPEN with the record written again (slack and electrical open)
      - -0.0497
      - -0.0575
      - +0.0042

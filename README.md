@@ -13,7 +13,7 @@ The design is **not signed off**: the tile is, the top is not. The figures below
 - The tile is the rebuild of d2d96d5 with its ECO's four hold buffers (tile flow of a307795). It was signed off again at 5fc96a8, after the bench's change, on the unchanged layout: **SIGNOFF PASS**, every check, setup +0.0063 ns and hold +0.0041 ns (runs "Tile rebuild for routing time, slew, hold and idle power" and "Top post-route round and the bench's AXI4-Lite reset model").
 - The top is the third one-corner trial (flow of f8b26ea) taken on by the post-route round (flow of 77721ee with the 20 ps margin of 2615a41, on the same tile's views). Sign-off's slack and electrical checks on it (`--only slack,electrical`) leave setup -0.0360 ns at SS on `s_axil_aresetn` alone, hold met (+0.0033 ns), and 9 port-fed slews at SS and one at TT. Its full sign-off (`-j 6 --record` with the pending rows of 1755bf0) had passed every check up to DRC, gatesim among them (22 of 22), when the machine stopped; the stop also lost that layout, so DRC, routing and the top's verdict on it are not known, and flat timing, skew, power and IR did not end on it (run "Top post-route round and the bench's AXI4-Lite reset model").
 - Where a row names the third trial, the figure is that layout's full sign-off (`signoff run signoff/tmu_top.toml -j 8 --record` at f8b26ea, 58 min: SIGNOFF FAIL on gatesim, slack and electrical open, every other check passing, DRC and LVS among them) or its project checks (run "Top on the signed-off tile, third one-corner trial").
-- `make signoff THREADS=10` from a clean clone of 1755bf0 with an empty build folder (run "Both levels from a clean checkout", 14:11 on 2026-12-22) rebuilt both layouts from committed files in 2 h 20 min. Its tile gave **SIGNOFF PASS** with the same figures to the last digit. Its top came out as a layout of its own: the post-route round left `s_axil_aresetn` at -50.3 ps, one path of tile 3 into the reduction tree at -8.8 ps and 16 slews at SS. The top's sign-off on it gave SIGNOFF FAIL on the record check only, because `runs/signoff.csv` still held the earlier layout's figures. Slack (setup -0.0497 ns on 2 endpoints, hold +0.0042 ns) and electrical (5 port-fed slews at SS, 1 at TT) are open under their pending rows. Every other check passed, DRC, LVS, routing, IR and gatesim (22 of 22) among them. The clone stood outside the project's place, so the lock check was not applicable, and the run is not the release run. Where a row of the table names no other run, the top's figures are this run's.
+- `make signoff THREADS=10` from a clean clone of 1755bf0 with an empty build folder (run "Both levels from a clean checkout", 14:11 on 2026-12-22) rebuilt both layouts from committed files in 2 h 20 min. Its tile gave **SIGNOFF PASS** with the same figures to the last digit. Its top came out as a layout of its own: the post-route round left `s_axil_aresetn` at -50.3 ps, one path of tile 3 into the reduction tree at -8.8 ps and 16 slews at SS. The top's sign-off on it first gave SIGNOFF FAIL on the record check only, because `runs/signoff.csv` still held the earlier layout's figures. Run again with `--record` on the same layout, it gives **SIGNOFF OPEN**: every failure is on the pending list. Slack (setup -0.0497 ns on 2 endpoints, hold +0.0042 ns) and electrical (5 port-fed slews at SS, 1 at TT) are open under their pending rows. Every other check passed, DRC, LVS, routing, IR and gatesim (22 of 22) among them. The clone stood outside the project's place, so the lock check was not applicable, and the run is not the release run. Where a row of the table names no other run, the top's figures are this run's.
 
 The table gives the figures of those runs unless a row names another. Every miss stands in `signoff/pending` with its figure.
 
@@ -42,7 +42,7 @@ The table gives the figures of those runs unless a row names another. Every miss
 | MBIST on the final netlist | passes | passes through the TAP, and reports a stuck cell at the right macro and address | `make mbist_netlist_sim`, post-route layout |
 | AXI4-Lite capture | launch at the first, capture at the third of three pulses | passes (it failed as it must with the divider loaded wrongly, on the second trial) | `make axil_capture_sim`, post-route layout |
 | Four-state reset | no unknown control output after reset | passes | `make reset_xsim`, post-route layout |
-| Sign-off | SIGNOFF PASS at both levels | clean build: tile PASS; top FAIL on the record of the earlier layout, slack and electrical open under their pending rows, every other check passing | runs/clean_build.rst |
+| Sign-off | SIGNOFF PASS at both levels | clean build: tile PASS; top OPEN (slack and electrical under their pending rows, every other check passing; not signed off) | runs/clean_build.rst |
 
 ## Status
 
@@ -64,7 +64,6 @@ Open, each in `signoff/pending` with its figure:
 - A tile's own grid reads 0.81% against its 0.75% share of the IR limit, inside a unit total that passes (2.62%, second trial).
 - The tile's Liberty view reads early clock-to-output later than flat timing by up to 36.4 ps at SS (`make view_check`), and its scalar setup and hold come from ideal input edges; the tile's flow keeps 20 ps of hold at its result outputs for the first.
 - Flat timing, clock skew, the power loads, idle power, IR and the chain, MBIST, reset and capture simulations have not run on the clean build's layout; they ran on the earlier post-route layout (those that ended, all passing) or on the third and second trials.
-- `runs/signoff.csv` is to hold the clean build's top figures from a `--record` run, so that the record check passes.
 - The release run (`make signoff` from the project's place with the lock present, then `make views`, the `--release` runs and the `v1.0` tag) is not made: the top is not signed off.
 - The kit has no layout for `fakeram_256x64`: the four SRAMs are black boxes in LVS and empty cells in the top's GDS, and the integrator merges the memory's layout into that cell (see the integration notes).
 
