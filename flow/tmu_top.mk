@@ -149,7 +149,10 @@ POST_ECO_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/t
 export POST_ECO_SETUP_MARGIN_PS = 20
 # Rounds of sizing the slowest stage of each path within that margin
 export POST_SIZE_ROUNDS = 6
-POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS
+# Stages of one path tried in a round, slowest first, where a size up makes the slowest one slower: a BUFx6f
+# on tile 3's path into u_min_tree.column_seq[232] got slower as BUFx8 and left that path at -7.8 ps
+export POST_SIZE_STAGES = 3
+POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS POST_SIZE_STAGES
 
 # Views of the tile and SRAMs for the stream; the kit ships the SRAM without a layout
 LEVEL_LEFS = $(TILE_LEF) $(SRAM_LEF)

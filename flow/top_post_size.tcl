@@ -7,7 +7,8 @@
 set ::env(REPAIR_STEP) report
 source $::env(FLOW)/top_repair_corner.tcl
 
-# Size up the slowest stage of each path that misses setup, keeping a new size only where its path gains
+# Size up the slowest stage of each path that misses setup, keeping a new size only where its path gains,
+# and the next-slowest where it does not
 # A stage runs from a cell's input on the path to the next cell's input, so it counts the cell and its wire.
 # A larger cell also loads its driver more: sizing the hold buffers behind s_axil_aresetn slowed that input
 # from -36.6 to -65.7 ps, so each size is timed at its endpoint, and undone where that slack fell.
@@ -36,7 +37,7 @@ proc slowest_stage {path tried} {
   return $best
 }
 
-proc size_slowest_stages {rounds margin_ps} {
+proc size_slowest_stages {rounds margin_ps stages_per_path} {
   set tried {}
   for {set round 1} {$round <= $rounds} {incr round} {
     # Take the endpoints by name, because a path found before a change is not valid after it
@@ -52,25 +53,30 @@ proc size_slowest_stages {rounds margin_ps} {
       if {$before >= $margin_ps} {
         continue
       }
-      set cell [slowest_stage [lindex [find_timing_paths -to $endpoint -path_delay max] 0] $tried]
-      if {$cell eq ""} {
-        continue
+      # Where one size up makes a stage slower (a larger input loading its driver's long wire), try the
+      # next-slowest stage of the same path, up to STAGES_PER_PATH stages a round
+      for {set attempt 1} {$attempt <= $stages_per_path} {incr attempt} {
+        set cell [slowest_stage [lindex [find_timing_paths -to $endpoint -path_delay max] 0] $tried]
+        if {$cell eq ""} {
+          break
+        }
+        set cell_name [get_full_name $cell]
+        lappend tried $cell_name
+        set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+        set bigger [next_drive $master]
+        replace_cell $cell $bigger
+        set after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
+        if {$after <= $before} {
+          replace_cell $cell [get_lib_cells */$master]
+          puts [format "Size round %d: %s left at %s, %.1f ps at %s as %s" $round $cell_name $master $after \
+            [get_full_name $endpoint] $bigger]
+          continue
+        }
+        incr kept
+        puts [format "Size round %d: %s from %s to %s, %.1f to %.1f ps at %s" $round $cell_name $master $bigger \
+          $before $after [get_full_name $endpoint]]
+        break
       }
-      set cell_name [get_full_name $cell]
-      lappend tried $cell_name
-      set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
-      set bigger [next_drive $master]
-      replace_cell $cell $bigger
-      set after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
-      if {$after <= $before} {
-        replace_cell $cell [get_lib_cells */$master]
-        puts [format "Size round %d: %s left at %s, %.1f ps at %s as %s" $round $cell_name $master $after \
-          [get_full_name $endpoint] $bigger]
-        continue
-      }
-      incr kept
-      puts [format "Size round %d: %s from %s to %s, %.1f to %.1f ps at %s" $round $cell_name $master $bigger $before \
-        $after [get_full_name $endpoint]]
     }
     puts "Size round $round: [llength $names] paths within $margin_ps ps, $kept cells sized"
     if {!$kept} {
@@ -78,7 +84,7 @@ proc size_slowest_stages {rounds margin_ps} {
     }
   }
 }
-size_slowest_stages $::env(POST_SIZE_ROUNDS) $::env(REPAIR_SETUP_MARGIN_PS)
+size_slowest_stages $::env(POST_SIZE_ROUNDS) $::env(REPAIR_SETUP_MARGIN_PS) $::env(POST_SIZE_STAGES)
 
 # Summarize and save
 puts [format "REPAIR size SS func: setup WNS %.1f ps, TNS %.1f ps, %d failing; hold WNS %.1f ps, TNS %.1f ps, %d failing" \
