@@ -3,7 +3,7 @@ Zeya-TMU integration
 
 You place one Zeya-TMU (``tmu_top``) for each port of the NIC. The unit is a hard block with its own clock tree and power grid, and it contains eight copies of the hardened match tile (``tmu_tile``) and four ``fakeram_256x64`` macros. You connect its clock, three resets, the register master, the streams, the supplies and the test controller. The ports and registers are defined in *Zeya-TMU interface*, and the floorplan and budgets are derived in *Zeya-TMU specification*.
 
-Figures in this note come from the layout and the checks of commit aee6319, recorded in the run "Top rebuild on the routed tile", unless another run is named. The unit is not signed off, and its open items are listed with their figures in the pending list of the sign-off configuration.
+Figures in this document come from the layout and the checks of commit aee6319, recorded in the run "Top rebuild on the routed tile", unless another run is named. The unit is not signed off, and its open items are listed with their figures in the pending list of the sign-off configuration.
 
 Hand-off views
 --------------
@@ -38,14 +38,14 @@ Hand-off views
      - ``tmu_top``, ``tmu_tile``
      - ``LEVEL_chains.stil`` and ``LEVEL_chains.rst``, written by ``make chains``
 
-The top's GDS contains the tiles. ASAP7 has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. Each Liberty view is written in a session that holds only its own corner, because a session with several corners gives every view the slow clock-to-output. Note that a view still holds only the late clock-to-output of its corner, so it reads hold at the registers that capture the unit's outputs better than flat timing does. Keep a hold margin of your own at those registers (run "Tile view against flat timing").
+The top's GDS contains the tiles. ASAP7 has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. Each Liberty view is written by a timing run that loads only its own corner, because a run with several corners gives every view the slow clock-to-output. Note that a view still holds only the late clock-to-output of its corner, so it reads hold at the registers that capture the unit's outputs better than flat timing does. Keep a hold margin of your own at those registers (run "Tile view against flat timing").
 
 Outline
 -------
 
 The die is 407.376 by 243.000 um. Four tile columns of 92.286 um with three gaps of 10.044 um and a margin of 4.05 um on each side give its width. Two tile rows of 92.34 um around a 50.22 um spine, with the same margins, give its height. The north row is placed R0 and the south row MX, so every tile's pins face the spine, which runs from 96.39 to 146.61 um.
 
-The SRAM placement has changed since commit aee6319. The floorplan script now places the four SRAMs in two back-to-back pairs in the spine. Macros 0 and 1 stand between tile columns 2 and 3, where the tiles' pin edges have no pins, and macros 2 and 3 stand at the east end of the spine, beside the channel of the completion ports. In the routed layout of commit aee6319 both pairs still stand at the east end. The script derives the die from the tiles, the gaps and the spine height alone, so the outline does not change.
+The floorplan script places the four SRAMs in two back-to-back pairs in the spine. Macros 0 and 1 stand between tile columns 2 and 3, where the tiles' pin edges have no pins, and macros 2 and 3 stand at the east end of the spine, beside the channel of the completion ports. Note that the routed layout of commit aee6319 predates this placement and still has both pairs at the east end. The script derives the die from the tiles, the gaps and the spine height alone, so the outline does not change.
 
 The unit routes signals on M2 to M7 and its supplies up to M9. The LEF blocks every metal layer from M1 to M9 over the unit, up to 3.9 um from its north edge. Route none of your own wires over the unit.
 
@@ -107,7 +107,7 @@ Clocks
 
 The unit balances its own tree from the ``clk`` pin, and the Liberty view of the top includes the insertion delay of that tree, so you can balance your own tree against it. In the third one-corner trial (``make clock_skew`` on its final netlists and sign-off's parasitics), the unit's registers and SRAMs are clocked 574.0 to 651.6 ps after the pin at SS, with a mean of 607.7 ps, and 300.7 to 370.8 ps at FF, with a mean of 333.6 ps. The skew over the unit is 77.6 ps at SS and 70.1 ps at FF, within the limit of 100 ps.
 
-``axil_clk`` never appears at a pin. Paths between ``clk`` and ``axil_clk`` are timed as synchronous paths. ``tck`` needs no phase relation to ``clk``. The MBIST start bit and the TAP reset level reach the core through two-flop synchronizers, and ``test_mode`` changes only while the core is in reset. On the way back, done passes a two-flop synchronizer on ``jtag_tck``, and the MBIST result is captured as data qualified by it. The constraints bound each of these crossings to one ``clk`` period and check no hold on them.
+``axil_clk`` never appears at a pin. Paths between ``clk`` and ``axil_clk`` are timed as synchronous paths. ``tck`` needs no phase relation to ``clk``. The MBIST start bit and the TAP reset level reach the core through two-flop synchronizers, and ``test_mode`` changes only while ``rst_n`` and ``s_axil_aresetn`` are both asserted. On the way back, done passes a two-flop synchronizer on ``jtag_tck``, and the MBIST result is captured as data qualified by it. The constraints bound each of these crossings to one ``clk`` period and check no hold on them.
 
 Register master and ``s_axil_phase``
 ------------------------------------
@@ -128,7 +128,7 @@ Resets
      - Alone, it
    * - ``rst_n``
      - Two flops on ``clk``
-     - 2 ``clk`` cycles
+     - 1 ``clk`` cycle, or 2 while an AXI4-Lite request may be in progress
      - empties the unit and clears the registers and the MBIST result. The input ports are not ready, ``cpl_valid`` is low, and the AXI4-Lite slave keeps running and answers a request cut by the reset with SLVERR.
    * - ``s_axil_aresetn``
      - Two flops on ``axil_clk``
@@ -236,14 +236,12 @@ Power is the standard-cell power at TT, measured on the final databases by ``mak
      - Full tiles and no traffic
      - 1.14 mW, 12.9% of full load against 15%
 
-The figures come from the final databases of the second one-corner trial with sign-off's parasitics (``make power_loads idle_power``, run "Top rebuild on the rebuilt tile, second one-corner trial"). On the first trial, idle power was 1.81 mW, of which 0.89 mW was a chain of delay buffers in each tile's clock tree ahead of its ungated reset register (run "Power breakdown of the loads"). The rebuilt tile's tree script builds that chain from BUFx2 and cuts it back until the registers behind it are within 10 ps of the mean arrival, and a tile now takes 0.052 mW at idle.
+The figures come from the final databases of the second one-corner trial with sign-off's parasitics (``make power_loads idle_power``, run "Top rebuild on the rebuilt tile, second one-corner trial"). On the first trial, idle power was 1.81 mW, of which 0.89 mW was a chain of delay buffers in each tile's clock tree ahead of its ungated reset register (run "Power breakdown of the loads"). The rebuilt tile builds that chain as described in the section "Clock structure" of *Zeya-TMU specification*, and a tile takes 0.052 mW at idle.
 
 Test controller
 ---------------
 
-The TAP carries IDCODE, BYPASS, SCAN, MBIST_CTRL and MBIST_STATUS. Its codes, the lengths and bit order of its registers, and the scan and MBIST procedures are given in the sections "TAP", "Test mode" and "MBIST" of *Zeya-TMU interface*. Take the chain order, lengths and sense from the chain definitions, never from the RTL.
-
-Drive ``scan_en`` low whenever test mode is off, because it drives the scan enable of every scan flop directly. Scan shift runs at up to 100 MHz on ``clk`` and capture at 850 MHz.
+The TAP carries IDCODE, BYPASS, SCAN, MBIST_CTRL and MBIST_STATUS. Its codes, the lengths and bit order of its registers, and the scan and MBIST procedures are given in the sections "TAP", "Test mode" and "MBIST" of *Zeya-TMU interface*. Take the chain order, lengths and sense from the chain definitions, never from the RTL. Drive ``scan_en`` low whenever test mode is off, because it drives the scan enable of every scan flop directly.
 
 An MBIST run discards every posted receive, so agree the run with the firmware, which sees EVENTS.MBIST_DISCARD set afterwards. Keep ``cpl_ready`` high during the run, so that the completions in flight can drain. The MBIST simulation on the final netlists (``make mbist_netlist_sim``) passes a fault-free run and reports a stuck cell at the right macro and address. The chain shift simulation (``make scan_shift_sim``) shifts every chain of the final netlists after entering test mode through the TAP, and passes.
 
@@ -254,4 +252,4 @@ What is estimated
 - The macros count as 3 mW each in the power and IR figures.
 - The kit ships no layout for ``fakeram_256x64``. The top's GDS holds four instances of an empty cell of that name, and you must merge the layout of the memory into that cell at chip level.
 - ASAP7 has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to the pins of the cells, takes the macros as black boxes with their LEF pins, and extracts no device. DRC also takes the macros as black boxes, and it ran on 205 of the die's 1,025 windows.
-- The IR check models each tile's load as points along its supply pins, as stated under Power.
+- The IR check models each tile's load as points along its supply pins, as described in the section "Power".

@@ -189,7 +189,7 @@ Ready conditions
 
 ``post_ready`` is low in every cycle in which any of the following holds, and high otherwise:
 
-- the core is in reset (see Resets);
+- the core is in reset (see the section "Resets");
 - every entry holds a receive or is reserved for a post accepted at an earlier edge, counting releases up to the previous edge;
 - a header was accepted at edge n and the edge is n + 7, because the descriptor write of a post accepted then would meet the read for that header's completion;
 - a flush or an MBIST run holds the input ports.
@@ -251,11 +251,9 @@ A completion is counted when it enters the completion buffer. A count that falls
 AXI4-Lite protocol
 ------------------
 
-The slave runs on ``axil_clk``, which is ``clk`` divided by two. A rising edge of ``axil_clk`` falls on the rising edge of ``clk`` that ends each cycle in which ``s_axil_phase`` is high. Drive and sample the AXI4-Lite signals at those edges only.
+The slave runs on ``axil_clk``, which is ``clk`` divided by two. A rising edge of ``axil_clk`` falls on the rising edge of ``clk`` that ends each cycle in which ``s_axil_phase`` is high. Drive and sample the AXI4-Lite signals at those edges only. The AXI4-Lite outputs are driven from registers on ``axil_clk`` and change only at ``axil_clk`` edges.
 
-The AXI4-Lite outputs are driven from registers on ``axil_clk`` and change only at ``axil_clk`` edges.
-
-The slave handles one transaction at a time. It chooses a request at the first ``axil_clk`` edge at which it is idle, the core is out of reset and a request is waiting, and takes it at the next ``axil_clk`` edge. A write waits when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and ``s_axil_awready`` and ``s_axil_wready`` rise together. When a write and a read are both waiting at the edge of the choice, the write is chosen. A read chosen before a write arrives is taken first. Every access acts on the register file exactly once, except a request taken in a core reset, which has no effect (see Resets).
+The slave handles one transaction at a time. It chooses a request at the first ``axil_clk`` edge at which it is idle, the core is out of reset and a request is waiting, and takes it at the next ``axil_clk`` edge. A write waits when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and ``s_axil_awready`` and ``s_axil_wready`` rise together. When a write and a read are both waiting at the edge of the choice, the write is chosen. A read chosen before a write arrives is taken first. Every access acts on the register file exactly once, except a request taken in a core reset, which has no effect (see the section "Resets").
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +299,7 @@ Each clock domain has its own reset. ``rst_n`` passes through a two-flop synchro
    * - AXI4-Lite reset alone
      - Ends the slave's transaction. A request taken at edge a + 2 or earlier reaches the register file and takes effect, and a response not taken by edge a + 2 is dropped. ``s_axil_bvalid``, ``s_axil_rvalid`` and the ready outputs are low from edge a + 4 through edge b + 1. The core is not affected.
    * - TAP reset alone
-     - Resets the TAP to Test-Logic-Reset, leaves test mode and clears the MBIST start bit. It cancels an MBIST run (see MBIST) and changes nothing else in the core.
+     - Resets the TAP to Test-Logic-Reset, leaves test mode and clears the MBIST start bit. It cancels an MBIST run (see the section "MBIST") and changes nothing else in the core.
 
 The slave sees the core reset only at ``axil_clk`` edges. At every ``axil_clk`` edge at which the core is in reset, the slave chooses no request, and a request that it has taken and not yet answered is answered with SLVERR and read data zero. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low at every ``axil_clk`` edge that follows an ``axil_clk`` edge at which the core is in reset. At the first ``axil_clk`` edge of a core reset they can still be high, because they were set at the edge before, and a request chosen at that edge is then taken. A request taken at an ``axil_clk`` edge at which the core is in reset is answered with SLVERR and read data zero, and it has no effect.
 
@@ -327,7 +325,7 @@ Test-Logic-Reset is reached by ``jtag_trst_n`` low, with or without ``jtag_tck``
      - IDCODE
    * - SCAN
      - ``4'b0010``
-     - Bypass. Update-IR also sets test mode (see Test mode).
+     - Bypass. Update-IR also sets test mode (see the section "Test mode").
    * - MBIST_CTRL
      - ``4'b0011``
      - MBIST start
@@ -426,7 +424,7 @@ Capture of the AXI4-Lite engine
 
 Patterns for paths inside the AXI4-Lite engine, or from it into the register file, use three capture pulses. ``axil_clk`` passes the first and the third, so a path is launched at the first pulse and captured at the third, one ``axil_clk`` period (2.352 ns) later. The capture run on the final netlist (``make axil_capture_sim``) follows this procedure and fails when the divider is loaded so that ``axil_clk`` passes only the second pulse.
 
-1. Enter test mode as in "Entering test mode", so that the TAP holds SCAN and ends in Run-Test/Idle.
+1. Enter test mode as in the section "Entering test mode", so that the TAP holds SCAN and ends in Run-Test/Idle.
 2. Raise ``scan_en`` with ``clk`` stopped, then release ``rst_n`` and ``s_axil_aresetn`` and hold both high through every load and capture. With ``s_axil_aresetn`` low the divider is held at 1 and ``axil_clk`` passes every pulse, and with ``rst_n`` low the core enters reset during the capture.
 3. Shift the pattern in, with as many cycles as the longest chain has flops. Besides the cells of the paths under test, load the cells in the table below.
 4. Apply the AXI4-Lite inputs of the pattern and hold them through the capture.
@@ -464,7 +462,7 @@ Test mode may change only while ``rst_n`` and ``s_axil_aresetn`` are asserted, a
 3. Reset the TAP, either with ``jtag_trst_n`` or with five rising edges of ``jtag_tck`` while ``jtag_tms`` is high.
 4. Run ``clk`` for 12 more cycles, then release ``rst_n`` and ``s_axil_aresetn``.
 
-Traffic may then start as after any reset (see Resets). The bench run ``+test=tap`` checks steps 2 to 4 with ``clk`` running and ``scan_en`` low throughout.
+Traffic may then start as after any reset (see the section "Resets"). The bench run ``+test=tap`` checks steps 2 to 4 with ``clk`` running and ``scan_en`` low throughout.
 
 MBIST
 -----

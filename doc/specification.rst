@@ -3,7 +3,7 @@ Zeya-TMU specification
 
 Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC NIC. Firmware posts receives on the post stream. The receive path of the NIC presents the match key of every arriving message on the header stream, and the unit answers each header with one completion. The completion carries the descriptor of the oldest posted receive that matches, or a no-match flag so that firmware can put the message on its unexpected list.
 
-The unit is built in ASAP7 at 850 MHz in two levels. A hardened match tile is placed eight times, and the top level holds everything else. What you see at the ports and registers is defined in *Zeya-TMU interface*, and this document describes how the unit is built to behave that way. The sizes estimated before synthesis are set against the measured ones in the section "Derived sizes".
+The unit is built in ASAP7 at 850 MHz in two levels. A hardened match tile is placed eight times, and the top level holds everything else. What you see at the ports and registers is defined in *Zeya-TMU interface*. This document describes how the unit is built to behave that way.
 
 Data flow
 ---------
@@ -86,19 +86,19 @@ The command bus has three lanes (post, header and retire), and each lane can car
 
 Commands therefore reach every tile in the order in which the ports accepted them. A post that is accepted in the same cycle as a header is ordered after that header. A header sees exactly the posts accepted before it and never matches an entry that is retired in its own cycle. A retire reaches its tile before any later post that reuses the entry.
 
-The sequence counter is 64 bits wide and does not wrap within the life of the part, because at most 384 entries are live and the post rate cannot exceed the match rate for long. Sequence numbers are compared as plain unsigned numbers. Posts reach a tile in sequence order, so each tile finds its oldest match with an age matrix, which records for every pair of entries which one was posted first. A pipelined minimum over 64-bit sequence numbers, the first choice, needed two 64-bit compares per stage and missed the 1.176 ns period by about 250 ps at SS in a trial mapping at 40 entries, while the age matrix met it with fewer cells (run "Oldest-match select in the tile"). Only the tree across the tiles compares sequence numbers.
+The sequence counter is 64 bits wide and does not wrap within the life of the part, because at most 384 entries are live and the post rate cannot exceed the match rate for long. Sequence numbers are compared as plain unsigned numbers. Posts reach a tile in sequence order, so each tile finds its oldest match with an age matrix, which records for every pair of entries which one was posted first. A pipelined minimum over 64-bit sequence numbers needs two 64-bit compares per stage. In a trial mapping at 40 entries it missed the 1.176 ns period by about 250 ps at SS, while the age matrix met it with fewer cells (run "Oldest-match select in the tile"). Only the tree across the tiles compares sequence numbers.
 
 A post whose home tile is full goes to the next tile that has a free entry, with tile 7 followed by tile 0. The entry is reserved when the port accepts the post, so an accepted post never waits for an entry and never blocks the headers behind it. Placement changes only the descriptor index, never which receive matches.
 
 One header is in flight at a time. ``hdr_ready`` is raised only when the loop can take a header and the completion buffer has a free slot for its completion, counting the completions held and the header in flight. The retire and the descriptor read happen only for a header that already owns a slot, so a completion is never lost to back-pressure. Every condition that lowers a ready output is listed in the section "Ready conditions" of *Zeya-TMU interface*.
 
-The ordering rules were model-checked in Murphi before the steering and tile RTL was written, at two tiles of two entries, with one model of the messages and one of the pipeline cycle by cycle. Both check the oldest match, descriptor data, header order, entry ownership and freedom from deadlock, and both pass. Each rule was also broken on purpose, and every broken variant gave a counterexample, which the bench repeats as a directed case. The models reduce the key to one context and one tag, so only the source and the any-source flag decide the match, and the pipeline model leaves the flush and the MBIST drain to the message model. Run them with ``make model``. The decisions that the models fixed are these:
+The ordering rules were model-checked in Murphi (``make model``) before the steering and tile RTL was written. There are two models at two tiles of two entries, one of the messages and one of the pipeline cycle by cycle. Both check the oldest match, descriptor data, header order, entry ownership and freedom from deadlock, and both pass. Every rule also has a broken variant that gives a counterexample, and the bench repeats each counterexample as a directed case. The models reduce the key to one context and one tag, so only the source and the any-source flag decide the match. The pipeline model leaves the flush and the MBIST drain to the message model. The models fixed these decisions:
 
-- a post accepted at the same edge as a header is ordered after it;
-- the earliest reuse of a matched entry meets its retire in the same tile cycle, and the order retire before post keeps it;
-- ``post_ready`` is a register loaded from the free count that is left after the reservations and releases of its own edge, which is how it falls one cycle before the entries run out;
-- the completion credit counts held completions and headers in flight, and a completion taken in the same cycle frees its slot only at the next edge;
-- a flush is sent to the tiles only after the ports, the command lanes, the header loop and the completion buffer are empty.
+- A post accepted at the same edge as a header is ordered after it.
+- The earliest reuse of a matched entry meets its retire in the same tile cycle, and the order retire before post keeps it.
+- ``post_ready`` is a register loaded from the free count that is left after the reservations and releases of its own edge. That is how it falls one cycle before the entries run out.
+- The completion credit counts held completions and headers in flight, and a completion taken in the same cycle frees its slot only at the next edge.
+- A flush is sent to the tiles only after the ports, the command lanes, the header loop and the completion buffer are empty.
 
 Header loop
 -----------
@@ -173,7 +173,7 @@ The descriptor store holds four ``fakeram_256x64`` macros in two banks of two, 5
      - 1
      - 127:64
 
-The macro has a typical timing view only, so its paths carry a 10% derate, and every figure that rests on them is an estimate. The model shipped with the kit ORs a write into the old word, so simulation uses the project's own behavioural model, which replaces the word. Each macro counts as 3 mW in power and IR analysis. Read data is used only in the cycle after the read.
+The macro has a typical timing view only, so its paths carry a 10% derate, and every figure that rests on them is an estimate. The model shipped with the kit ORs a write into the old word. Simulation therefore uses a behavioural model of the project that replaces the word. Each macro counts as 3 mW in power and IR analysis. Read data is used only in the cycle after the read.
 
 Clocks
 ------
@@ -198,9 +198,9 @@ Clocks
      - 40 ns (25 MHz), asynchronous
      - TAP
 
-``axil_clk`` is ``clk`` gated by the divider register, and it is defined on the output of that gate. Paths between ``clk`` and ``axil_clk`` are timed, not synchronized. The divider and the ``s_axil_phase`` register are reset by the AXI4-Lite reset, never by the core reset, so the AXI engine keeps its clock while the core is in reset. The AXI4-Lite reset is synchronized on ``axil_clk`` itself, and every AXI4-Lite output comes from an ``axil_clk`` register, so that no output path is launched by a ``clk`` edge that falls between two ``axil_clk`` edges. Such a path would have only 1176 - 940 - 35 = 201 ps to the pin. During the AXI4-Lite reset the gate is held open, so ``axil_clk`` pulses at every ``clk`` edge and the synchronous reset of the engine takes effect.
+``axil_clk`` is ``clk`` gated by the divider register, and it is defined on the output of that gate. Paths between ``clk`` and ``axil_clk`` are timed, not synchronized. The divider and the ``s_axil_phase`` register are reset by the AXI4-Lite reset, never by the core reset, so the AXI engine keeps its clock while the core is in reset. The AXI4-Lite reset is synchronized on ``axil_clk`` itself, and every AXI4-Lite output comes from an ``axil_clk`` register, so that no output path is launched by a ``clk`` edge that falls between two ``axil_clk`` edges. Such a path would have only the 201 ps of ``s_axil_phase`` to the pin (see the section "Timing budgets"). During the AXI4-Lite reset the gate is held open, so ``axil_clk`` pulses at every ``clk`` edge and the synchronous reset of the engine takes effect.
 
-The register file stays in the ``clk`` domain. The AXI engine presents each request for exactly one ``clk`` cycle, the one that ends with a rising edge of ``axil_clk``, and the register file holds the response until the engine takes it. That is why every access acts once. ``s_axil_phase`` is a ``clk`` register at its pin that is high in the cycle that ends with a rising edge of ``axil_clk``, so that the register master of the NIC can align to it.
+The register file stays in the ``clk`` domain. The AXI engine presents each request for one ``clk`` cycle, the one that ends with a rising edge of ``axil_clk``, and the register file holds the response until the engine takes it. Every access therefore acts once. ``s_axil_phase`` is a ``clk`` register at its pin that is high in the cycle that ends with a rising edge of ``axil_clk``, so that the register master of the NIC can align to it.
 
 ``tck`` crosses to ``clk`` only through two-flop synchronizers, for the MBIST start bit, the TAP reset level and the done bit on the way back. ``test_mode`` is a TAP bit that changes only while the core and AXI4-Lite resets are asserted, so it is used without a synchronizer and case analysis holds it at that bit's output pin.
 
@@ -258,16 +258,16 @@ A ``DLLx1_ASAP7_75t_R`` lockup latch is placed wherever a chain crosses a tile b
 Capture
 ~~~~~~~
 
-Capture is launch-on-capture with two ``clk`` pulses 1.176 ns apart. The AXI4-Lite engine takes only every second ``clk`` edge, so two pulses never test a path inside it. Patterns for the engine use three pulses, with the divider loaded so that ``axil_clk`` passes the first and the third.
+Capture is launch-on-capture with two ``clk`` pulses 1.176 ns apart. Because the AXI4-Lite engine takes only every second ``clk`` edge, its patterns use three pulses, with the divider loaded so that ``axil_clk`` passes the first and the third. The pulses and the loaded cells are given in the sections "Capture" and "Capture of the AXI4-Lite engine" of *Zeya-TMU interface*.
 
 TAP and MBIST
 ~~~~~~~~~~~~~
 
 The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register and carries IDCODE, BYPASS, SCAN, MBIST_CTRL and MBIST_STATUS. Codes, data registers and the run procedure are given in the sections "TAP", "MBIST" and "Test mode" of *Zeya-TMU interface*.
 
-The MBIST engine runs March C- on all four macros at once at 850 MHz. A run starts only on a 0 to 1 change of the synchronized start bit, measured against a copy that every reset loads from that bit. The clearing of the start bit by a TAP reset therefore never starts a run, and neither does any reset. A run holds both input ports not ready, waits until the post path, the descriptor writes, the header loop and the completion buffer are empty, flushes every tile and then hands the macros to the engine.
+The MBIST engine runs March C- on all four macros at once at 850 MHz. A run starts only on a 0 to 1 change of the synchronized start bit, measured against a copy that every reset loads from that bit. The clearing of the start bit by a TAP reset therefore never starts a run, and neither does any reset. A run holds both input ports not ready, drains the unit and flushes every tile as a flush does, and then hands the macros to the engine.
 
-A TAP reset before the flush only cancels the run and releases the ports. After the flush it stops the March test and releases the macros and the ports, and the register file and its events are kept. A core reset aborts a run in any phase. Only the done bit crosses to ``tck`` through a synchronizer. The result bits are stable before done rises and are read as data qualified by it.
+A TAP reset before the flush only cancels the run and releases the ports. After the flush it stops the March test and releases the macros and the ports, and the register file and its events are kept. A core reset aborts a run in any phase. Only the done bit crosses to ``tck`` through a synchronizer. The result bits are stable before done rises and are read as data qualified by it. The run as seen at the ports is described in the section "MBIST" of *Zeya-TMU interface*.
 
 Levels and floorplan
 --------------------
@@ -291,7 +291,7 @@ Levels and floorplan
      - 16,000 of its own
      - Set by the macros
 
-The tile is square and placed at 58% utilization. Every tile pin lies on the edge that faces the spine, with the clock pin at the middle of that edge. The top decodes the post and retire valid of each tile, and the rest of the command bus is shared by all eight.
+The tile is square. Every tile pin lies on the edge that faces the spine, with the clock pin at the middle of that edge. The top decodes the post and retire valid of each tile, and the rest of the command bus is shared by all eight.
 
 .. list-table:: Tile ports
    :header-rows: 1
@@ -374,7 +374,7 @@ The outline is recomputed from the measured tile. The table below sets the estim
      - 40
      - 48
    * - Tile cells
-     - 23,000
+     - 22,800, planned as 23,000
      - 23,148 at synthesis, 23,388 placed
    * - Tile cell area
      - 3,460 um2
@@ -398,13 +398,19 @@ The outline is recomputed from the measured tile. The table below sets the estim
 Clock structure
 ---------------
 
-The ``clk`` pin sits on the south edge at the end of the central gap, between columns 1 and 2. Its trunk runs north through that gap to the spine centre and branches east and west along the spine to each column, then north and south to the clock pins of the two tiles. The tree of the top is built to the insertion delay of the tiles, so that the skew between any two registers of the unit stays within 100 ps.
+The ``clk`` pin sits on the south edge at the end of the central gap, between columns 1 and 2. Its trunk runs north through that gap to the spine centre and branches east and west along the spine to each column, then north and south to the clock pins of the two tiles. The tree of the top is built to the insertion delay of the tiles.
 
-Two trunks of BUFx12f follow that route from one root buffer above the pin. The tile trunk ends in a tap at each column, halfway between the clock pins of its two tiles. The register trunk ends in a tap beside it, which clocks the column's clock gates directly. Every top clock gate is an ICGx4, and a gate whose registers lie in several columns, or number more than 64, is copied with the same enable, so that each copy clocks at most 64 registers of one column. Below the gates and taps, each cluster of at most 16 registers or SRAMs within 25 um has its own BUFx12f. A register is thus one gate and one buffer below its tap, and a gate leads its registers by about 100 ps at SS. The divider's gate is clocked from the centre of the register trunk, ahead of the column taps, because the AXI4-Lite registers lie one gate level below the core registers that launch into them. The gate stands at the middle of its loads, and the delay ahead of each AXI4-Lite gate stands beside it, so that no long wire carries the divided clock, whose delay would not scale between corners as the gates' does. Gates whose registers are clocked more than 20 ps ahead of the top's mean arrival get a delay buffer ahead of the gate, and then such clusters one ahead of the cluster, round by round. A gate with other gates below it is never delayed, since that would delay every register behind them. Last, the earlier trunk gets delay buffers ahead of its centre until the tiles' mean register arrival (the tile pin plus the tile's own insertion) is within 12 ps of the top's at SS. The registers of the divided clock are balanced against the core registers' mean after that, in a session that loads the slow corner alone, because with both corners loaded one corner takes the other's latency up to the divider's gate. On the routed wires, the ECO's clock round balances the groups again, each group being the registers and SRAMs on one leaf buffer, and the tiles' insertion is the one that their views give for the edge rate that the tile trunk delivers at their clock pins (43 ps at SS).
+Two trunks of BUFx12f follow that route from one root buffer above the pin. The tile trunk ends in a tap at each column, halfway between the clock pins of its two tiles. The register trunk ends in a tap beside it, which clocks the column's clock gates directly. Every top clock gate is an ICGx4, and a gate whose registers lie in several columns, or number more than 64, is copied with the same enable, so that each copy clocks at most 64 registers of one column. Below the gates and taps, each cluster of at most 16 registers or SRAMs within 25 um has its own BUFx12f. A register is thus one gate and one buffer below its tap, and a gate leads its registers by about 100 ps at SS.
+
+The divider's gate is clocked from the centre of the register trunk, ahead of the column taps, because the AXI4-Lite registers lie one gate level below the core registers that launch into them. The gate stands at the middle of its loads, and the delay ahead of each AXI4-Lite gate stands beside it, so that no long wire carries the divided clock, whose delay would not scale between corners as the gates' does.
+
+Gates whose registers are clocked more than 20 ps ahead of the top's mean arrival get a delay buffer ahead of the gate, and then such clusters one ahead of the cluster, round by round. A gate with other gates below it is never delayed, since that would delay every register behind them. Last, the earlier trunk gets delay buffers ahead of its centre until the tiles' mean register arrival (the tile pin plus the tile's own insertion) is within 12 ps of the top's at SS. The registers of the divided clock are balanced against the core registers' mean after that, in a timing run that loads the slow corner alone, because with both corners loaded one corner takes the other's latency up to the divider's gate.
+
+On the routed wires, the ECO's clock round balances the groups again, each group being the registers and SRAMs on one leaf buffer, and the tiles' insertion is the one that their views give for the edge rate that the tile trunk delivers at their clock pins (43 ps at SS).
 
 Inside a tile, the clock gates are ICGx3 and the builder's tree is kept, except its delay chains. These balance the registers on the root gate's own output against the entry gates' subtrees, and are rebuilt from BUFx2 cut back until those registers are within 10 ps of the mean.
 
-The targets of the tree, at SS, are these. The unit's skew limit is 100 ps at both corners, and the tree is built to 80 ps, so that the last ECO keeps a margin.
+The unit's skew limit is 100 ps at both corners. The tree is built to 80 ps, so that the last ECO keeps a margin, and its targets at SS are these:
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +431,7 @@ The targets of the tree, at SS, are these. The unit's skew limit is 100 ps at bo
      - the tiles' pin arrival plus their own insertion
      - 80 ps
 
-Each tile gates its whole tree at the root while no command is in flight, and each entry gates its own flops. Every register group of the top is gated on its own activity as well. ``cpl_ready`` arrives late from outside and reaches no gate enable. The completion buffer's gates open on an enqueue or while a completion is held, and the steering unit's control gate while any completion slot is held, and ``cpl_ready`` only selects their registers' data.
+Each tile gates its whole tree at the root while no command is in flight, and each entry gates its own flops. Every register group of the top is gated on its own activity as well. ``cpl_ready`` arrives late from outside and reaches no gate enable. The completion buffer's gates open on an enqueue or while a completion is held, and the steering unit's control gate opens while any completion slot is held. ``cpl_ready`` only selects the data of their registers.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +470,7 @@ The static drop may be at most 3% per rail at 1.25 times the higher load, which 
    * - Capture
      - One at-speed capture cycle after a random scan load
 
-The grid is sized for whichever load is higher, at both levels, with 3 mW for each macro. In the capture load the scanned stage of the reset synchronizer and the flush register must be asserted and the other scan bits random, because either one opens every clock gate of the tiles and the top's gates of reset registers. A purely random load can miss that state. The top's gates of data registers without a reset (the port buffers, the descriptor stage, the grant register, the register file's response and the AXI4-Lite engine) open only on their own transfers, as in function, and ``axil_clk`` pulses in the capture cycle only if the scanned divider bit is 1.
+The grid is sized for whichever load is higher, at both levels, with the macros counted as in the section "Memories". In the capture load the scanned stage of the reset synchronizer and the flush register must be asserted and the other scan bits random, because either one opens every clock gate of the tiles and the top's gates of reset registers. A purely random load can miss that state. The top's gates of data registers without a reset (the port buffers, the descriptor stage, the grant register, the register file's response and the AXI4-Lite engine) open only on their own transfers, as in function, and ``axil_clk`` pulses in the capture cycle only if the scanned divider bit is 1.
 
 Timing budgets
 --------------
@@ -492,11 +498,11 @@ Port budgets count from the mean clock arrival at the registers, so the insertio
      - 590 ps
      - ``clk``
      - 1176 - 590 - 35 = 551 ps
-   * - ``s_axil_*``
+   * - Other ``s_axil_*``
      - 940 ps
      - ``axil_clk``
      - 2352 - 940 - 35 = 1377 ps
-   * - ``s_axil_phase``
+   * - ``s_axil_aresetn``, ``s_axil_phase``
      - 940 ps
      - ``clk``
      - 1176 - 940 - 35 = 201 ps
@@ -519,4 +525,4 @@ Synthesis maps to RVT and LVT cells, and timing repair may swap cells on failing
 Idle power
 ----------
 
-The standard-cell power of an idle unit with full tiles and no traffic may be at most 15% of that at full load. An idle unit clocks little beyond the trunk, because the tiles, the entries and every top register group are gated. Leakage is therefore the larger part of the allowance, which is why the SLVT share is bounded.
+The standard-cell power of an idle unit with full tiles and no traffic may be at most 15% of that at full load. An idle unit clocks little beyond the trunk, because the tiles, the entries and every top register group are gated. Leakage is therefore the larger part of the allowance, and the SLVT share is bounded for that reason.

@@ -1,7 +1,7 @@
 Zeya-TMU verification
 =====================
 
-The top-level testbench ``tmu_tb`` (``tb/tmu_tb.sv``) drives ``tmu_top`` at its ports only and judges every output against *Zeya-TMU interface*. It was written from that document and not from the RTL. A reference model (``model/tmu_ref_model.sv``, package ``tmu_ref_model``) takes every accepted post and header with the edge at which it was accepted and gives the expected completion of each header, the descriptor index from the placement rules, the discards of a flush, an MBIST run or a core reset, and the register side effects. The bench reads ``TILE_ENTRIES`` from the CONFIG register at the start of every run, so it follows any tile depth.
+The top-level testbench ``tmu_tb`` (``tb/tmu_tb.sv``) drives ``tmu_top`` at its ports only and judges every output against *Zeya-TMU interface*. It is written from that document, not from the RTL. A reference model (``model/tmu_ref_model.sv``, package ``tmu_ref_model``) takes every accepted post and header with the edge at which it was accepted and gives the expected completion of each header, the descriptor index from the placement rules, the discards of a flush, an MBIST run or a core reset, and the register side effects. The bench reads ``TILE_ENTRIES`` from the CONFIG register at the start of every run, so it follows any tile depth.
 
 Running the bench
 -----------------
@@ -21,7 +21,7 @@ How the bench works
 
 Inputs change at the falling edge of ``clk``, and outputs are sampled a quarter period before the rising edge, so that the bench never races the design. The AXI4-Lite inputs change only in the cycle after an ``axil_clk`` edge, and the AXI4-Lite outputs are judged only at the edges that ``s_axil_phase`` marks. The TAP is driven at 25 MHz with edges that drift against ``clk``, and TMS and TDI change on the falling edge of TCK.
 
-The bench models each reset synchronizer to know when a reset acts. Its AXI4-Lite model samples ``s_axil_aresetn`` at the edges that ``s_axil_phase`` marks and starts released, because the design's two synchronizer stages can power up released and then pass the first reset only at their second ``axil_clk`` edge. The AXI4-Lite checks start four edges after the model's reset has acted. A model that started in reset judged ``s_axil_phase`` at edge 4 from such a start, while the divider was still free.
+The bench models each reset synchronizer to know when a reset acts. Its AXI4-Lite model samples ``s_axil_aresetn`` at the edges that ``s_axil_phase`` marks and starts released, because the design's two synchronizer stages can power up released and then pass the first reset only at their second ``axil_clk`` edge. The AXI4-Lite checks start four edges after the model's reset has acted. A model that started in reset would judge ``s_axil_phase`` at edge 4 of such a start, while the divider is still free.
 
 Checks made at every edge once the first reset has acted:
 
@@ -37,13 +37,13 @@ Checks made at every edge once the first reset has acted:
    * - ``cpl_valid``, ``cpl_data``
      - Low in reset. Once high, stable until taken. Payload, handle, matched flag, descriptor index and reserved bits equal to the model's, in header order. No completion without a header outstanding.
    * - ``s_axil_phase``
-     - High during the AXI4-Lite reset and at edge m + 2, low at m + 3, alternating at all other edges.
+     - High during the AXI4-Lite reset and at edge b + 2, low at b + 3, alternating at all other edges (edges as in the section "Resets" of *Zeya-TMU interface*).
    * - AXI4-Lite outputs
      - Readies low in either reset, ``awready`` equal to ``wready`` and high only with both write valids, no ready while a transaction is outstanding, the write taken first when a read waits too, responses stable until taken, response codes and read data as in the register map, SLVERR for a request cut by a core reset, no response after an AXI4-Lite reset.
    * - ``jtag_tdo``
      - Changes only at a falling edge of TCK (or at a TRST edge). Captured values as in the TAP table.
 
-The flush and MBIST hold of the input ports has no fixed start edge, so the bench finds it. After a flush is written or an MBIST start is shifted in, the first edge at which a ready is low with no other condition to explain it starts the hold, and the first edge at which either ready is high ends it. Both readies must be low throughout. The model discards the held receives at the end of the hold, except for an MBIST run that a TAP reset cancelled while a completion was still waiting. Register reads whose sampling edge is not fixed relative to a discard, a release or a count are checked against the range of values that the specification allows. The counters are checked by conservation, because every read value is added to a sum that must equal the completions counted since the core reset whenever a read falls in a quiet period.
+The flush and MBIST hold of the input ports has no fixed start edge, so the bench finds it. After a flush is written or an MBIST start is shifted in, the first edge at which a ready is low with no other condition to explain it starts the hold, and the first edge at which either ready is high ends it. Both readies must be low throughout. The model discards the held receives at the end of the hold, except for an MBIST run that a TAP reset cancelled while a completion was still waiting. Register reads whose sampling edge is not fixed relative to a discard, a release or a count are checked against the range of values that *Zeya-TMU interface* allows. The counters are checked by conservation, because every read value is added to a sum that must equal the completions counted since the core reset whenever a read falls in a quiet period.
 
 Runs
 ----
@@ -138,7 +138,7 @@ A fault in a descriptor SRAM cannot be inserted from the ports, so a second buil
    * - ``+fault_value=V``
      - Value at which the cell is stuck (1 by default)
    * - ``+fault_aggressor=G``
-     - Makes the fault a coupling fault instead: a write that makes bit B of address G fall from 1 to 0 sets the faulty cell to V. March C- first finds this fault in its last element, so with A = 255 and G below it the first failure is the last read of the run.
+     - Makes the fault a coupling fault instead. A write that makes bit B of address G fall from 1 to 0 sets the faulty cell to V. March C- first finds this fault in its last element, so with A = 255 and G below it the first failure is the last read of the run.
 
 The run ``+test=mbist_fault`` reads the same plusargs. For a stuck cell at an address that an entry uses, the reference model gives that bit its stuck value in every descriptor read back from the cell, and the bench posts a receive whose bit differs and reads it back. A coupled cell must lie at an address that no entry uses. The bench then makes ``+sweep=N`` + 1 MBIST runs (three by default). Every MBIST_STATUS capture that shows done must show fail with the faulty macro and address. The first run is polled from the start, which brackets the rise of done between two captures. Each later run places its first capture in the middle of the narrowest bracket found so far, shifted by 0.29 ``clk`` periods times the run number modulo 4, so the captures close in on the rise of done from both sides. A core reset must then clear done and fail.
 
@@ -205,7 +205,7 @@ Sign-off draws the mutants of each level from that level's own RTL and runs ever
 
 The same top run covers 100% of the RTL's lines and branches with the fault bench, and 99.0% of lines and 96.5% of branches with the runs above alone (at least 90% of each is required).
 
-Before ``+test=age_pairs`` the tile caught 25 of 30. The three mutants that it now catches each removed one blocking term of the age matrix (entry 34 blocking entry 18, entry 33 blocking entry 2 and entry 42 blocking entry 35), and no earlier run made those entries the two oldest matches of a header in that order.
+Before ``+test=age_pairs`` was added, the tile caught 25 of 30. The three mutants that this run catches each remove one blocking term of the age matrix (entry 34 blocking entry 18, entry 33 blocking entry 2 and entry 42 blocking entry 35), and no other run makes those entries the two oldest matches of a header in that order.
 
 No test through the ports can show the survivors below, for the reasons given, so each stays listed as a known weakness of the bench.
 
