@@ -147,7 +147,8 @@ POST_ECO_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/t
 # Setup margin of the round, in ps, for the wires that its own routing moves again: with 5 ps, a tree register
 # that met before the round's routing missed by 10.6 ps after it
 export POST_ECO_SETUP_MARGIN_PS = 20
-# Rounds of sizing the slowest stage of each path within that margin
+# Rounds of sizing the slowest stage of each path within that margin, before the RVT cells of the paths
+# still within it are swapped to LVT
 export POST_SIZE_ROUNDS = 6
 # Stages of one path tried in a round, slowest first, where a size up makes the slowest one slower: a BUFx6f
 # on tile 3's path into u_min_tree.column_seq[232] got slower as BUFx8 and left that path at -7.8 ps

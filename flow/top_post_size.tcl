@@ -86,6 +86,62 @@ proc size_slowest_stages {rounds margin_ps stages_per_path} {
 }
 size_slowest_stages $::env(POST_SIZE_ROUNDS) $::env(REPAIR_SETUP_MARGIN_PS) $::env(POST_SIZE_STAGES)
 
+# Swap the RVT cells of each path still within the margin to LVT, on the same footprint
+# Sizing left tile 3's path into u_min_tree.column_seq[232] at -7.6 ps, every stage slower one size up;
+# its eleven RVT cells as LVT took it to +33.8 ps on the final layout. Hold is repaired after this step.
+proc swap_to_lvt {margin_ps} {
+  set names [lmap path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin_ps] {get_full_name [get_property $path endpoint]}]
+  set kept 0
+  foreach name $names {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports $name]
+    }
+    set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+    set before [get_property $path slack]
+    if {$before >= $margin_ps} {
+      continue
+    }
+    set swapped {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set lvt [regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L]
+      if {$lvt ne $master && [get_lib_cells -quiet */$lvt] ne ""} {
+        lappend swapped [list [get_full_name [get_cells -of_objects $pin]] $master $lvt]
+      }
+    }
+    if {![llength $swapped]} {
+      continue
+    }
+    foreach item $swapped {
+      lassign $item cell master lvt
+      replace_cell [get_cells $cell] [get_lib_cells */$lvt]
+    }
+    set after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
+    if {$after <= $before} {
+      foreach item $swapped {
+        lassign $item cell master lvt
+        replace_cell [get_cells $cell] [get_lib_cells */$master]
+      }
+      puts [format "Vt swap: %d cells left at RVT, %.1f ps at %s as LVT" [llength $swapped] $after $name]
+      continue
+    }
+    incr kept [llength $swapped]
+    puts [format "Vt swap: %d cells to LVT, %.1f to %.1f ps at %s" [llength $swapped] $before $after $name]
+  }
+  puts "Vt swap: [llength $names] paths within $margin_ps ps, $kept cells to LVT"
+}
+swap_to_lvt $::env(REPAIR_SETUP_MARGIN_PS)
+
 # Summarize and save
 puts [format "REPAIR size SS func: setup WNS %.1f ps, TNS %.1f ps, %d failing; hold WNS %.1f ps, TNS %.1f ps, %d failing" \
   [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd SS max]}] \
