@@ -48,7 +48,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - Clearing the divider with the core reset stopped ``axil_clk``, so an AXI4-Lite access during a core reset hung, and leaving the divider without reset made the four-state simulation unknown.
      - Serious
      - The divider and ``s_axil_phase`` are reset by the AXI4-Lite reset, never by the core reset.
-     - ``+test=resets`` (``rst_n`` held low while ``s_axil_aresetn`` is released, with AXI4-Lite reads) passes. The four-state reset simulation ``make reset_xsim`` passes its three cases at aee6319. One of them holds ``rst_n`` low with ``s_axil_aresetn`` released and checks that no control output is unknown and that ``s_axil_phase`` alternates over 100 cycles. On the post-route round's final netlist it passes its three cases again (32 s).
+     - ``+test=resets`` (``rst_n`` held low while ``s_axil_aresetn`` is released, with AXI4-Lite reads) passes. The four-state reset simulation ``make reset_xsim`` has three cases. One holds ``rst_n`` low with ``s_axil_aresetn`` released and checks that no control output is unknown and that ``s_axil_phase`` alternates over 100 cycles. All three pass in the release run (run "Release 1.0", 12 s).
    * - R8
      - A TRST pulse with TCK stopped, which IEEE 1149.1 allows, did not reset a TAP built from synchronous-reset flops.
      - Medium
@@ -68,7 +68,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - Done and fail crossed to ``tck`` in separate synchronizers, so a capture could read done set with fail still clear.
      - Medium
      - Only done is synchronized. The result bits are stable before done rises and are read as data qualified by it.
-     - ``+test=mbist`` (status polled with the TCK phase swept against ``clk``) passes. The fault bench ``+test=mbist_fault`` (a stuck cell, and a coupling fault first seen at the last read, in the last address of the last macro with the TCK phase swept) runs in sign-off's coverage and mutant checks, which pass, and their report gives no verdict of its own for each fault run. MBIST through the TAP on the final netlists (``make mbist_netlist_sim``) passes, and reports a stuck cell at macro 2, address 77, where it was placed.
+     - ``+test=mbist`` (status polled with the TCK phase swept against ``clk``) passes. The fault bench ``+test=mbist_fault`` (a stuck cell, and a coupling fault first seen at the last read, in the last address of the last macro with the TCK phase swept) runs in sign-off's coverage and mutant checks, which pass, and their report gives no verdict of its own for each fault run. MBIST through the TAP on the release run's final netlists (``make mbist_netlist_sim``, run "Release 1.0") passes fault-free and reports the stuck cell where it was placed.
    * - R12
      - An MBIST run discarded every posted receive and nothing told firmware.
      - Medium
@@ -78,17 +78,17 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - With the divider bypassed in capture, the AXI4-Lite paths had 1176 - 940 - 35 = 201 ps, which an RVT flop and port buffer miss by about 58 ps, and the fall of ``scan_en`` was timed in no mode.
      - Serious
      - ``clk`` feeds the AXI4-Lite engine only while shifting, the divider runs in capture, capture is launch-on-capture, ``scan_en`` is timed at shift speed, and ``s_axil_phase`` is a register at its pin.
-     - Fails at the top, by less. In the top's first one-corner trial (run "Top rebuild on one-corner repair, first trial"), sign-off with ``scan_en`` free in shift misses setup in capture by 0.062 ns at SS on 22 endpoints, all ``s_axil_aresetn`` into its synchronizer, and hold by 0.004 ns at FF on 5 endpoints in every mode, the MBIST active flag into the steering unit's scan inputs; it was -0.104 and -0.063 ns at aee6319. The flat timing of the unit (``make flat_timing``) now times shift with the gated registers included and misses it at hold as it misses func and capture, mostly on port paths (hold -47.0 ps at SS, -35.8 ps at FF). Before, with ``scan_en`` held at 1, the clock gates' test enable had dropped 126,723 endpoints from its shift run (run "Scan data into the tiles, flat timing against sign-off"). The rebuilt tile's sign-off (run "Tile rebuild for routing time, slew, hold and idle power") finds no slew violator, which closes the scan-enable slew of the tile of aee6319 (0.375 ns against 0.32 ns). It misses hold by 9.8 ps at SS and 6.2 ps at FF on one to three endpoints in func, shift and capture, all on ``scan_in[2]`` straight into the scan input of an entry flop. The tile's ECO inserts four hold buffers for that path and reads hold +0.004 ns at FF in its own timing, but its routing was stopped in its second attempt, so the tile's sign-off on it has not run. In the second one-corner trial (run "Top rebuild on the rebuilt tile, second one-corner trial"), the top's sign-off meets hold in every mode and corner and misses setup only on ``s_axil_aresetn`` (-19.3 ps at SS), and flat timing meets hold everywhere. The tile's ECO was then turned off because its routing left 280 markers on untouched clock nets, and the tile's sign-off is open on the ``scan_in[2]`` hold miss alone. With the tree's spacing rule taken off the standing clock wires, the tile's ECO then routed clean and the tile's sign-off passes (hold +0.0041 ns; run "Tile rebuild for routing time, slew, hold and idle power"). In the third one-corner trial (run "Top on the signed-off tile, third one-corner trial"), the top misses setup by 36.4 ps at SS on ``s_axil_aresetn`` and by up to 28.0 ps on tile 3's results, hold by 0.4 ps at FF on one scan path, and flat timing misses hold by 2.1 ps at FF; shift meets setup and hold at both corners there. After the post-route round (run "Top post-route round and the bench's AXI4-Lite reset model"), sign-off's slack check misses setup only on ``s_axil_aresetn`` (-36.0 ps at SS) and meets hold in every mode and corner (+0.0033 ns); flat timing of that layout did not end before the machine stopped.
+     - Closed except for one input. In the release run (run "Release 1.0"), sign-off with ``scan_en`` free in shift meets hold in every mode and corner (+0.0042 ns) and meets setup in shift and capture everywhere except on ``s_axil_aresetn`` into its synchronizer, which misses by 0.056 ns at SS in func, capture and mbist. That miss is listed in ``signoff/pending`` with its cause, the derate on both whole clock latencies with no reconvergence credit for an input delay counted from a reference pin. Flat timing of the unit (``make flat_timing``) times shift with the gated registers included and meets hold in every mode at both corners (+13.7 ps at SS, +4.1 ps at FF), and setup everywhere but the same input (-64.3 ps at SS). The tile's scan-enable slew and its ``scan_in[2]`` hold were closed in the tile rebuild (run "Tile rebuild for routing time, slew, hold and idle power"), and the tile passes sign-off in the release run. The path of the trials to this result is recorded in the runs of the one-corner trials and the post-route round.
    * - R14
      - A ``test_mode`` port did not let the TAP run scan, and leaving test mode with scan data in the state was undefined.
      - Medium
      - The SCAN instruction sets test mode and a TAP reset clears it. Test mode changes only under the core and AXI4-Lite resets, and traffic resumes only after all three.
-     - ``+test=tap`` (SCAN entered under the core and AXI4-Lite resets, left by TRST and by a TMS reset, then all three resets and traffic) passes. The chain shift simulation ``make scan_shift_sim`` loads SCAN through the TAP and shifts all 72 chains of the top and the 9 of the tile on the final netlists, and passes.
+     - ``+test=tap`` (SCAN entered under the core and AXI4-Lite resets, left by TRST and by a TMS reset, then all three resets and traffic) passes. The chain shift simulation ``make scan_shift_sim`` loads SCAN through the TAP and shifts all 72 chains of the top and the 9 of the tile on the release run's final netlists against the chain definitions, and passes. It fails, as it must, on definitions with two cells of chain 5 swapped (``make scan_shift_sim_bad_chain``).
    * - R15
      - Only the tiles were gated, so about 1,800 top flops were clocked in every cycle and idle power came to 20 to 28% of full load against 15%.
      - Serious
      - Every top register group is gated on its own activity, with a test enable, and leakage is counted.
-     - Passes on the second one-corner trial. ``make idle_power`` gives 12.9% of the workload (1.136 of 8.812 mW) against 15%, with each rebuilt tile at 0.052 mW at idle (run "Top rebuild on the rebuilt tile, second one-corner trial"). On the first trial it was 19.9%, half of it in a chain of 20 BUFx12f in each tile's tree ahead of ``tile_rst_n_reg`` (run "Power breakdown of the loads"), which the rebuilt tile builds from BUFx2 cut back to length.
+     - ``make idle_power`` in the release run gives 13.2% of the workload (1.167 of 8.850 mW) against 15% (run "Release 1.0"). On the first one-corner trial it was 19.9%, half of it in a chain of 20 BUFx12f in each tile's tree ahead of ``tile_rst_n_reg`` (run "Power breakdown of the loads"), which the rebuilt tile builds from BUFx2 cut back to length.
    * - R16
      - At 0.12 um2 per cell the tile came to 2,760 um2, while its 5,160 CAM flops alone take 1,881 um2.
      - Serious
@@ -108,14 +108,14 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - The capture IR analysis could pick a random scan load in which neither the scanned reset synchronizer stage nor the flush register is asserted, and so miss the load that opens every clock gate.
      - Serious
      - The capture power analysis runs at both levels with those two asserted and the other scan bits random, and the grid is sized for that load.
-     - ``make power_loads`` holds the scanned reset synchronizer stage and the flush register asserted at both levels and measures 257.0 mW in capture, the higher load, on the second one-corner trial. ``make ir_drop`` at 1.25 times that load passes at 2.62% against 3% (tile 7, VSS), with a tile alone at 0.81% against its 0.75% share, and sign-off's own IR check passes at the top (run "Top rebuild on the rebuilt tile, second one-corner trial").
+     - ``make power_loads`` holds the scanned reset synchronizer stage and the flush register asserted at both levels and measures 256.7 mW in capture, the higher load, in the release run. ``make ir_drop`` at 1.25 times that load passes at 2.60% against 3% (tile 7, VSS), with a tile alone at 0.80% against its 0.75% share and the top at 1.82% against its 2.25% share, and sign-off's own IR check passes at both levels (run "Release 1.0").
    * - S4
      - ``s_axil_phase`` seemed to have only 201 ps after the insertion delay of the tree.
      - Medium
      - None to the plan. Port budgets count from the mean clock arrival, so the insertion delay cancels and 201 ps remain for the clock-to-output and the buffer, provided the phase register is clocked within the window of the clock check around the mean.
-     - Run "Top placement": +1.1 ps at placement with ideal clocks. In the top's sign-off of the first one-corner trial, setup misses only on ``s_axil_aresetn`` and hold only on five scan inputs of the steering unit, so ``s_axil_phase`` meets both in every mode and corner.
+     - Run "Top placement": +1.1 ps at placement with ideal clocks. In the release run's sign-off, setup misses only on ``s_axil_aresetn`` and hold is met, so ``s_axil_phase`` meets both in every mode and corner; the post-route round's swap to LVT took it from +2.1 to +8.8 ps in the flow's own timing (run "Release 1.0").
    * - S5
      - Two capture pulses never test a path inside the AXI4-Lite slave, which takes every second ``clk`` edge.
      - Medium
      - Patterns for the slave use three pulses, with the divider loaded so that ``axil_clk`` passes the first and the third.
-     - ``make axil_capture_sim`` passes on the final netlists. With the divider loaded so that ``axil_clk`` passes the first and third of three pulses, the slave's own paths and its paths into the register file launch at the first pulse and capture at the third. The check's bad input (``scripts/axil_capture_sim.sh --bad divider``), which loads the divider so that ``axil_clk`` passes only the second pulse, must make it fail, and its result is not recorded. The procedure stands in the section "Capture of the AXI4-Lite engine" of *Zeya-TMU interface*.
+     - ``make axil_capture_sim`` passes on the release run's final netlists (run "Release 1.0"). With the divider loaded so that ``axil_clk`` passes the first and third of three pulses, the slave's own paths and its paths into the register file launch at the first pulse and capture at the third. The check's bad input (``scripts/axil_capture_sim.sh --bad divider``), which loads the divider so that ``axil_clk`` passes only the second pulse, must make it fail, and on the release run's netlists it fails as it must (the slave's write response is wrong after one pulse). The procedure stands in the section "Capture of the AXI4-Lite engine" of *Zeya-TMU interface*.
