@@ -379,6 +379,26 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - 0
      - passes
      - 2,881 um2
+   * - :doc:`release_1_0`
+     - 3648931, clean checkout in the project's place, 10 threads
+     - tmu_tile
+     - release build, sign-off, SIGNOFF PASS
+     - +0.0063
+     - 0
+     - +0.0041
+     - 0
+     - passes
+     - 5,331 um2
+   * - :doc:`release_1_0`
+     - 3648931, clean checkout in the project's place, 10 threads
+     - tmu_top
+     - release build with the post-route round's swap to LVT, sign-off, SIGNOFF OPEN (slack on ``s_axil_aresetn`` and electrical open)
+     - -0.0560
+     - -0.0560
+     - +0.0042
+     - 0
+     - passes
+     - 2,880 um2
 
 .. toctree::
    :hidden:
@@ -406,3 +426,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    top_third_trial
    top_post_route
    clean_build
+   release_1_0
