@@ -3,7 +3,7 @@ Zeya-TMU integration
 
 You place one Zeya-TMU (``tmu_top``) for each port of the NIC. The unit is a hard block with its own clock tree and power grid, and it contains eight copies of the hardened match tile (``tmu_tile``) and four ``fakeram_256x64`` macros. You connect its clock, three resets, the register master, the streams, the supplies and the test controller. The ports and registers are defined in *Zeya-TMU interface*, and the floorplan and budgets are derived in *Zeya-TMU specification*.
 
-Figures in this document come from the layout and the checks of commit aee6319, recorded in the run "Top rebuild on the routed tile", unless another run is named. The unit is not signed off, and its open items are listed with their figures in the pending list of the sign-off configuration.
+Figures in this document come from the release build of Release 1.0 (layout of commit 3648931, run "Release 1.0"), unless another run is named. The tile is signed off. The top is not, and its open items are listed with their figures in the pending list of the sign-off configuration.
 
 Hand-off views
 --------------
@@ -45,7 +45,7 @@ Outline
 
 The die is 407.376 by 243.000 um. Four tile columns of 92.286 um with three gaps of 10.044 um and a margin of 4.05 um on each side give its width. Two tile rows of 92.34 um around a 50.22 um spine, with the same margins, give its height. The north row is placed R0 and the south row MX, so every tile's pins face the spine, which runs from 96.39 to 146.61 um.
 
-The floorplan script places the four SRAMs in two back-to-back pairs in the spine. Macros 0 and 1 stand between tile columns 2 and 3, where the tiles' pin edges have no pins, and macros 2 and 3 stand at the east end of the spine, beside the channel of the completion ports. Note that the routed layout of commit aee6319 predates this placement and still has both pairs at the east end. The script derives the die from the tiles, the gaps and the spine height alone, so the outline does not change.
+The floorplan script places the four SRAMs in two back-to-back pairs in the spine. Macros 0 and 1 stand between tile columns 2 and 3, where the tiles' pin edges have no pins, and macros 2 and 3 stand at the east end of the spine, beside the channel of the completion ports. The script derives the die from the tiles, the gaps and the spine height alone, so the outline does not change.
 
 The unit routes signals on M2 to M7 and its supplies up to M9. The LEF blocks every metal layer from M1 to M9 over the unit, up to 3.9 um from its north edge. Route none of your own wires over the unit.
 
@@ -105,7 +105,7 @@ Clocks
      - 40 ns (25 MHz) or longer
      - Asynchronous to ``clk``
 
-The unit balances its own tree from the ``clk`` pin, and the Liberty view of the top includes the insertion delay of that tree, so you can balance your own tree against it. In the third one-corner trial (``make clock_skew`` on its final netlists and sign-off's parasitics), the unit's registers and SRAMs are clocked 574.0 to 651.6 ps after the pin at SS, with a mean of 607.7 ps, and 300.7 to 370.8 ps at FF, with a mean of 333.6 ps. The skew over the unit is 77.6 ps at SS and 70.1 ps at FF, within the limit of 100 ps.
+The unit balances its own tree from the ``clk`` pin, and the Liberty view of the top includes the insertion delay of that tree, so you can balance your own tree against it. In the release build (``make clock_skew`` on its final netlists and sign-off's parasitics), the unit's 64,496 core-clock registers are clocked 571.2 to 647.6 ps after the pin at SS, with a mean of 604.7 ps, and 302.9 to 367.0 ps at FF, with a mean of 330.9 ps. The skew over the unit is 76.4 ps at SS and 64.1 ps at FF, within the limit of 100 ps.
 
 ``axil_clk`` never appears at a pin. Paths between ``clk`` and ``axil_clk`` are timed as synchronous paths. ``tck`` needs no phase relation to ``clk``. The MBIST start bit and the TAP reset level reach the core through two-flop synchronizers, and ``test_mode`` changes only while ``rst_n`` and ``s_axil_aresetn`` are both asserted. On the way back, done passes a two-flop synchronizer on ``jtag_tck``, and the MBIST result is captured as data qualified by it. The constraints bound each of these crossings to one ``clk`` period and check no hold on them.
 
@@ -197,7 +197,7 @@ The modes set ``test_mode`` and ``scan_en`` as in the section "Modes" of *Zeya-T
 Power
 -----
 
-The unit has one supply (VDD, 0.7 V nominal) and one ground (VSS). The LEF gives both as pins on the straps of the M9 mesh, 32 straps a net (abstract of the second one-corner trial). The grid ends in an M8 mesh (1.6 um straps at a 6.25 um pitch) and an M9 mesh (1.6 um straps at a 12.5 um pitch) over the whole outline, on M7 straps at a 5.4 um pitch. The M9 mesh has a VDD and a VSS pair on each side of every bump column, so that each pad covers two straps of its own net.
+The unit has one supply (VDD, 0.7 V nominal) and one ground (VSS). The LEF gives both as pins on the straps of the M9 mesh, 33 straps of 1.6 um a net. The grid ends in an M8 mesh (1.6 um straps at a 6.25 um pitch) and an M9 mesh (1.6 um straps at a 12.5 um pitch) over the whole outline, on M7 straps at a 5.4 um pitch. The M9 mesh has a VDD and a VSS pair on each side of every bump column, so that each pad covers two straps of its own net.
 
 Feed the M9 mesh from package bumps with 16 um pads on a 50 um pitch, in 8 columns and 5 rows. The first bump is at (28.688, 21.500) um from the south-west corner and carries VDD, and VDD and VSS alternate along both rows and columns, 20 bumps each. The bump pattern follows from the die alone, so the new SRAM placement leaves it unchanged.
 
@@ -209,9 +209,9 @@ The static drop may be at most 3% of 0.7 V (21 mV) on each rail at 1.25 times th
    * - Figure
      - Value
      - Run
-   * - Static drop at 1.25 times the capture load, final databases of the second one-corner trial
-     - 2.62% (18.3 mV at tile 7, VSS), of which the top's grid 1.83% and a tile alone 0.81% against its 0.75% share
-     - ``make ir_drop``, run "Top rebuild on the rebuilt tile, second one-corner trial"
+   * - Static drop at 1.25 times the capture load, final databases of the release build
+     - 2.60% (18.2 mV at tile 7, VSS), of which the top's grid 1.82% and a tile alone 0.80% against its 0.75% share
+     - ``make ir_drop``, run "Release 1.0"
    * - Static drop of the chosen grid on the placed top, at the placed capture load
      - 2.67% (18.7 mV), of which the top's grid 12.7 mV
      - Run "Top power grid for the IR limit"
@@ -228,15 +228,15 @@ Power is the standard-cell power at TT, measured on the final databases by ``mak
      - Power
    * - Full load (workload)
      - Full tiles and a header every 11 cycles, from the bench's workload run
-     - 8.81 mW
+     - 8.85 mW
    * - Capture
      - One capture cycle after a scan load with the scanned reset synchronizer stage and the flush register asserted at both levels, and the other bits random
-     - 257.0 mW
+     - 256.7 mW
    * - Idle
      - Full tiles and no traffic
-     - 1.14 mW, 12.9% of full load against 15%
+     - 1.17 mW, 13.2% of full load against 15%
 
-The figures come from the final databases of the second one-corner trial with sign-off's parasitics (``make power_loads idle_power``, run "Top rebuild on the rebuilt tile, second one-corner trial"). On the first trial, idle power was 1.81 mW, of which 0.89 mW was a chain of delay buffers in each tile's clock tree ahead of its ungated reset register (run "Power breakdown of the loads"). The rebuilt tile builds that chain as described in the section "Clock structure" of *Zeya-TMU specification*, and a tile takes 0.052 mW at idle.
+The figures come from the release build's final databases with sign-off's parasitics (``make power_loads idle_power``, run "Release 1.0"). On the first trial, idle power was 1.81 mW, of which 0.89 mW was a chain of delay buffers in each tile's clock tree ahead of its ungated reset register (run "Power breakdown of the loads"). The rebuilt tile builds that chain as described in the section "Clock structure" of *Zeya-TMU specification*, and a tile takes 0.052 mW at idle.
 
 Test controller
 ---------------

@@ -13,7 +13,7 @@ The tile is signed off and the top is not. The top's sign-off is **SIGNOFF OPEN*
 - `s_axil_aresetn` misses setup into its synchronizer by 0.056 ns at SS.
 - Five pins at SS and one at TT exceed the slew limit. Each is the first buffer behind a south-edge input port.
 
-Every figure below comes from the release build, run "Release 1.0" (`runs/release_1_0.rst`). That build made both layouts from a clean clone in the project's place, with 10 threads and an empty build folder, and its databases are those of commit 3648931. The sign-off runs, the project's checks and the views ran on them at that commit.
+Every figure below comes from the release build, run "Release 1.0" in `runs/`. That build made both layouts from a clean clone in the project's place, with 10 threads and an empty build folder, and its databases are those of commit 3648931. The top's sign-off, the `--release` runs, the project's checks and the views ran on them at that commit, and the tile's sign-off at 2a928f4, whose tile inputs are the same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
