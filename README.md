@@ -53,7 +53,7 @@ Release 1.0 is tagged `v1.0`. Its layouts, views and figures are those of the re
 Each stands in `signoff/pending` with its figure and attempts.
 
 - The AXI4-Lite reset input misses setup by 56.0 ps at SS. OpenSTA gives an input delay counted from a reference pin no reconvergence credit (0 ps on this path, against 62.3 ps from the same reference register to a register). The 5% derate therefore acts on both whole latencies, and the window at SS is about 26 ps short whatever delay the input has. Its path has no RVT cell to swap, and sizing its hold buffers slows it, because they load the port's wire. It needs less insertion at both ends.
-- Five slews at SS up to 0.3636 ns and one at TT exceed the limit. Each is the first buffer behind a south-edge input port. These ports stand over the south row of tiles, which has no rows, so each feeds about 100 um of M7 from the interface's BUFx4. Wires of twice M7's width break the kit's Rect Only rule on M7. Moving those ports into the channels between tiles is the fix left to try.
+- Five slews at SS up to 0.3636 ns and one at TT exceed the limit. Each is the first buffer behind a south-edge input port. These ports stand over the south row of tiles, which has no rows, so each feeds about 100 um of M7 from the interface's BUFx4. Wires of twice M7's width break the kit's Rect Only rule on M7. The first buffers already stand at the spine's south edge. The channels between tile columns have no rows either, so the fix left to try is rows in those channels with the ports moved to them.
 - Flat timing misses setup on the same input (-64.3 ps at SS).
 - A tile's own grid reads 0.80% against its 0.75% share of the IR limit, inside a unit total that passes (2.60%).
 - The tile's Liberty view holds one clock-to-output table, with the late arrival, so its early clock-to-output is up to 36.4 ps late at SS (`make view_check` fails). Its scalar setup and hold come from ideal input edges. The top's hold on tile outputs passes in flat timing, which times the tile's own cells.
