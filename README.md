@@ -76,7 +76,7 @@ The project needs the tools of this machine: `signoff` (the sign-off command, in
 | `make early` | Early sign-off (constraints and taps) of both placed levels |
 | `make bench` | Sign-off's lock, design and bench checks |
 | `make model` | The Murphi models of the matching protocol (about 4 minutes; not part of CI) |
-| `make checks` | Four-state reset simulation, chain shift and netlist MBIST simulations, Vt mix, flat timing, clock skew, and the power loads, idle power and IR drop (about 40 minutes side by side in the release build, the power loads the longest at 23 min; not part of CI) |
+| `make checks` | Four-state reset simulation, chain shift and netlist MBIST simulations, Vt mix, flat timing, clock skew, and the power loads, idle power and IR drop (about 35 minutes side by side in the release build, flat timing the longest at 33 min and the power loads 23 min; not part of CI) |
 | `make chains` | The scan chain definitions of both levels in STIL, from their final databases |
 | `make axil_capture_sim` | The AXI4-Lite engine's capture through three pulses on the final netlists |
 | `make views-only`, `make view_check` | The hand-off views from the present build, and the tile's views against flat timing |
