@@ -124,7 +124,10 @@ export HOLD_MARGIN_PS = 8
 export GROUTE_ADJUSTMENTS = M2 0.3 M3 0.3 M4 0.15 M5 0.25 M6 0.0 M7 0.1
 GROUTE_SCRIPT = $(FLOW)/top_groute.tcl
 export GROUTE_ITERATIONS = 15
-GROUTE_LEVEL_SETTINGS = GROUTE_ITERATIONS
+# Layer above MAX_ROUTING_LAYER in the global router's range, with all of its capacity reserved, so that the
+# router does not count M7 over the tiles as blocked (runs, "Top south ports routed over the tiles")
+export GROUTE_RESERVED_LAYER = M8
+GROUTE_LEVEL_SETTINGS = GROUTE_ITERATIONS GROUTE_RESERVED_LAYER
 
 # ECO on extracted wires, one corner and one mode a session: slew at SS, hold in every mode at FF and
 # at SS, then setup at SS, and every mode timed again at both corners

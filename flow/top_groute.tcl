@@ -8,6 +8,23 @@ foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Open M7 over the tiles to the global router
+# With M7 as its top layer, the global router counts M7 as blocked wherever the layer below is a macro's
+# obstruction, so M7 over the tiles had no capacity (723,116 of 2.7 million track cells), and the south
+# ports' nets ran along the die edge on M4 or M6 and up the channels between tile columns on M3 or M5,
+# then back along the spine's edge on M2 or M4: 160 um and up to 5 kohm, 0.36 ns of slew at SS. With the
+# layer above in its range and all of that layer's capacity reserved, M7 over the tiles is open (1,266,830),
+# the ports' nets run straight north on it, and no guide lies on the reserved layer. The detailed router
+# keeps to MAX_ROUTING_LAYER, which is set again before the database is written.
+set reserved $::env(GROUTE_RESERVED_LAYER)
+set tech [ord::get_db_tech]
+if {[[ord::get_db_block] findTrackGrid [$tech findLayer $reserved]] eq "NULL"} {
+  set pitch [expr {[[$tech findLayer $reserved] getPitch] / double([$tech getDbUnitsPerMicron])}]
+  make_tracks $reserved -x_offset [expr {$pitch / 4}] -x_pitch $pitch -y_offset [expr {$pitch / 4}] -y_pitch $pitch
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$reserved -clock $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment $reserved 1.0
+
 # Route and report congestion, with the constraints read first so that clock nets keep to their layers
 # A route that ends congested is kept for the detailed router to settle, and its repair is skipped.
 read_constraints
@@ -43,6 +60,12 @@ if {$overflow == 0} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
+
+  # Route the whole design once more after the repairs
+  # An incremental route counts M7 over the tiles as blocked even with the reserved layer in its range, so
+  # port nets that the repairs changed went round by the channels again (scan_in[15]: 5.2 kohm, 0.31 ns).
+  global_route -congestion_report_file $reports/congestion_whole.rpt \
+    -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion
   estimate_parasitics -global_routing
   report_stage groute
 } else {
@@ -73,5 +96,40 @@ if {[llength $unguided]} {
     error "[llength $unguided] nets have no global route: [lrange $unguided 0 9]"
   }
 }
+
+# Count the south ports' nets with guides on the lower layers between the die edge and the spine, that is,
+# in the channels between tile columns
+set margin [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set spine_bottom [lindex [lsort -integer [lmap row [[ord::get_db_block] getRows] {[$row getBBox] yMin}]] 0]
+set channel_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq "" || [[lindex [$pin getBoxes] 0] yMin] > 0 || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach guide [[$bterm getNet] getGuides] {
+    set box [$guide getBox]
+    if {[[$guide getLayer] getName] ni [list M7 $reserved] && [$box yMax] > $margin && [$box yMin] < $spine_bottom - $margin} {
+      lappend channel_nets [$bterm getName]
+      break
+    }
+  }
+}
+puts "Global route: [llength $channel_nets] south port nets routed in the channels: [lrange $channel_nets 0 19]"
+
+# Fail on any guide on the reserved layer, and give the detailed router its own top layer again
+set reserved_guides 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq $reserved} {
+      incr reserved_guides
+    }
+  }
+}
+puts "Global route: $reserved_guides guides on $reserved"
+if {$reserved_guides} {
+  error "$reserved_guides global route guides lie on the reserved layer $reserved"
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 write_db $::env(BUILD)/6_2_groute.odb

@@ -1,0 +1,76 @@
+Top south ports routed over the tiles
+=====================================
+
+The release build (run "Release 1.0") left five slews over the 0.32 ns limit at SS and one at TT, all on the input of the first buffer behind a south-edge input port. The pending row took each of those nets for about 100 um of M7 straight from the port to the spine. A read of the routed nets showed otherwise, and this record gives the cause, the fix and the rebuild of the top from global routing.
+
+What the ports' nets were
+-------------------------
+
+A probe of the release build's final database at SS (its SPEF, the interface's BUFx4 on every input) listed each south-edge input port, the cell that it drives and the slew there. The first cell stands straight north of its port at the spine's south edge for all but ``scan_in[64]`` and ``scan_in[65]`` (12 and 16 um aside):
+
+.. code-block:: text
+
+   scan_in[65]   port_x 361.92  load wire9625 at 346.18 101.66  slew 0.3636 ns
+   scan_in[14]   port_x  62.66  load wire9681 at  62.73 100.58  slew 0.3507 ns
+   scan_in[64]   port_x 359.49  load wire9626 at 347.15 102.47  slew 0.3276 ns
+   scan_in[18]   port_x  53.57  load wire9677 at  53.61 100.84  slew 0.3251 ns
+   scan_in[33]   port_x 247.30  load wire9660 at 247.36 100.84  slew 0.3221 ns
+
+The routed wires do not go north. ``scan_in[14]`` in the final DEF drops from its M7 pin to M4 at the die edge, runs 33 um east on M4 below the tile, 99 um north on M3 in the channel between tile columns 0 and 1, and 32 um back west on M2 along the spine's edge: 164 um, 4.9 kohm in the SS SPEF (R summed over its resistors) and 40 fF. ``scan_in[17]`` takes the same way on M6, M5 and M4 (3.3 kohm). The global route's guides of those nets in ``6_2_groute.odb`` are the same, so the detailed router only followed them.
+
+Why the global router went round
+--------------------------------
+
+M7 had 723,116 track cells of resources in the release build's global route, about 27% of the 2.7 million that its tracks give over the die, which is the share outside the tiles (the tiles cover 69% of the die and the M7 straps take 30% of the rest). Over the tiles, only M7 is free of the tile's obstructions (M1 to M6), and M7 was the top routing layer. The global router counts such a layer as blocked over a macro. Experiments on the release build's ``6_1_cts.odb`` (global route alone, 25 s each, with the flow's layer adjustments):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global router's range
+     - M7 resources
+     - Route of ``scan_in[14]``
+   * - M2 to M7 (the flow)
+     - 723,116
+     - M4 along the die edge, M3 up the channel, M2 back
+   * - M2 to M7, M7 adjustment 0
+     - not read
+     - the same
+   * - M2 to M7, M3 and M5 fully reserved
+     - not read
+     - M6 along the die edge, M7 up the channel, M6 back
+   * - M2 to M8, M8 fully reserved
+     - 1,266,830
+     - M7 straight north from the port to the spine's edge
+
+With M8 in the router's range and its whole capacity reserved (adjustment 1.0), M7 over the tiles is open, no guide lies on M8, and the route ended with no overflow (443,070 um against 442,406 um).
+
+The fix
+-------
+
+``flow/top_groute.tcl`` puts ``GROUTE_RESERVED_LAYER`` (M8, a setting of the top's global-route stage) into the global router's range with all of its capacity reserved, adds tracks on it where the floorplan made none, fails if any guide lies on it, and sets the routing layers back to ``MAX_ROUTING_LAYER`` before the database is written, so that the detailed router keeps to M7. The detailed router reads its layers from that setting, and the stages after global routing set it again when they load a database.
+
+The first rebuild from global routing with only that change (``make top-layout THREADS=10``, stopped in the ECO) still had 76 south ports' nets with guides on M2 to M6 between the die edge and the spine, counted by the stage's new line ``south port nets routed in the channels`` (188 in the release build's global route). The nets that the stage's two slew repairs change are routed again incrementally, and an incremental route went round by the channels even with M8 in the range: a probe on the release build's final database that removed the wires of ``scan_in[14]`` and ``scan_in[17]`` routed both along the old detour, with M7 or M8 as the top layer. ``scan_in[15]`` came out at 5.2 kohm and 0.31 ns at SS in that rebuild's routed layout. The stage therefore routes the whole design once more after its repairs. In the second rebuild that left 58 such nets, each of them a port within about 25 um of a channel (``s_axil_rdata[7]`` to ``[31]`` at x = 92 to 119 um, ``scan_in[46]`` to ``[54]`` at 294 to 322 um, the JTAG pins and ``scan_en`` beside the central gap). Making the router keep M2 to M6 out of the channels and the edge strip by region adjustments, tried on the release build's ``6_1_cts.odb``, left 319 overflowing cells and sent ``scan_in[14]`` 38 um east along the die edge on M6, so it was not taken. ``grt::set_resistance_aware 1`` changed no route.
+
+Slew at SS of the first cell behind each south-edge input port, from the same probe (SS SPEF of the routed layout before the ECO, ``6_4_fill.spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst
+     - Next
+     - Over 0.32 ns
+   * - Release build, final (3648931)
+     - ``scan_in[65]`` 0.3636 ns
+     - ``scan_in[14]`` 0.3507 ns
+     - 5
+   * - First rebuild, routed, before the ECO
+     - ``scan_in[15]`` 0.3078 ns
+     - ``scan_in[10]`` 0.2822 ns
+     - 0
+   * - Second rebuild, routed, before the ECO
+     - ``scan_in[50]`` 0.2038 ns
+     - ``scan_in[54]`` 0.2033 ns
+     - 0
+
+The ECO's incremental routes are unchanged, so a port net that the ECO changes may still go round; the final layout is read for that below.
