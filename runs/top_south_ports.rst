@@ -72,5 +72,18 @@ Slew at SS of the first cell behind each south-edge input port, from the same pr
      - ``scan_in[50]`` 0.2038 ns
      - ``scan_in[54]`` 0.2033 ns
      - 0
+   * - Second rebuild, after the ECO (``6_5_eco.spef``)
+     - ``scan_in[7]`` 0.2270 ns
+     - ``scan_in[69]`` 0.2243 ns
+     - 0
+   * - Second rebuild, final (``tmu_top_SS.spef``)
+     - ``scan_in[69]`` 0.2243 ns
+     - ``scan_in[4]`` 0.2197 ns
+     - 0
 
-The ECO's incremental routes are unchanged, so a port net that the ECO changes may still go round; the final layout is read for that below.
+The ECO's incremental routes are unchanged. In this rebuild its incremental route left 24 changed nets without a guide, so the ECO routed the whole design globally again, as it does in that case (``ECO: 24 nets without guides after the incremental route``). A later ECO that routes only incrementally could still send a changed port net round by a channel; the final layout's slews are the measure, and sign-off reads them.
+
+The second rebuild
+------------------
+
+``make top-layout THREADS=10`` at a6d2b57 on a copy of the release build's folder: the tile's stages and the top's stages through the tree were kept (inputs unchanged), and the top ran again from global routing. Stage times: global route 152 s, detailed route 609 s (0 markers), fill 14 s, ECO 1,600 s (0 markers), post-route round 871 s, finish 37 s, views 68 s. The post-route round's own timing of its result left one endpoint, ``s_axil_aresetn``, at -51.1 ps at SS; hold was met in every mode at both corners (+4.0 ps at FF, +8.8 ps at SS).
