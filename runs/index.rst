@@ -400,6 +400,17 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - passes
      - 2,880 um2
 
+   * - :doc:`top_south_ports`
+     - a6d2b57, the release build's folder, top from global routing, 10 threads
+     - tmu_top
+     - global route with M8 reserved, sign-off, SIGNOFF OPEN (slack on ``s_axil_aresetn``); flat timing fails on 4 setup and 3 hold endpoints
+     - -0.0487
+     - -0.0487
+     - +0.0038
+     - 0
+     - passes
+     - 2,880 um2
+
 .. toctree::
    :hidden:
 
@@ -427,3 +438,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    top_post_route
    clean_build
    release_1_0
+   top_south_ports

@@ -87,3 +87,72 @@ The second rebuild
 ------------------
 
 ``make top-layout THREADS=10`` at a6d2b57 on a copy of the release build's folder: the tile's stages and the top's stages through the tree were kept (inputs unchanged), and the top ran again from global routing. Stage times: global route 152 s, detailed route 609 s (0 markers), fill 14 s, ECO 1,600 s (0 markers), post-route round 871 s, finish 37 s, views 68 s. The post-route round's own timing of its result left one endpoint, ``s_axil_aresetn``, at -51.1 ps at SS; hold was met in every mode at both corners (+4.0 ps at FF, +8.8 ps at SS).
+
+Sign-off and the project's checks
+---------------------------------
+
+Sign-off of the rebuilt top, ``signoff run signoff/tmu_top.toml -j 8``, on the tile's release-build sign-off:
+
+- With ``--record`` (run with ``signoff/pending`` as at a6d2b57): SIGNOFF FAIL, 27 passed, slack open, and electrical failed on one item only, ``nothing fails under the pending row tmu_top:electrical:*: remove the row``. Its figures are ``runs/signoff.csv`` (3c583d6).
+- With the row removed (3c583d6), ``--out build/signoff/tmu_top.final``: SIGNOFF OPEN, 29 passed, slack open. The record check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release build (3648931)
+     - Rebuild (a6d2b57)
+   * - Sign-off
+     - OPEN, slack and electrical
+     - OPEN, slack only
+   * - Setup at SS, worst (``s_axil_aresetn``)
+     - -0.0560 ns
+     - -0.0487 ns
+   * - Hold, worst (FF)
+     - +0.0042 ns
+     - +0.0038 ns
+   * - Slews over 0.32 ns
+     - 5 at SS, 1 at TT (0.3636 ns)
+     - none; worst 0.2783 ns at SS, ``u_min_tree.column_seq[224]_reg/SI``
+   * - Wire length
+     - 407,154 um
+     - 400,100 um
+   * - DRC, LVS, routing, IR in sign-off
+     - pass
+     - pass (DRC 1,769 s)
+   * - Unit clock skew (``make clock_skew``), SS / FF
+     - 76.4 / 64.1 ps
+     - 85.0 / 70.3 ps
+   * - Unit mean insertion at SS, earliest register
+     - 604.7 ps, 571.2 ps
+     - 582.7 ps, 545.4 ps
+   * - Flat timing (``make flat_timing``)
+     - fails: setup -64.3 ps at SS on 1 endpoint; hold met
+     - fails: setup -36.0 ps at SS on 4 endpoints; hold -3.6 ps at SS, -0.1 ps at FF
+   * - Power, workload / capture / idle (``make power_loads idle_power``)
+     - 8.850 / 256.747 / 1.167 mW, idle 13.19%
+     - 8.848 / 256.656 / 1.168 mW, idle 13.20%
+   * - Static IR drop (``make ir_drop``)
+     - 2.60% (tile 7 VSS)
+     - 2.60% (tile 7 VSS); tile alone 0.80%, top 1.82%
+
+Scan shift through every chain (``make scan_shift_sim``), the shift on a swapped chain, which fails as it must (``make scan_shift_sim_bad_chain``), March C- on the final netlist (``make mbist_netlist_sim``), the AXI4-Lite capture (``make axil_capture_sim``), the Vt mix (0% SLVT), the four-state reset (3 cases) and the chain definitions (72 chains of 895 to 896 flops, 87 lockup latches) all pass on the rebuilt netlists.
+
+Flat timing
+-----------
+
+Flat timing, which times the tiles by their own cells and the SPEF of each level, fails on more endpoints than in the release build, though each by less than 8 ps but the first:
+
+.. code-block:: text
+
+   [SS func] setup all    -36.0 ps  u_control.u_clock_div.u_reset_sync.first_stage_reg/D (top) from s_axil_aresetn (top)
+   [SS func] setup all     -7.5 ps  g_tile[3].u_tile/u_clock_gate.u_icg/ENA (tile3) from u_steer.g_free[3].lane_reg/QN (top)
+   [SS func] setup all     -4.1 ps  s_axil_phase (top) from s_axil_phase_reg/QN (top)
+   [SS func] setup crossing -1.9 ps g_tile[0].u_tile/u_clock_gate.u_icg/ENA (tile0) from u_steer.g_free[0].lane_reg/QN (top)
+   [SS func] hold all      -3.6 ps  u_min_tree.column_seq[178]_reg/SI (top) from scan_in[28] (top)
+   [SS shift] hold all     -0.1 ps  u_control.u_axil_slave.request_strobe_full_reg/D (top) from s_axil_wstrb[2] (top)
+   [FF func] hold all      -0.1 ps  u_min_tree.column_entry[3]_reg/D (top) from g_tile[0].u_tile/res_entry[3]_reg/QN (tile0)
+
+Sign-off meets all of these but the first: the path into tile 3's ``cmd_post_valid`` has +28.1 ps there and ``s_axil_phase`` +8.6 ps. Two things moved. Every tile's flops arrive 20 to 26 ps earlier than in the release build while the top's registers stay within 3 ps (``make clock_skew``, tile means 567.9 to 590.9 ps at SS against 593.7 to 610.6 ps, the top's 596.4 against 597.5 ps). That shortens the top's paths into the tiles and the tiles' results into the top, and it moves the unit's mean arrival, from which every port budget counts. The tree stage was kept, so the change came with the routing or the ECO's clock round (237 delay cells against 247). Which of the two it was has not been traced. The tile's view, in turn, gives one setup figure at an input and holds no derate of the tile's own paths behind it. The enable of the tile's root clock gate sits behind the longest of them, which is why those paths read 35 ps apart. ``s_axil_aresetn`` reads better flat (-36.0 ps) than in sign-off (-48.7 ps), again through the mean arrival.
+
+These misses are listed in ``signoff/pending`` under ``flat_timing``. None has had an attempt. The fix to try is a post-route round held to flat timing's margins on paths that cross a tile's edge and on paths from ports.
