@@ -153,6 +153,6 @@ Flat timing, which times the tiles by their own cells and the SPEF of each level
    [SS shift] hold all     -0.1 ps  u_control.u_axil_slave.request_strobe_full_reg/D (top) from s_axil_wstrb[2] (top)
    [FF func] hold all      -0.1 ps  u_min_tree.column_entry[3]_reg/D (top) from g_tile[0].u_tile/res_entry[3]_reg/QN (tile0)
 
-Sign-off meets all of these but the first: the path into tile 3's ``cmd_post_valid`` has +28.1 ps there and ``s_axil_phase`` +8.6 ps. Two things moved. Every tile's flops arrive 20 to 26 ps earlier than in the release build while the top's registers stay within 3 ps (``make clock_skew``, tile means 567.9 to 590.9 ps at SS against 593.7 to 610.6 ps, the top's 596.4 against 597.5 ps). That shortens the top's paths into the tiles and the tiles' results into the top, and it moves the unit's mean arrival, from which every port budget counts. The tree stage was kept, and a probe of both final layouts at SS (arrival at each cell of the trunk from ``clk`` to tile 0's pin) shows where it came from: the ECO's clock round put one delay cell (``clkeco_tile_1``, a BUFx12f) ahead of the tiles' trunk, where the release build's put two, and the trunk's centre buffer sees the clock at 62.8 ps against 83.2 ps. The round balances at FF from the state that it measures before it, and there the top's registers read 5.7 ps earlier than in the release build (mean 310.1 against 315.9 ps, the tile pins 132.8 against 132.3 ps), which took one cell of about 10 ps at FF and 20 ps at SS off the tiles' trunk. The tile's view, in turn, gives one setup figure at an input and holds no derate of the tile's own paths behind it. The enable of the tile's root clock gate sits behind the longest of them, which is why those paths read 35 ps apart. ``s_axil_aresetn`` reads better flat (-36.0 ps) than in sign-off (-48.7 ps), again through the mean arrival.
+Sign-off meets all of these but the first: the path into tile 3's ``cmd_post_valid`` has +28.1 ps there and ``s_axil_phase`` +8.6 ps. Two things moved. Every tile's flops arrive 20 to 26 ps earlier than in the release build while the top's registers stay within 3 ps (``make clock_skew``, tile means 567.9 to 590.9 ps at SS against 593.7 to 610.6 ps, the top's 596.4 against 597.5 ps). That shortens the top's paths into the tiles and the tiles' results into the top, and it moves the unit's mean arrival, from which every port budget counts. The tree stage was kept, and a probe of both final layouts at SS (arrival at each cell of the trunk from ``clk`` to tile 0's pin) shows where it came from: the ECO's clock round put one delay cell (``clkeco_tile_1``, a BUFx12f) ahead of the tiles' trunk, where the release build's put two, and the trunk's centre buffer sees the clock at 62.8 ps against 83.2 ps. The round chooses the number of trunk cells that keeps the offset between the top's registers and the tiles closest to where it stood before the round, at both corners, among the counts that hold the unit's skew within 80 ps (``reports/eco_clock.txt``). Before the round, the offset was +2.5 ps at SS and -1.4 ps at FF in the rebuild, against +6.5 and +4.8 ps in the release build. One cell then kept it within 5.6 ps over both corners, and the release build's two cells had moved it by 22.3 ps, to about -8 ps at SS. The rebuild's round thus did what it is written to do. The paths across a tile's edge simply had less margin at the offset the tree had given than at the one the release build ended with. The tile's view, in turn, gives one setup figure at an input and holds no derate of the tile's own paths behind it. The enable of the tile's root clock gate sits behind the longest of them, which is why those paths read 35 ps apart. ``s_axil_aresetn`` reads better flat (-36.0 ps) than in sign-off (-48.7 ps), again through the mean arrival.
 
 These misses are listed in ``signoff/pending`` under ``flat_timing``. None has had an attempt. The fix to try is a post-route round held to flat timing's margins on paths that cross a tile's edge and on paths from ports.

@@ -56,7 +56,7 @@ Since the tag, the top's global route no longer counts M7 over the tiles as bloc
 Each stands in `signoff/pending` with its figure and attempts.
 
 - The AXI4-Lite reset input misses setup by 48.7 ps at SS (56.0 ps in Release 1.0). OpenSTA gives an input delay counted from a reference pin no reconvergence credit (0 ps on this path, against 62.3 ps from the same reference register to a register). The 5% derate therefore acts on both whole latencies, and the window at SS is 21 to 28 ps short whatever delay the input has. Its path has no RVT cell to swap, and sizing its hold buffers slows it, because they load the port's wire. It needs less insertion at both ends.
-- Flat timing misses setup on the same input (-36.0 ps at SS), and six endpoints by at most 7.5 ps, all of which sign-off meets. Setup misses on the enables of tile 3's and tile 0's root clock gates (-7.5 and -1.9 ps) and on the `s_axil_phase` register against its output budget (-4.1 ps). Hold misses on `scan_in[28]` and `s_axil_wstrb[2]` into the top's registers (-3.6 and -0.1 ps at SS) and on tile 0's `res_entry[3]` into the reduction tree (-0.1 ps at FF). In the rebuild, every tile's flops arrive 20 to 26 ps earlier against the top's registers than in the release build. The ECO's clock round, which balances at FF in steps of one delay cell, put one cell ahead of the tiles' trunk where the release build's round put two. The tile's view also gives one setup figure at an input, with no derate of the tile's own paths behind it. No attempt has been made yet.
+- Flat timing misses setup on the same input (-36.0 ps at SS), and six endpoints by at most 7.5 ps, all of which sign-off meets. Setup misses on the enables of tile 3's and tile 0's root clock gates (-7.5 and -1.9 ps) and on the `s_axil_phase` register against its output budget (-4.1 ps). Hold misses on `scan_in[28]` and `s_axil_wstrb[2]` into the top's registers (-3.6 and -0.1 ps at SS) and on tile 0's `res_entry[3]` into the reduction tree (-0.1 ps at FF). In the rebuild, every tile's flops arrive 20 to 26 ps earlier against the top's registers than in the release build. The ECO's clock round, which keeps the offset between the top's registers and the tiles where the tree left it, put one delay cell ahead of the tiles' trunk. The release build's round put two, which moved that offset by 22.3 ps and gave those paths more margin. The tile's view also gives one setup figure at an input, with no derate of the tile's own paths behind it. No attempt has been made yet.
 - A tile's own grid reads 0.80% against its 0.75% share of the IR limit, inside a unit total that passes (2.60%).
 - The tile's Liberty view holds one clock-to-output table, with the late arrival, so its early clock-to-output is up to 36.4 ps late at SS (`make view_check` fails). Its scalar setup and hold come from ideal input edges. Flat timing, which times the tile's own cells, finds one hold miss on tile outputs (-0.1 ps at FF, above).
 - The kit has no layout for `fakeram_256x64`. The four SRAMs are black boxes in LVS and empty cells in the top's GDS, and the integrator merges the memory's layout into that cell (see the integration notes).
