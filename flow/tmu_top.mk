@@ -139,11 +139,14 @@ ECO_SCRIPT = $(FLOW)/top_eco.tcl
 export ECO_CLOCK_MAX_CELLS = 6
 export ECO_GATE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_SKEW_TARGET_PS = 80
+# Lead of the top's registers' mean ahead of the tiles' at SS that the clock round aims the tiles' trunk at,
+# for the paths across a tile's edge that its views read optimistically (flow/top_eco_balance.tcl)
+export ECO_TOP_LEAD_PS = 10
 ECO_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/top_eco_balance.tcl $(FLOW)/top_eco_clock.tcl $(TILE_CLOCK_REPORT)
 export ECO_PASSES = 2
 export ECO_MODES = func shift capture mbist
 export ECO_SETUP_MODES = func capture mbist
-ECO_LEVEL_SETTINGS = ECO_PASSES ECO_MODES ECO_SETUP_MODES ECO_CLOCK_MAX_CELLS ECO_GATE_DELAY_BUFFER ECO_SKEW_TARGET_PS
+ECO_LEVEL_SETTINGS = ECO_PASSES ECO_MODES ECO_SETUP_MODES ECO_CLOCK_MAX_CELLS ECO_GATE_DELAY_BUFFER ECO_SKEW_TARGET_PS ECO_TOP_LEAD_PS
 # Post-route round: the routed ECO extracted and timed again, drivers sized, hold and setup repaired, and routed
 POST_ECO_SCRIPT = $(FLOW)/top_eco_post.tcl
 POST_ECO_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/top_post_size.tcl

@@ -87,9 +87,16 @@ proc clock_state {} {
 # buffer that brings it nearest to the latest group at both corners (wire delay is the same at both
 # corners and a cell's about twice as long at SS, so the chain is the one whose larger miss is smallest).
 # A leaf buffer below another group's buffer counts that group's chain. The tiles' trunk then takes the
-# chain that keeps the tiles' mean where it stood against the top's registers, since the paths between
-# the tiles and the top are timed on that offset, among the chains that hold the unit's skew within
-# ECO_SKEW_TARGET_PS at both corners; where none does, the one with the least skew.
+# chain that brings the top's registers' mean ECO_TOP_LEAD_PS ahead of the tiles' at SS (in the trunk
+# cell's proportion at FF), among the chains that hold the unit's skew within ECO_SKEW_TARGET_PS at both
+# corners; where none does, the one with the least skew. The tile's views read the paths across its edge
+# optimistically where a lead of the top helps: flat timing of the rebuild on the global route with M8
+# reserved missed the setup of tile 3's root gate enable by 7.5 ps (+28.1 ps in sign-off) and the hold of
+# a tile result at FF by 0.1 ps, and the views' early clock-to-output is up to 16.8 ps late at FF (runs,
+# "Top south ports routed over the tiles", "Tile view against flat timing"). The round there had kept the
+# offset where the tree left it (+2.5 ps at SS) with one trunk cell; the release build's two cells had
+# left the top about 8 ps ahead, and its flat timing met those paths. The paths that the lead costs are
+# timed by sign-off's views, and the post-route round repairs them.
 # Reads the FF state written by the measure step.
 proc balance_clock {max_cells} {
   global block
@@ -255,6 +262,10 @@ proc balance_clock {max_cells} {
       $cells $corner $low($corner) $high($corner) $offset($corner) $before($corner) [dict get $state($corner) tile_low] \
       [dict get $state($corner) tile_high]]
   }
+  foreach corner {SS FF} {
+    set lead($corner) [expr {$::env(ECO_TOP_LEAD_PS) * $trunk_cell($corner) / $trunk_cell(SS)}]
+  }
+  puts $report [format "target offset: %+.1f ps at SS, %+.1f ps at FF" [expr {-$lead(SS)}] [expr {-$lead(FF)}]]
   set best ""
   set fallback ""
   for {set n -20} {$n <= 20} {incr n} {
@@ -265,7 +276,7 @@ proc balance_clock {max_cells} {
       set tile [expr {max(-$n, 0) * $trunk_cell($corner)}]
       set skew [expr {max($skew, max($high($corner) + $top, [dict get $state($corner) tile_high] + $tile) \
         - min($low($corner) + $top, [dict get $state($corner) tile_low] + $tile))}]
-      set moved [expr {$moved + abs($offset($corner) + $top - $tile - $before($corner))}]
+      set moved [expr {$moved + abs($offset($corner) + $top - $tile + $lead($corner))}]
     }
     if {$skew <= $::env(ECO_SKEW_TARGET_PS) && ($best eq "" || $moved < [lindex $best 2] - 0.5)} {
       set best [list $n $skew $moved]
@@ -279,7 +290,7 @@ proc balance_clock {max_cells} {
   }
   lassign $best n skew moved
   set trunk [expr {$n > 0 ? "register" : "tile"}]
-  puts $report [format "trunk: %d delay cells on the %s trunk, unit skew %.1f ps at the worse corner (target %s ps), offset moved %.1f ps over both corners" \
+  puts $report [format "trunk: %d delay cells on the %s trunk, unit skew %.1f ps at the worse corner (target %s ps), %.1f ps from the target offset over both corners" \
     [expr {abs($n)}] $trunk $skew $::env(ECO_SKEW_TARGET_PS) $moved]
   set centre [$block findInst clk${trunk}_centre]
   lassign [$centre getLocation] x y
