@@ -411,6 +411,17 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - passes
      - 2,880 um2
 
+   * - :doc:`top_south_ports` third rebuild
+     - 24b3e99, the second rebuild's folder, top from the ECO, 10 threads
+     - tmu_top
+     - ECO clock round with a 10 ps lead of the top's registers, sign-off, SIGNOFF OPEN (slack on ``s_axil_aresetn``); flat timing fails on 2 setup endpoints, hold met
+     - -0.0468
+     - -0.0468
+     - +0.0043
+     - 0
+     - passes
+     - 2,881 um2
+
 .. toctree::
    :hidden:
 

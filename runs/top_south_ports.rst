@@ -155,4 +155,65 @@ Flat timing, which times the tiles by their own cells and the SPEF of each level
 
 Sign-off meets all of these but the first: the path into tile 3's ``cmd_post_valid`` has +28.1 ps there and ``s_axil_phase`` +8.6 ps. Two things moved. Every tile's flops arrive 20 to 26 ps earlier than in the release build while the top's registers stay within 3 ps (``make clock_skew``, tile means 567.9 to 590.9 ps at SS against 593.7 to 610.6 ps, the top's 596.4 against 597.5 ps). That shortens the top's paths into the tiles and the tiles' results into the top, and it moves the unit's mean arrival, from which every port budget counts. The tree stage was kept, and a probe of both final layouts at SS (arrival at each cell of the trunk from ``clk`` to tile 0's pin) shows where it came from: the ECO's clock round put one delay cell (``clkeco_tile_1``, a BUFx12f) ahead of the tiles' trunk, where the release build's put two, and the trunk's centre buffer sees the clock at 62.8 ps against 83.2 ps. The round chooses the number of trunk cells that keeps the offset between the top's registers and the tiles closest to where it stood before the round, at both corners, among the counts that hold the unit's skew within 80 ps (``reports/eco_clock.txt``). Before the round, the offset was +2.5 ps at SS and -1.4 ps at FF in the rebuild, against +6.5 and +4.8 ps in the release build. One cell then kept it within 5.6 ps over both corners, and the release build's two cells had moved it by 22.3 ps, to about -8 ps at SS. The rebuild's round thus did what it is written to do. The paths across a tile's edge simply had less margin at the offset the tree had given than at the one the release build ended with. The tile's view, in turn, gives one setup figure at an input and holds no derate of the tile's own paths behind it. The enable of the tile's root clock gate sits behind the longest of them, which is why those paths read 35 ps apart. ``s_axil_aresetn`` reads better flat (-36.0 ps) than in sign-off (-48.7 ps), again through the mean arrival.
 
-These misses are listed in ``signoff/pending`` under ``flat_timing``. None has had an attempt. The fix to try is a post-route round held to flat timing's margins on paths that cross a tile's edge and on paths from ports.
+The third rebuild, below, moved that offset back on purpose.
+
+The third rebuild: a lead of the top's registers over the tiles
+---------------------------------------------------------------
+
+The ECO's clock round now aims the tiles' trunk at an offset rather than at where the tree left it. The top's registers' mean is to lead the tiles' by ``ECO_TOP_LEAD_PS`` = 10 ps at SS, in the trunk cell's proportion at FF (24b3e99). The lead is for the two kinds of path that the tile's views read optimistically and that a lead helps: the top's paths into the tile's inputs (the root gate's enable, 35 ps apart), and the tile's results into the top at FF (early clock-to-output up to 16.8 ps late). It costs the other two directions, which sign-off times on the views and the post-route round repairs. ``make top-layout THREADS=10`` at 24b3e99 on the second rebuild's folder ran the ECO again (1,456 s, 0 markers) and the stages after it. The round's report (``reports/eco_clock.txt``):
+
+.. code-block:: text
+
+   target offset: -10.0 ps at SS, -5.5 ps at FF
+   trunk: 2 delay cells on the tile trunk, unit skew 77.4 ps at the worse corner (target 80 ps), 14.6 ps from the target offset over both corners
+
+Sign-off, ``signoff run signoff/tmu_top.toml -j 8 --record``: SIGNOFF OPEN, 28 passed, slack open. The record check was not applicable, since that run wrote ``runs/signoff.csv``. The project's checks then ran on the same databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second rebuild (a6d2b57)
+     - Third rebuild (24b3e99)
+   * - Sign-off
+     - OPEN, slack only
+     - OPEN, slack only
+   * - Setup at SS, worst (``s_axil_aresetn``)
+     - -0.0487 ns
+     - -0.0468 ns (hold on that path +0.0229 ns at SS, +0.0174 ns at FF)
+   * - Hold, worst (FF)
+     - +0.0038 ns
+     - +0.0043 ns
+   * - Worst slew
+     - 0.2783 ns at SS
+     - 0.2684 ns at SS
+   * - Unit clock skew, SS / FF
+     - 85.0 / 70.3 ps
+     - 93.3 / 80.2 ps
+   * - Top's registers' mean against the tiles' (``make clock_skew``, SS)
+     - 596.4 against 567.9 to 590.9 ps
+     - 594.2 against 587.5 to 621.4 ps
+   * - Flat timing, setup at SS
+     - -36.0 ps, 4 endpoints
+     - -62.3 ps, 2 endpoints
+   * - Flat timing, hold
+     - -3.6 ps at SS, -0.1 ps at FF, 3 endpoints
+     - met: +15.2 ps at SS, +4.1 ps at FF
+   * - Power, workload / capture / idle
+     - 8.848 / 256.656 / 1.168 mW, 13.20%
+     - 8.855 / 256.659 / 1.174 mW, 13.26%
+   * - Static IR drop
+     - 2.60%
+     - 2.60% (tile 7 VSS)
+
+Chains (72 of 895 to 896 flops, 87 lockup latches), scan shift and its bad-chain counterpart, March C- on the final netlist, the AXI4-Lite capture and the Vt mix (0% SLVT) pass again.
+
+Flat timing's two misses:
+
+.. code-block:: text
+
+   [SS func] setup all    -62.3 ps  u_control.u_clock_div.u_reset_sync.first_stage_reg/D (top) from s_axil_aresetn (top)
+   [SS func] setup all     -6.5 ps  u_steer.u_control_gate.u_icg/ENA (top) from post_valid (top)
+   [SS func] setup all      3.9 ps  g_tile[3].u_tile/u_clock_gate.u_icg/ENA (tile3) from u_steer.g_free[3].lane_reg/QN (top)
+
+Both are inputs budgeted from the mean clock arrival. With the tiles later, the unit's mean moved later and the budgets with it. Sign-off, whose mean comes from the views, gives ``post_valid`` +9.0 ps and ``s_axil_aresetn`` -46.8 ps. The tile 3 enable, the ``s_axil_phase`` output, the port-fed holds and the tile result at FF all pass flat now. The skew is 93.3 ps at SS, within the 100 ps limit but over the 80 ps the round aimed at: routing and the post-route round added 16 ps to its prediction. Three figures moved the wrong way: ``s_axil_aresetn`` reads worse flat, a new port input misses by 6.5 ps, and the skew margin fell to 6.7 ps at SS.
