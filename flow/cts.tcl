@@ -16,9 +16,92 @@ detailed_placement
 
 # Build the tree from the root gate down through the entry gates, with as many levels on every branch
 # Timing repair inside the builder is left out, because port budgets must first follow the tree.
+# CTS_CLUSTERING holds the builder's clustering options of the level, if any.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets {*}[expr {[info exists ::env(CTS_CLUSTERING)] ? $::env(CTS_CLUSTERING) : ""}]
 report_cts -out_file $reports/cts.rpt
+
+# Take out the builder's buffers between the clock port and the root gate
+# The builder gives the root gate, its one sink on the port's net, two buffers of its own, 55 ps at SS
+# ahead of every gated register of the level. The level above drives the port with a buffer of its
+# trunk, so these only add insertion, and the insertion of the whole unit follows the tile's: the
+# AXI4-Lite reset input's window at the top is short by the derate on that insertion (runs, "Top clock
+# balance on routed wires", "Unit clock insertion for the AXI4-Lite reset window"). The delay chain of
+# the ungated registers is then cut back below.
+if {$::env(CTS_DIRECT_ROOT_GATE)} {
+  set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+  set direct {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    while {[string match clkbuf_* [$inst getName]]} {
+      lappend direct [$inst getName]
+      set loads {}
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal] || [$load getIoType] eq "INPUT"} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1} {
+        error "builder buffer [$inst getName] on the port's branch drives [llength $loads] pins, not one"
+      }
+      set inst [[lindex $loads 0] getInst]
+    }
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      error "the port's buffered branch ends at [$inst getName], not at the root gate"
+    }
+    puts "Root gate [$inst getName] fed from the port through [llength $direct] builder buffers: $direct"
+  }
+  if {![llength $direct]} {
+    error "no builder buffer between the clock port and the root gate"
+  }
+  remove_buffers {*}[lmap name $direct {get_cells $name}]
+  puts "Removed [llength $direct] buffers between the clock port and the root gate"
+
+  # Below the root gate, the builder's tree of the gated branch starts with one buffer that drives only
+  # the next level's two buffers; where CTS_BELOW_ROOT_GATE is set, the gate, sized to CTS_ROOT_GATE_CELL,
+  # drives that level itself
+  if {$::env(CTS_BELOW_ROOT_GATE)} {
+    set gate ""
+    foreach iterm [[[$block findBTerm $::env(CLOCK_PORT)] getNet] getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "no root gate on the clock port's net"
+    }
+    set below {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $gate || ![string match clkbuf_0_* [$inst getName]]} {
+        continue
+      }
+      set next [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+        expr {[$iterm getIoType] eq "INPUT" ? [$iterm getInst] : [continue]}
+      }]
+      set buffers [lmap i $next {expr {[string match clkbuf_* [$i getName]] ? $i : [continue]}}]
+      if {[llength $next] <= 2 && [llength $buffers] == [llength $next]} {
+        lappend below [$inst getName]
+      }
+    }
+    if {[llength $below] != 1} {
+      error "expected one builder buffer below the root gate [$gate getName] that drives only buffers, found [llength $below]"
+    }
+    $gate swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_GATE_CELL)]
+    # Name the buffer by its timing object, since a bracketed name matches nothing as a pattern and
+    # remove_buffers with no instance removes every buffer of the design
+    set target [$block findInst [lindex $below 0]]
+    set cell [lmap c [get_cells clkbuf_0_*] {expr {[sta::sta_to_db_inst $c] eq $target ? $c : [continue]}}]
+    if {[llength $cell] != 1} {
+      error "no timing cell named [lindex $below 0]"
+    }
+    remove_buffers $cell
+    puts "Removed $below below the root gate, which is now $::env(CTS_ROOT_GATE_CELL)"
+  }
+}
 
 # Legalize the tree's buffers
 detailed_placement

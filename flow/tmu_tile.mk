@@ -56,7 +56,15 @@ export CLOCK_WIRE_LAYER = M5
 export CLOCK_ROUTING_LAYERS = M4-M6
 export CLOCK_GATE_SIZE = ICGx3_ASAP7_75t_R
 export DELAY_BUFFER_CELL = BUFx2_ASAP7_75t_R
-CTS_LEVEL_SETTINGS = CLOCK_GATE_SIZE DELAY_BUFFER_CELL
+# The root gate driven by the port without the builder's two buffers, and driving the first level of its
+# subtree without the builder's one buffer, as an ICGx5: the tile's insertion at the tree stage came out
+# at 282.2 ps at SS and 149.3 ps at FF, against 349.7 and 184.7 ps with the builder's buffers (runs, "Unit
+# clock insertion for the AXI4-Lite reset window"). Larger clusters and gates driving their subtrees'
+# second level directly were tried there and came out later.
+export CTS_DIRECT_ROOT_GATE = 1
+export CTS_BELOW_ROOT_GATE = 1
+export CTS_ROOT_GATE_CELL = ICGx5_ASAP7_75t_R
+CTS_LEVEL_SETTINGS = CLOCK_GATE_SIZE DELAY_BUFFER_CELL CTS_DIRECT_ROOT_GATE CTS_BELOW_ROOT_GATE CTS_ROOT_GATE_CELL CTS_CLUSTERING
 
 # Edge rate at the clock port for the views, as the top's tile trunk delivers it: the mean over the eight
 # tiles' clock pins in the second one-corner trial on sign-off's parasitics (40.7 to 47.4 ps at SS, 30.4
