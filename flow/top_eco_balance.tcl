@@ -292,6 +292,61 @@ proc balance_clock {max_cells} {
   set trunk [expr {$n > 0 ? "register" : "tile"}]
   puts $report [format "trunk: %d delay cells on the %s trunk, unit skew %.1f ps at the worse corner (target %s ps), %.1f ps from the target offset over both corners" \
     [expr {abs($n)}] $trunk $skew $::env(ECO_SKEW_TARGET_PS) $moved]
+
+  # Take a delay on the tiles' trunk off the registers' chain instead, where the tree builder left one
+  # The offset is the same, and the whole unit's insertion is lower by the cells taken out: a delay added
+  # to the tiles' trunk delays every register of the unit, and the derate on the insertion at both ends
+  # shortens the window of the inputs budgeted from the mean clock arrival (the AXI4-Lite reset input;
+  # runs, "Top clock balance on routed wires"). Two cells stay, because the next round times the cell on them.
+  set ::removed 0
+  if {$n < 0} {
+    set chain {}
+    set inst [$block findInst clkregister_centre]
+    while {1} {
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![string match clkregister_delay* [$inst getName]] || [[$inst getMaster] getName] ne $::env(LEAF_DELAY_BUFFER)} {
+        break
+      }
+      lappend chain [$inst getName]
+    }
+    # The cells at the chain's ends stay. A buffer whose load is a dont_touch cell cannot be removed
+    # (RSZ-0097), since its load's pin is connected anew, so the chain and the centre are freed for the
+    # removal and kept again after it.
+    set take [expr {min(-$n, max([llength $chain] - 2, 0))}]
+    set freed [concat $chain clkregister_centre]
+    foreach name $freed {
+      [$block findInst $name] setDoNotTouch 0
+    }
+    set taken [lrange $chain 1 $take]
+    set refused {}
+    if {[llength $taken]} {
+      remove_buffers {*}[lmap name $taken {get_cells $name}]
+    }
+    foreach name $taken {
+      if {[$block findInst $name] ne "NULL"} {
+        lappend refused $name
+      }
+    }
+    if {[llength $refused]} {
+      error "register chain cells not taken out: $refused"
+    }
+    foreach name $freed {
+      if {[$block findInst $name] ne "NULL"} {
+        [$block findInst $name] setDoNotTouch 1
+      }
+    }
+    if {$take > 0} {
+      set ::removed [llength $taken]
+      incr n $::removed
+      puts $report "register chain: [llength $chain] cells, $take taken out next to the centre's driver ($taken)"
+    } else {
+      puts $report "register chain: [llength $chain] cells, none taken out"
+    }
+  }
   set centre [$block findInst clk${trunk}_centre]
   lassign [$centre getLocation] x y
   $centre setDoNotTouch 0
@@ -304,7 +359,7 @@ proc balance_clock {max_cells} {
       -buffer_name clkeco_${trunk}_$k -net_name clkeco_${trunk}_net_$k
   }
   $centre setDoNotTouch 1
-  puts $report "delay cells inserted: $::inserted"
+  puts $report "delay cells inserted: $::inserted, register chain cells removed: $::removed"
   close $report
 
   # Tie the new cells to the supplies and keep repair off them
@@ -314,5 +369,5 @@ proc balance_clock {max_cells} {
       $inst setDoNotTouch 1
     }
   }
-  return $::inserted
+  return [expr {$::inserted + $::removed}]
 }
