@@ -1,17 +1,17 @@
 name,figure,value
 tmu_tile,bench_header_interval_cycles,11
-tmu_tile,cell_area_um2,5330.68
+tmu_tile,cell_area_um2,5311.07
 tmu_tile,core_area_um2,7934
 tmu_tile,die_area_um2,8521.69
 tmu_tile,excepted_endpoints,0
 tmu_tile,exceptions,5
-tmu_tile,hold_slack_ns,0.004109
+tmu_tile,hold_slack_ns,0.003108
 tmu_tile,period_ns,1.176
-tmu_tile,power_mw,0.963716
-tmu_tile,setup_slack_ns,0.006257
+tmu_tile,power_mw,0.928719
+tmu_tile,setup_slack_ns,0.016683
 tmu_tile,synth_cells,23148
 tmu_tile,timed_endpoints,54956
-tmu_tile,wire_length_um,240829
+tmu_tile,wire_length_um,237035
 tmu_top,bench_header_interval_cycles,11
 tmu_top,cell_area_um2,2881.2
 tmu_top,core_area_um2,93789.9
