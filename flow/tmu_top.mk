@@ -149,7 +149,7 @@ export ECO_SETUP_MODES = func capture mbist
 ECO_LEVEL_SETTINGS = ECO_PASSES ECO_MODES ECO_SETUP_MODES ECO_CLOCK_MAX_CELLS ECO_GATE_DELAY_BUFFER ECO_SKEW_TARGET_PS ECO_TOP_LEAD_PS
 # Post-route round: the routed ECO extracted and timed again, drivers sized, hold and setup repaired, and routed
 POST_ECO_SCRIPT = $(FLOW)/top_eco_post.tcl
-POST_ECO_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/top_post_size.tcl
+POST_ECO_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/top_post_size.tcl $(FLOW)/top_port_clocks.tcl
 # Setup margin of the round, in ps, for the wires that its own routing moves again: with 5 ps, a tree register
 # that met before the round's routing missed by 10.6 ps after it
 export POST_ECO_SETUP_MARGIN_PS = 20
@@ -159,7 +159,16 @@ export POST_SIZE_ROUNDS = 6
 # Stages of one path tried in a round, slowest first, where a size up makes the slowest one slower: a BUFx6f
 # on tile 3's path into u_min_tree.column_seq[232] got slower as BUFx8 and left that path at -7.8 ps
 export POST_SIZE_STAGES = 3
-POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS POST_SIZE_STAGES
+# Clocks of the registers at port paths that miss setup at SS (top_port_clocks.tcl): an output's register
+# loses delay cells of its own to cover the miss and PORT_MARGIN_PS, leading the mean by at most
+# PORT_LEAD_LIMIT_PS (sign-off's port skew limit is 58.8 ps). An input's register takes its LVT twin where
+# that widens the window, its path's hold buffers the cells of PORT_DATA_CELLS, and then the one of
+# PORT_DELAY_CELLS ahead of its clock pin, each where it makes the lesser of its setup and hold larger
+export PORT_MARGIN_PS = 10
+export PORT_LEAD_LIMIT_PS = 40
+export PORT_DELAY_CELLS = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export PORT_DATA_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS POST_SIZE_STAGES PORT_MARGIN_PS PORT_LEAD_LIMIT_PS PORT_DELAY_CELLS PORT_DATA_CELLS
 
 # Views of the tile and SRAMs for the stream; the kit ships the SRAM without a layout
 LEVEL_LEFS = $(TILE_LEF) $(SRAM_LEF)

@@ -1,0 +1,289 @@
+# Top level post-route round: the clocks of the registers at port paths, at SS
+
+# Time the routed round as a report of top_repair_corner.tcl, then move the clocks in the same session
+set ::env(REPAIR_STEP) report
+source $::env(FLOW)/top_repair_corner.tcl
+
+# Move the clocks of the registers at port paths that miss setup at SS, within the port skew limit
+# A port's budget counts from the unit's mean clock arrival, and the ECO's clock round brings every leaf
+# group of the top up to its latest one. A register that launches an output then arrives after the mean,
+# behind delay cells that serve it alone, and a register that captures an input can sit where its setup
+# and hold at SS are unequal. The first loses delay cells of its own, nearest it first, until the miss
+# and PORT_MARGIN_PS are covered or it would lead the mean by more than PORT_LEAD_LIMIT_PS. The second
+# gets a delay cell of its own ahead of its clock pin where one of PORT_DELAY_CELLS makes the lesser of its
+# setup and hold larger; the hold repairs that follow keep hold at both corners.
+proc port_register_clocks {} {
+  global block
+  set corner $::env(REPAIR_CORNER)
+  lassign [::clock_arrival::measure $::env(CLOCK_PORT)] name pins means
+  set mean [expr {1e12 * [dict get $means $corner]}]
+  puts [format "Port registers: mean arrival %.1f ps at %s" $mean $corner]
+  set arrival_of {pin {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict size $found]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    expr {1e12 * [lindex [dict values [lindex [dict values $found] 0]] 0]}
+  }}
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    set end [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
+    if {$end eq "" || [get_property $end slack] >= 0} {
+      continue
+    }
+    set data_pin [get_property $end endpoint]
+    if {[$data_pin is_top_level_port]} {
+      continue
+    }
+    set register [get_cells -of_objects $data_pin]
+    set clock_pin [lmap pin [get_pins -of_objects $register] {
+      expr {[get_property $pin lib_pin_name] eq "CLK" ? $pin : [continue]}
+    }]
+    if {[llength $clock_pin] != 1} {
+      puts "Port registers: [get_full_name $register] has no single clock pin, left"
+      continue
+    }
+    set measure {{port data_pin} {
+      set setup [get_property [lindex [find_timing_paths -from $port -to $data_pin -path_delay max] 0] slack]
+      set hold [get_property [lindex [find_timing_paths -from $port -to $data_pin -path_delay min] 0] slack]
+      list $setup $hold
+    }}
+    lassign [apply $measure $port $data_pin] setup hold
+    set best_min [expr {min($setup, $hold)}]
+    # The register's other Vt where it widens the window: the synchronizer's first flop as LVT takes 5.3 ps
+    # off its setup and hold together
+    set master [get_name [get_lib_cells -of_objects $register]]
+    set other [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]
+    if {$other ne $master && [get_lib_cells -quiet */$other] ne ""} {
+      replace_cell $register $other
+      lassign [apply $measure $port $data_pin] s h
+      if {$s + $h > $setup + $hold + 0.5} {
+        puts [format "Port registers: %s as %s: setup %.1f ps, hold %.1f ps" [get_full_name $register] $other $s $h]
+        set setup $s
+        set hold $h
+      } else {
+        replace_cell $register $master
+      }
+    }
+    # Then the hold buffers on the input's path, each sized or swapped to the cell of PORT_DATA_CELLS that
+    # makes the lesser of setup and hold largest, one at a time, until none gains
+    set buffers {}
+    foreach point [get_property [lindex [find_timing_paths -from $port -to $data_pin -path_delay max] 0] points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+        set cell [get_cells -of_objects $pin]
+        if {[string match hold* [get_full_name $cell]]} {
+          lappend buffers $cell
+        }
+      }
+    }
+    # A buffer may also be bypassed, in the database, so that the trial can be undone
+    set bypass {inst {
+      upvar block block
+      set in [[$inst findITerm A] getNet]
+      set out [[$inst findITerm Y] getNet]
+      set loads [lmap i [$out getITerms] {expr {[$i getInst] ne $inst ? $i : [continue]}}]
+      foreach load $loads {
+        $load disconnect
+        $load connect $in
+      }
+      [$inst findITerm A] disconnect
+      [$inst findITerm Y] disconnect
+      $inst setPlacementStatus NONE
+      return [list $inst $in $out $loads]
+    }}
+    set restore {state {
+      lassign $state inst in out loads
+      foreach load $loads {
+        $load disconnect
+        $load connect $out
+      }
+      [$inst findITerm A] connect $in
+      [$inst findITerm Y] connect $out
+      $inst setPlacementStatus PLACED
+    }}
+    set bypassed {}
+    for {set round 1} {$round <= 12} {incr round} {
+      set current [expr {min($setup, $hold)}]
+      set choice {}
+      foreach cell $buffers {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst in $bypassed} {
+          continue
+        }
+        set master [get_name [get_lib_cells -of_objects $cell]]
+        foreach candidate [concat $::env(PORT_DATA_CELLS) bypass] {
+          if {$candidate eq $master} {
+            continue
+          }
+          if {$candidate eq "bypass"} {
+            set state [apply $bypass $inst]
+          } else {
+            replace_cell $cell $candidate
+          }
+          lassign [apply $measure $port $data_pin] s h
+          if {min($s, $h) > $current + 0.3} {
+            set current [expr {min($s, $h)}]
+            set choice [list $cell $candidate $s $h]
+          }
+          if {$candidate eq "bypass"} {
+            apply $restore $state
+          } else {
+            replace_cell $cell $master
+          }
+        }
+      }
+      if {![llength $choice]} {
+        break
+      }
+      lassign $choice cell candidate setup hold
+      if {$candidate eq "bypass"} {
+        lappend bypassed [sta::sta_to_db_inst $cell]
+        apply $bypass [sta::sta_to_db_inst $cell]
+      } else {
+        replace_cell $cell $candidate
+      }
+      puts [format "Port registers: %s as %s: setup %.1f ps, hold %.1f ps" [get_full_name $cell] $candidate $setup $hold]
+    }
+    # A bypassed buffer leaves the design
+    foreach inst $bypassed {
+      puts "Port registers: [$inst getName] taken out"
+      odb::dbInst_destroy $inst
+    }
+    if {$hold <= $setup} {
+      continue
+    }
+    # The delay cell is made and joined in the database, and the inputs come before the outputs: after a
+    # buffer removal in the same session, making a cell stopped OpenROAD (signal 11 in dbInst::create)
+    set clock_iterm [sta::sta_to_db_pin $clock_pin]
+    set clock_net [$clock_iterm getNet]
+    lassign [[$clock_iterm getInst] getLocation] x y
+    set try_cell {master {
+      upvar block block clock_iterm clock_iterm clock_net clock_net x x y y
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkport_capture]
+      set net [odb::dbNet_create $block clkport_capture_net]
+      $net setSigType CLOCK
+      [$inst findITerm A] connect $clock_net
+      [$inst findITerm Y] connect $net
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      return $inst
+    }}
+    set undo_cell {inst {
+      upvar block block clock_iterm clock_iterm clock_net clock_net
+      set net [[$inst findITerm Y] getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $clock_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }}
+    set best ""
+    set best_min [expr {min($setup, $hold)}]
+    foreach master $::env(PORT_DELAY_CELLS) {
+      set inst [apply $try_cell $master]
+      lassign [apply $measure $port $data_pin] s h
+      puts [format "Port registers: %s with %s ahead of its clock: setup %.1f ps, hold %.1f ps at %s" \
+        [get_full_name $register] $master $s $h $corner]
+      if {min($s, $h) > $best_min + 0.5} {
+        set best $master
+        set best_min [expr {min($s, $h)}]
+      }
+      apply $undo_cell $inst
+    }
+    if {$best eq ""} {
+      puts [format "Port registers: %s captures %s with setup %.1f ps and hold %.1f ps; no delay cell helps" \
+        [get_full_name $register] [get_full_name $port] $setup $hold]
+      continue
+    }
+    set inst [apply $try_cell $best]
+    $inst setDoNotTouch 1
+    lassign [apply $measure $port $data_pin] s h
+    puts [format "Port registers: %s captures %s with setup %.1f ps and hold %.1f ps; %s ahead of its clock: setup %.1f ps, hold %.1f ps" \
+      [get_full_name $register] [get_full_name $port] $setup $hold $best $s $h]
+  }
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set end [lindex [find_timing_paths -to $port -path_delay max -group_path_count 1] 0]
+    if {$end eq "" || [get_property $end slack] >= 0} {
+      continue
+    }
+    set slack [get_property $end slack]
+    set start [get_property $end startpoint]
+    if {[$start is_top_level_port]} {
+      continue
+    }
+    set clock_pin [lmap pin [get_pins -of_objects [get_cells -of_objects $start]] {
+      expr {[get_property $pin lib_pin_name] eq "CLK" ? $pin : [continue]}
+    }]
+    if {[llength $clock_pin] != 1} {
+      puts "Port registers: [get_full_name $start] starts at no single clock pin, left"
+      continue
+    }
+    set register [get_full_name [get_cells -of_objects $clock_pin]]
+    set arrival [apply $arrival_of $clock_pin]
+    # The delay cells that serve this register alone, nearest it first
+    set chain {}
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    while {1} {
+      set net [$iterm getNet]
+      set loads [lmap i [$net getITerms] {expr {[$i getIoType] eq "INPUT" ? $i : [continue]}}]
+      set driver [$net getFirstOutput]
+      if {[llength $loads] != 1 || $driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![regexp {^clk(eco_leaf|delay|gate_delay)_} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      lappend chain $inst
+      set iterm [$inst findITerm A]
+    }
+    set need [expr {-$slack + $::env(PORT_MARGIN_PS)}]
+    set freed {}
+    set taken {}
+    set gained 0.0
+    foreach inst $chain {
+      set cell [get_cells [$inst getName]]
+      set delay [expr {[apply $arrival_of [get_pins [get_full_name $cell]/Y]] - [apply $arrival_of [get_pins [get_full_name $cell]/A]]}]
+      if {$gained >= $need || $arrival - $gained - $delay < $mean - $::env(PORT_LEAD_LIMIT_PS)} {
+        break
+      }
+      lappend taken $inst
+      set gained [expr {$gained + $delay}]
+    }
+    if {![llength $taken]} {
+      puts [format "Port registers: %s launches %s at %+.1f ps from the mean, %.1f ps short, no delay cell to take out" \
+        $register [get_full_name $port] [expr {$arrival - $mean}] [expr {-$slack}]]
+      continue
+    }
+    foreach inst $chain {
+      $inst setDoNotTouch 0
+    }
+    set names [lmap inst $taken {$inst getName}]
+    foreach name $names {
+      remove_buffers [get_cells $name]
+    }
+    foreach name $names {
+      if {[$block findInst $name] ne "NULL"} {
+        error "port register clock: $name was not taken out"
+      }
+    }
+    foreach inst $chain {
+      if {[lsearch -exact $names [$inst getName]] < 0} {
+        $inst setDoNotTouch 1
+      }
+    }
+    set after [get_property [lindex [find_timing_paths -to $port -path_delay max -group_path_count 1] 0] slack]
+    puts [format "Port registers: %s launches %s at %+.1f ps from the mean, %.1f ps short: %d delay cells out (%s), %.1f ps earlier, slack %.1f ps" \
+      $register [get_full_name $port] [expr {$arrival - $mean}] [expr {-$slack}] [llength $names] [join $names { }] $gained $after]
+  }
+
+  global_connect
+}
+
+port_register_clocks
+puts [format "REPAIR ports SS func: setup WNS %.1f ps, TNS %.1f ps, %d failing; hold WNS %.1f ps, TNS %.1f ps, %d failing" \
+  [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd SS max]}] \
+  [sta::endpoint_violation_count max] [expr {1e12 * [sta::worst_slack_scene SS min]}] \
+  [expr {1e12 * [sta::total_negative_slack_scene_cmd SS min]}] [sta::endpoint_violation_count min]]
+write_db $build/$::env(REPAIR_OUTPUT).odb
