@@ -36,7 +36,18 @@ report_modes 6_6_post_repair post_routed
 # (signal 11 in the global router, at its first resize or buffer removal). Capture and mbist time as func
 # here. Hold comes last, because the ECO's two passes moved the miss on s_axil_aresetn between setup and hold.
 set ::env(REPAIR_SETUP_MARGIN_PS) $::env(POST_ECO_SETUP_MARGIN_PS)
-# First move the clocks of the registers at port paths that miss setup, within the port skew limit
+repair_session slew SS $constraints/func.sdc 6_6_post_repair 6_6_post_repair $parasitics
+set settings [list REPAIR_CORNER=SS REPAIR_SDC=$constraints/func.sdc REPAIR_INPUT=6_6_post_repair \
+  REPAIR_OUTPUT=6_6_post_repair REPAIR_PARASITICS=$parasitics REPAIR_REPORT=$reports/post_size_before.rpt]
+if {[catch {exec env {*}$settings openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    $::env(FLOW)/top_post_size.tcl >& $build/logs/post_size.log} message]} {
+  error "the sizing session failed: $message, see $build/logs/post_size.log"
+}
+set file [open $build/logs/post_size.log]
+puts [lindex [regexp -all -inline -line {^REPAIR size.*$} [read $file]] end]
+close $file
+
+# Then move the clocks of the registers at port paths that still miss setup, within the port skew limit
 set settings [list REPAIR_CORNER=SS REPAIR_SDC=$constraints/func.sdc REPAIR_INPUT=6_6_post_repair \
   REPAIR_OUTPUT=6_6_post_repair REPAIR_PARASITICS=$parasitics REPAIR_REPORT=$reports/post_ports_before.rpt]
 if {[catch {exec env {*}$settings openroad -no_init -no_splash -exit -threads $::env(THREADS) \
@@ -50,16 +61,6 @@ foreach line [regexp -all -inline -line {^Port registers: .*$} $text] {
   puts $line
 }
 puts [lindex [regexp -all -inline -line {^REPAIR ports.*$} $text] end]
-repair_session slew SS $constraints/func.sdc 6_6_post_repair 6_6_post_repair $parasitics
-set settings [list REPAIR_CORNER=SS REPAIR_SDC=$constraints/func.sdc REPAIR_INPUT=6_6_post_repair \
-  REPAIR_OUTPUT=6_6_post_repair REPAIR_PARASITICS=$parasitics REPAIR_REPORT=$reports/post_size_before.rpt]
-if {[catch {exec env {*}$settings openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-    $::env(FLOW)/top_post_size.tcl >& $build/logs/post_size.log} message]} {
-  error "the sizing session failed: $message, see $build/logs/post_size.log"
-}
-set file [open $build/logs/post_size.log]
-puts [lindex [regexp -all -inline -line {^REPAIR size.*$} [read $file]] end]
-close $file
 
 # Repair hold mode by mode at FF and at SS
 foreach corner {FF SS} {

@@ -31,7 +31,10 @@ proc port_register_clocks {} {
       continue
     }
     set data_pin [get_property $end endpoint]
-    if {[$data_pin is_top_level_port]} {
+    # Only a flop's data input: a clock gate's enable is left to the sizing, since a delay ahead of its clock
+    # pin would delay every register behind it
+    if {[$data_pin is_top_level_port] || [get_property $data_pin lib_pin_name] ne "D"
+        || [string match ICG* [get_name [get_lib_cells -of_objects [get_cells -of_objects $data_pin]]]]} {
       continue
     }
     set register [get_cells -of_objects $data_pin]
