@@ -162,13 +162,12 @@ export POST_SIZE_STAGES = 3
 # Clocks of the registers at port paths that miss setup at SS (top_port_clocks.tcl): an output's register
 # loses delay cells of its own to cover the miss and PORT_MARGIN_PS, leading the mean by at most
 # PORT_LEAD_LIMIT_PS (sign-off's port skew limit is 58.8 ps). An input's register takes its LVT twin where
-# that widens the window, its path's hold buffers the cells of PORT_DATA_CELLS, and then the one of
-# PORT_DELAY_CELLS ahead of its clock pin, each where it makes the lesser of its setup and hold larger
+# that widens the window, and its path's hold buffers the cells of PORT_DATA_CELLS that make the lesser of
+# its setup and hold largest
 export PORT_MARGIN_PS = 10
 export PORT_LEAD_LIMIT_PS = 40
-export PORT_DELAY_CELLS = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export PORT_DATA_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS POST_SIZE_STAGES PORT_MARGIN_PS PORT_LEAD_LIMIT_PS PORT_DELAY_CELLS PORT_DATA_CELLS
+POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS POST_SIZE_STAGES PORT_MARGIN_PS PORT_LEAD_LIMIT_PS PORT_DATA_CELLS
 
 # Views of the tile and SRAMs for the stream; the kit ships the SRAM without a layout
 LEVEL_LEFS = $(TILE_LEF) $(SRAM_LEF)

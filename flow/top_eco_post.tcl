@@ -47,7 +47,15 @@ set file [open $build/logs/post_size.log]
 puts [lindex [regexp -all -inline -line {^REPAIR size.*$} [read $file]] end]
 close $file
 
-# Then move the clocks of the registers at port paths that still miss setup, within the port skew limit
+# Repair hold mode by mode at FF and at SS
+foreach corner {FF SS} {
+  foreach mode $::env(ECO_MODES) {
+    repair_session hold $corner $constraints/$mode.sdc 6_6_post_repair 6_6_post_repair $parasitics
+  }
+}
+
+# Then move the clocks of the registers at port paths that still miss setup, within the port skew limit, and
+# repair hold again
 set settings [list REPAIR_CORNER=SS REPAIR_SDC=$constraints/func.sdc REPAIR_INPUT=6_6_post_repair \
   REPAIR_OUTPUT=6_6_post_repair REPAIR_PARASITICS=$parasitics REPAIR_REPORT=$reports/post_ports_before.rpt]
 if {[catch {exec env {*}$settings openroad -no_init -no_splash -exit -threads $::env(THREADS) \
@@ -62,7 +70,6 @@ foreach line [regexp -all -inline -line {^Port registers: .*$} $text] {
 }
 puts [lindex [regexp -all -inline -line {^REPAIR ports.*$} $text] end]
 
-# Repair hold mode by mode at FF and at SS
 foreach corner {FF SS} {
   foreach mode $::env(ECO_MODES) {
     repair_session hold $corner $constraints/$mode.sdc 6_6_post_repair 6_6_post_repair $parasitics

@@ -10,8 +10,11 @@ source $::env(FLOW)/top_repair_corner.tcl
 # behind delay cells that serve it alone, and a register that captures an input can sit where its setup
 # and hold at SS are unequal. The first loses delay cells of its own, nearest it first, until the miss
 # and PORT_MARGIN_PS are covered or it would lead the mean by more than PORT_LEAD_LIMIT_PS. The second
-# gets a delay cell of its own ahead of its clock pin where one of PORT_DELAY_CELLS makes the lesser of its
-# setup and hold larger; the hold repairs that follow keep hold at both corners.
+# takes its LVT twin where that widens its window, and its path's hold buffers the sizes that make the
+# lesser of its setup and hold largest; the hold repairs that follow keep hold at both corners. A delay cell
+# ahead of the capture clock was tried and costs window, since its own delay is derated too. Cells are only
+# resized or removed here: a database written after cells were made, bypassed or destroyed in the same
+# session stopped the next session's hold repair (signal 11 in dbInst::create).
 proc port_register_clocks {} {
   global block
   set corner $::env(REPAIR_CORNER)
@@ -79,132 +82,35 @@ proc port_register_clocks {} {
         }
       }
     }
-    # A buffer may also be bypassed, in the database, so that the trial can be undone
-    set bypass {inst {
-      upvar block block
-      set in [[$inst findITerm A] getNet]
-      set out [[$inst findITerm Y] getNet]
-      set loads [lmap i [$out getITerms] {expr {[$i getInst] ne $inst ? $i : [continue]}}]
-      foreach load $loads {
-        $load disconnect
-        $load connect $in
-      }
-      [$inst findITerm A] disconnect
-      [$inst findITerm Y] disconnect
-      $inst setPlacementStatus NONE
-      return [list $inst $in $out $loads]
-    }}
-    set restore {state {
-      lassign $state inst in out loads
-      foreach load $loads {
-        $load disconnect
-        $load connect $out
-      }
-      [$inst findITerm A] connect $in
-      [$inst findITerm Y] connect $out
-      $inst setPlacementStatus PLACED
-    }}
-    set bypassed {}
     for {set round 1} {$round <= 12} {incr round} {
       set current [expr {min($setup, $hold)}]
       set choice {}
       foreach cell $buffers {
-        set inst [sta::sta_to_db_inst $cell]
-        if {$inst in $bypassed} {
-          continue
-        }
         set master [get_name [get_lib_cells -of_objects $cell]]
-        foreach candidate [concat $::env(PORT_DATA_CELLS) bypass] {
+        foreach candidate $::env(PORT_DATA_CELLS) {
           if {$candidate eq $master} {
             continue
           }
-          if {$candidate eq "bypass"} {
-            set state [apply $bypass $inst]
-          } else {
-            replace_cell $cell $candidate
-          }
+          replace_cell $cell $candidate
           lassign [apply $measure $port $data_pin] s h
           if {min($s, $h) > $current + 0.3} {
             set current [expr {min($s, $h)}]
             set choice [list $cell $candidate $s $h]
           }
-          if {$candidate eq "bypass"} {
-            apply $restore $state
-          } else {
-            replace_cell $cell $master
-          }
+          replace_cell $cell $master
         }
       }
       if {![llength $choice]} {
         break
       }
       lassign $choice cell candidate setup hold
-      if {$candidate eq "bypass"} {
-        lappend bypassed [sta::sta_to_db_inst $cell]
-        apply $bypass [sta::sta_to_db_inst $cell]
-      } else {
-        replace_cell $cell $candidate
-      }
+      replace_cell $cell $candidate
       puts [format "Port registers: %s as %s: setup %.1f ps, hold %.1f ps" [get_full_name $cell] $candidate $setup $hold]
     }
-    # A bypassed buffer leaves the design
-    foreach inst $bypassed {
-      puts "Port registers: [$inst getName] taken out"
-      odb::dbInst_destroy $inst
-    }
-    if {$hold <= $setup} {
-      continue
-    }
-    # The delay cell is made and joined in the database, and the inputs come before the outputs: after a
-    # buffer removal in the same session, making a cell stopped OpenROAD (signal 11 in dbInst::create)
-    set clock_iterm [sta::sta_to_db_pin $clock_pin]
-    set clock_net [$clock_iterm getNet]
-    lassign [[$clock_iterm getInst] getLocation] x y
-    set try_cell {master {
-      upvar block block clock_iterm clock_iterm clock_net clock_net x x y y
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkport_capture]
-      set net [odb::dbNet_create $block clkport_capture_net]
-      $net setSigType CLOCK
-      [$inst findITerm A] connect $clock_net
-      [$inst findITerm Y] connect $net
-      $clock_iterm disconnect
-      $clock_iterm connect $net
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      return $inst
-    }}
-    set undo_cell {inst {
-      upvar block block clock_iterm clock_iterm clock_net clock_net
-      set net [[$inst findITerm Y] getNet]
-      $clock_iterm disconnect
-      $clock_iterm connect $clock_net
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-    }}
-    set best ""
-    set best_min [expr {min($setup, $hold)}]
-    foreach master $::env(PORT_DELAY_CELLS) {
-      set inst [apply $try_cell $master]
-      lassign [apply $measure $port $data_pin] s h
-      puts [format "Port registers: %s with %s ahead of its clock: setup %.1f ps, hold %.1f ps at %s" \
-        [get_full_name $register] $master $s $h $corner]
-      if {min($s, $h) > $best_min + 0.5} {
-        set best $master
-        set best_min [expr {min($s, $h)}]
-      }
-      apply $undo_cell $inst
-    }
-    if {$best eq ""} {
-      puts [format "Port registers: %s captures %s with setup %.1f ps and hold %.1f ps; no delay cell helps" \
-        [get_full_name $register] [get_full_name $port] $setup $hold]
-      continue
-    }
-    set inst [apply $try_cell $best]
-    $inst setDoNotTouch 1
-    lassign [apply $measure $port $data_pin] s h
-    puts [format "Port registers: %s captures %s with setup %.1f ps and hold %.1f ps; %s ahead of its clock: setup %.1f ps, hold %.1f ps" \
-      [get_full_name $register] [get_full_name $port] $setup $hold $best $s $h]
+    puts [format "Port registers: %s captures %s: setup %.1f ps, hold %.1f ps" \
+      [get_full_name $register] [get_full_name $port] $setup $hold]
   }
+
   foreach port [get_ports -quiet * -filter "direction == output"] {
     set end [lindex [find_timing_paths -to $port -path_delay max -group_path_count 1] 0]
     if {$end eq "" || [get_property $end slack] >= 0} {
