@@ -82,9 +82,34 @@ proc port_register_clocks {} {
         }
       }
     }
+    # A buffer may also go, where its delay on the two paths says that the lesser of setup and hold grows;
+    # a removal cannot be tried and undone, so it is judged by those delays and then timed
+    set delay_on {{cell kind} {
+      upvar port port data_pin data_pin
+      set points [get_property [lindex [find_timing_paths -from $port -to $data_pin -path_delay $kind] 0] points]
+      set times {}
+      foreach point $points {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        if {[get_full_name [get_cells -of_objects $pin]] eq [get_full_name $cell]} {
+          lappend times [get_property $point arrival]
+        }
+      }
+      expr {[llength $times] == 2 ? [lindex $times 1] - [lindex $times 0] : 0.0}
+    }}
     for {set round 1} {$round <= 12} {incr round} {
       set current [expr {min($setup, $hold)}]
       set choice {}
+      foreach cell $buffers {
+        set s [expr {$setup + [apply $delay_on $cell max]}]
+        set h [expr {$hold - [apply $delay_on $cell min]}]
+        if {min($s, $h) > $current + 0.3} {
+          set current [expr {min($s, $h)}]
+          set choice [list $cell remove $s $h]
+        }
+      }
       foreach cell $buffers {
         set master [get_name [get_lib_cells -of_objects $cell]]
         foreach candidate $::env(PORT_DATA_CELLS) {
@@ -104,8 +129,21 @@ proc port_register_clocks {} {
         break
       }
       lassign $choice cell candidate setup hold
-      replace_cell $cell $candidate
-      puts [format "Port registers: %s as %s: setup %.1f ps, hold %.1f ps" [get_full_name $cell] $candidate $setup $hold]
+      set name [get_full_name $cell]
+      if {$candidate eq "remove"} {
+        # The cell's timing object goes with it, so the list drops it before the removal
+        set buffers [lmap other $buffers {expr {$other eq $cell ? [continue] : $other}}]
+        [sta::sta_to_db_inst $cell] setDoNotTouch 0
+        remove_buffers $cell
+        if {[$block findInst $name] ne "NULL"} {
+          error "port registers: $name was not taken out"
+        }
+        lassign [apply $measure $port $data_pin] setup hold
+        puts [format "Port registers: %s taken out: setup %.1f ps, hold %.1f ps" $name $setup $hold]
+      } else {
+        replace_cell $cell $candidate
+        puts [format "Port registers: %s as %s: setup %.1f ps, hold %.1f ps" $name $candidate $setup $hold]
+      }
     }
     puts [format "Port registers: %s captures %s: setup %.1f ps, hold %.1f ps" \
       [get_full_name $register] [get_full_name $port] $setup $hold]
