@@ -160,14 +160,15 @@ export POST_SIZE_ROUNDS = 6
 # on tile 3's path into u_min_tree.column_seq[232] got slower as BUFx8 and left that path at -7.8 ps
 export POST_SIZE_STAGES = 3
 # Clocks of the registers at port paths that miss setup at SS (top_port_clocks.tcl): an output's register
-# loses delay cells of its own to cover the miss and PORT_MARGIN_PS, leading the mean by at most
+# has delay cells of its own sized to PORT_FAST_CELL to cover the miss and PORT_MARGIN_PS, leading the mean by at most
 # PORT_LEAD_LIMIT_PS (sign-off's port skew limit is 58.8 ps). An input's register takes its LVT twin where
 # that widens the window, and its path's hold buffers the cells of PORT_DATA_CELLS that make the lesser of
 # its setup and hold largest
 export PORT_MARGIN_PS = 10
 export PORT_LEAD_LIMIT_PS = 40
+export PORT_FAST_CELL = BUFx12f_ASAP7_75t_L
 export PORT_DATA_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS POST_SIZE_STAGES PORT_MARGIN_PS PORT_LEAD_LIMIT_PS PORT_DATA_CELLS
+POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS POST_SIZE_STAGES PORT_MARGIN_PS PORT_LEAD_LIMIT_PS PORT_FAST_CELL PORT_DATA_CELLS
 
 # Views of the tile and SRAMs for the stream; the kit ships the SRAM without a layout
 LEVEL_LEFS = $(TILE_LEF) $(SRAM_LEF)

@@ -58,13 +58,30 @@ foreach corner {FF SS} {
 # repair hold again
 set settings [list REPAIR_CORNER=SS REPAIR_SDC=$constraints/func.sdc REPAIR_INPUT=6_6_post_repair \
   REPAIR_OUTPUT=6_6_post_repair REPAIR_PARASITICS=$parasitics REPAIR_REPORT=$reports/post_ports_before.rpt]
-if {[catch {exec env {*}$settings openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-    $::env(FLOW)/top_port_clocks.tcl >& $build/logs/post_ports.log} message]} {
-  error "the port registers' session failed: $message, see $build/logs/post_ports.log"
+set text ""
+set session 0
+while {1} {
+  set kind [expr {$session ? "apply" : "plan"}]
+  set log $build/logs/post_ports_$session.log
+  if {[catch {exec env {*}$settings PORT_SESSION=$kind openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+      $::env(FLOW)/top_port_clocks.tcl >& $log} message]} {
+    error "the port registers' $kind session failed: $message, see $log"
+  }
+  set file [open $log]
+  set found [read $file]
+  close $file
+  append text $found
+  incr session
+  if {$kind eq "plan" && [regexp {Port registers: 0 changes planned} $found]} {
+    break
+  }
+  if {[regexp {Port registers: (\d+) of (\d+) changes made} $found -> made all] && $made == $all} {
+    break
+  }
+  if {$session > 20} {
+    error "the port registers' changes were not all made in 20 sessions, see $log"
+  }
 }
-set file [open $build/logs/post_ports.log]
-set text [read $file]
-close $file
 foreach line [regexp -all -inline -line {^Port registers: .*$} $text] {
   puts $line
 }

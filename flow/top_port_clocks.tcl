@@ -63,6 +63,7 @@ proc port_register_clocks {} {
       replace_cell $register $other
       lassign [apply $measure $port $data_pin] s h
       if {$s + $h > $setup + $hold + 0.5} {
+        lappend ::port_plan [list size [get_full_name $register] $other]
         puts [format "Port registers: %s as %s: setup %.1f ps, hold %.1f ps" [get_full_name $register] $other $s $h]
         set setup $s
         set hold $h
@@ -102,7 +103,7 @@ proc port_register_clocks {} {
     for {set round 1} {$round <= 12} {incr round} {
       set current [expr {min($setup, $hold)}]
       set choice {}
-      foreach cell $buffers {
+      foreach cell [expr {$::removals ? {} : $buffers}] {
         set s [expr {$setup + [apply $delay_on $cell max]}]
         set h [expr {$hold - [apply $delay_on $cell min]}]
         if {min($s, $h) > $current + 0.3} {
@@ -135,13 +136,16 @@ proc port_register_clocks {} {
         set buffers [lmap other $buffers {expr {$other eq $cell ? [continue] : $other}}]
         [sta::sta_to_db_inst $cell] setDoNotTouch 0
         remove_buffers $cell
+        incr ::removals
         if {[$block findInst $name] ne "NULL"} {
           error "port registers: $name was not taken out"
         }
         lassign [apply $measure $port $data_pin] setup hold
+        lappend ::port_plan [list remove $name]
         puts [format "Port registers: %s taken out: setup %.1f ps, hold %.1f ps" $name $setup $hold]
       } else {
         replace_cell $cell $candidate
+        lappend ::port_plan [list size $name $candidate]
         puts [format "Port registers: %s as %s: setup %.1f ps, hold %.1f ps" $name $candidate $setup $hold]
       }
     }
@@ -185,50 +189,124 @@ proc port_register_clocks {} {
       lappend chain $inst
       set iterm [$inst findITerm A]
     }
+    # The delay cells are sized to PORT_FAST_CELL rather than removed, nearest the register first: a database
+    # with two cells removed stopped the next session's first new cell (signal 11 in dbInst::create)
     set need [expr {-$slack + $::env(PORT_MARGIN_PS)}]
-    set freed {}
-    set taken {}
-    set gained 0.0
+    set sized {}
+    set fast $::env(PORT_FAST_CELL)
     foreach inst $chain {
-      set cell [get_cells [$inst getName]]
-      set delay [expr {[apply $arrival_of [get_pins [get_full_name $cell]/Y]] - [apply $arrival_of [get_pins [get_full_name $cell]/A]]}]
-      if {$gained >= $need || $arrival - $gained - $delay < $mean - $::env(PORT_LEAD_LIMIT_PS)} {
+      set after [get_property [lindex [find_timing_paths -to $port -path_delay max -group_path_count 1] 0] slack]
+      if {$after - $slack >= $need} {
         break
       }
-      lappend taken $inst
-      set gained [expr {$gained + $delay}]
-    }
-    if {![llength $taken]} {
-      puts [format "Port registers: %s launches %s at %+.1f ps from the mean, %.1f ps short, no delay cell to take out" \
-        $register [get_full_name $port] [expr {$arrival - $mean}] [expr {-$slack}]]
-      continue
-    }
-    foreach inst $chain {
+      set cell [get_cells [$inst getName]]
+      set master [[$inst getMaster] getName]
+      if {$master eq $fast} {
+        continue
+      }
       $inst setDoNotTouch 0
-    }
-    set names [lmap inst $taken {$inst getName}]
-    foreach name $names {
-      remove_buffers [get_cells $name]
-    }
-    foreach name $names {
-      if {[$block findInst $name] ne "NULL"} {
-        error "port register clock: $name was not taken out"
-      }
-    }
-    foreach inst $chain {
-      if {[lsearch -exact $names [$inst getName]] < 0} {
+      replace_cell $cell $fast
+      set moved [expr {$arrival - [apply $arrival_of $clock_pin]}]
+      if {$arrival - $moved < $mean - $::env(PORT_LEAD_LIMIT_PS)} {
+        replace_cell $cell $master
         $inst setDoNotTouch 1
+        break
       }
+      $inst setDoNotTouch 1
+      lappend sized [$inst getName]
+      lappend ::port_plan [list size [$inst getName] $fast]
     }
     set after [get_property [lindex [find_timing_paths -to $port -path_delay max -group_path_count 1] 0] slack]
-    puts [format "Port registers: %s launches %s at %+.1f ps from the mean, %.1f ps short: %d delay cells out (%s), %.1f ps earlier, slack %.1f ps" \
-      $register [get_full_name $port] [expr {$arrival - $mean}] [expr {-$slack}] [llength $names] [join $names { }] $gained $after]
+    puts [format "Port registers: %s launches %s at %+.1f ps from the mean, %.1f ps short: %d delay cells as %s (%s), %.1f ps earlier, slack %.1f ps" \
+      $register [get_full_name $port] [expr {$arrival - $mean}] [expr {-$slack}] [llength $sized] $fast [join $sized { }] \
+      [expr {$arrival - [apply $arrival_of $clock_pin]}] $after]
   }
 
   global_connect
 }
 
-port_register_clocks
+# The trials run in one session and write only the list of their changes; a second session makes those
+# changes and writes the database. A database written by the session of the trials, whose cells had been
+# resized back and forth and some removed, stopped the next session's hold repair at its first new cell
+# (signal 11 in dbInst::create), where each of its changes alone did not.
+set plan_file $build/$::env(REPAIR_OUTPUT)_ports.txt
+if {$::env(PORT_SESSION) eq "plan"} {
+  set ::port_plan {}
+  # One removal in all: a database with two cells removed stopped the next session's first new cell
+  set ::removals 0
+  port_register_clocks
+  set file [open $plan_file w]
+  foreach change $::port_plan {
+    puts $file $change
+  }
+  close $file
+  puts "Port registers: [llength $::port_plan] changes planned"
+  file delete $build/$::env(REPAIR_OUTPUT)_ports_done.txt
+  exit
+}
+if {$::env(PORT_SESSION) ne "apply"} {
+  error "PORT_SESSION is $::env(PORT_SESSION), not plan or apply"
+}
+# Each apply session makes the changes after those already made, up to and including one removal: a
+# database written after two removals in one session stopped the next session's first new cell (signal
+# 11 in dbInst::create), where one removal a session did not
+set file [open $plan_file]
+set changes [split [string trim [read $file]] "\n"]
+close $file
+set done_file $build/$::env(REPAIR_OUTPUT)_ports_done.txt
+set done [expr {[file exists $done_file] ? [string trim [exec cat $done_file]] : 0}]
+set index 0
+foreach change $changes {
+  incr index
+  if {$index <= $done} {
+    continue
+  }
+  lassign $change action name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "port registers: no cell $name to $action"
+  }
+  set cell [lmap c [get_cells -quiet *] {expr {[sta::sta_to_db_inst $c] eq $inst ? $c : [continue]}}]
+  if {[llength $cell] != 1} {
+    error "port registers: no timing cell for $name"
+  }
+  if {$action eq "size"} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $cell $master
+    $inst setDoNotTouch $kept
+  } elseif {$action eq "remove"} {
+    # The cell's load is connected anew, which a dont_touch load refuses
+    set kept {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$load isDoNotTouch]} {
+        lappend kept $load
+        $load setDoNotTouch 0
+      }
+    }
+    $inst setDoNotTouch 0
+    remove_buffers $cell
+    if {[$block findInst $name] ne "NULL"} {
+      error "port registers: $name was not taken out"
+    }
+    foreach load $kept {
+      $load setDoNotTouch 1
+    }
+  } else {
+    error "port registers: unknown change $change"
+  }
+  puts "Port registers: applied $change"
+  set done $index
+  if {$action eq "remove"} {
+    break
+  }
+}
+set file [open $done_file w]
+puts $file $done
+close $file
+puts "Port registers: $done of [llength $changes] changes made"
+global_connect
 puts [format "REPAIR ports SS func: setup WNS %.1f ps, TNS %.1f ps, %d failing; hold WNS %.1f ps, TNS %.1f ps, %d failing" \
   [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd SS max]}] \
   [sta::endpoint_violation_count max] [expr {1e12 * [sta::worst_slack_scene SS min]}] \
