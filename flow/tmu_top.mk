@@ -167,8 +167,15 @@ export POST_SIZE_STAGES = 3
 export PORT_MARGIN_PS = 10
 export PORT_LEAD_LIMIT_PS = 40
 export PORT_FAST_CELL = BUFx12f_ASAP7_75t_L
+# Hold at FF kept by the input's changes, estimated as the FF hold before them less PORT_FF_RATIO times what
+# they take off the hold at SS (the hold buffers' FF delay is 0.56 of their SS delay on the 403ba20 build),
+# just above the round's hold margin at FF (ECO_HOLD_MARGIN_PS), below which its repair puts a buffer back
+export PORT_FF_RATIO = 0.7
+export PORT_FF_HOLD_PS = 4.5
+# The buffer that drives an input's capturing flop may be resized too where it drives at most this many pins
+export PORT_CLOCK_FANOUT = 3
 export PORT_DATA_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS POST_SIZE_STAGES PORT_MARGIN_PS PORT_LEAD_LIMIT_PS PORT_FAST_CELL PORT_DATA_CELLS
+POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS POST_SIZE_STAGES PORT_MARGIN_PS PORT_LEAD_LIMIT_PS PORT_FAST_CELL PORT_FF_RATIO PORT_FF_HOLD_PS PORT_CLOCK_FANOUT PORT_DATA_CELLS
 
 # Views of the tile and SRAMs for the stream; the kit ships the SRAM without a layout
 LEVEL_LEFS = $(TILE_LEF) $(SRAM_LEF)

@@ -58,6 +58,11 @@ foreach corner {FF SS} {
 # repair hold again
 set settings [list REPAIR_CORNER=SS REPAIR_SDC=$constraints/func.sdc REPAIR_INPUT=6_6_post_repair \
   REPAIR_OUTPUT=6_6_post_repair REPAIR_PARASITICS=$parasitics REPAIR_REPORT=$reports/post_ports_before.rpt]
+set ff_settings [string map {REPAIR_CORNER=SS REPAIR_CORNER=FF} $settings]
+if {[catch {exec env {*}$ff_settings PORT_SESSION=ff openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    $::env(FLOW)/top_port_clocks.tcl >& $build/logs/post_ports_ff.log} message]} {
+  error "the port registers' FF session failed: $message, see $build/logs/post_ports_ff.log"
+}
 set text ""
 set session 0
 while {1} {

@@ -83,6 +83,29 @@ proc port_register_clocks {} {
         }
       }
     }
+    # The buffer that drives the flop's clock pin may be resized too, to move the capture by a few ps where
+    # it drives no more than PORT_CLOCK_FANOUT pins; it is never removed
+    set clock_cells {}
+    set leaf [[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput]
+    if {$leaf ne "NULL" && [string match BUF* [[[$leaf getInst] getMaster] getName]]
+        && [llength [[$leaf getNet] getITerms]] <= $::env(PORT_CLOCK_FANOUT) + 1} {
+      set clock_cells [list [get_cells [[$leaf getInst] getName]]]
+      [$leaf getInst] setDoNotTouch 0
+    }
+    # Hold at FF is estimated from the hold at FF that the FF session measured before the trials, less
+    # PORT_FF_RATIO times what the trials take off the hold at SS; a change must leave it at least
+    # PORT_FF_HOLD_PS. Without it, the round's hold repair at FF put a buffer back and setup at SS fell to -13.7 ps.
+    set port_name [get_full_name $port]
+    if {![dict exists $::ff_hold $port_name]} {
+      error "port registers: no hold at FF measured for $port_name"
+    }
+    set ff_start [dict get $::ff_hold $port_name]
+    set hold_start $hold
+    set ff_of {{h} {
+      upvar ff_start ff_start hold_start hold_start
+      expr {$ff_start - $::env(PORT_FF_RATIO) * ($hold_start - $h)}
+    }}
+    puts [format "Port registers: %s hold at FF %.1f ps before the trials" $port_name $ff_start]
     # A buffer may also go, where its delay on the two paths says that the lesser of setup and hold grows;
     # a removal cannot be tried and undone, so it is judged by those delays and then timed
     set delay_on {{cell kind} {
@@ -106,12 +129,12 @@ proc port_register_clocks {} {
       foreach cell [expr {$::removals ? {} : $buffers}] {
         set s [expr {$setup + [apply $delay_on $cell max]}]
         set h [expr {$hold - [apply $delay_on $cell min]}]
-        if {min($s, $h) > $current + 0.3} {
+        if {min($s, $h) > $current + 0.3 && [apply $ff_of $h] >= $::env(PORT_FF_HOLD_PS)} {
           set current [expr {min($s, $h)}]
           set choice [list $cell remove $s $h]
         }
       }
-      foreach cell $buffers {
+      foreach cell [concat $buffers $clock_cells] {
         set master [get_name [get_lib_cells -of_objects $cell]]
         foreach candidate $::env(PORT_DATA_CELLS) {
           if {$candidate eq $master} {
@@ -119,7 +142,7 @@ proc port_register_clocks {} {
           }
           replace_cell $cell $candidate
           lassign [apply $measure $port $data_pin] s h
-          if {min($s, $h) > $current + 0.3} {
+          if {min($s, $h) > $current + 0.3 && [apply $ff_of $h] >= $::env(PORT_FF_HOLD_PS)} {
             set current [expr {min($s, $h)}]
             set choice [list $cell $candidate $s $h]
           }
@@ -149,8 +172,8 @@ proc port_register_clocks {} {
         puts [format "Port registers: %s as %s: setup %.1f ps, hold %.1f ps" $name $candidate $setup $hold]
       }
     }
-    puts [format "Port registers: %s captures %s: setup %.1f ps, hold %.1f ps" \
-      [get_full_name $register] [get_full_name $port] $setup $hold]
+    puts [format "Port registers: %s captures %s: setup %.1f ps, hold %.1f ps, hold at FF about %.1f ps" \
+      [get_full_name $register] [get_full_name $port] $setup $hold [apply $ff_of $hold]]
   }
 
   foreach port [get_ports -quiet * -filter "direction == output"] {
@@ -230,7 +253,27 @@ proc port_register_clocks {} {
 # resized back and forth and some removed, stopped the next session's hold repair at its first new cell
 # (signal 11 in dbInst::create), where each of its changes alone did not.
 set plan_file $build/$::env(REPAIR_OUTPUT)_ports.txt
+set ff_file $build/$::env(REPAIR_OUTPUT)_ports_ff.txt
+if {$::env(PORT_SESSION) eq "ff"} {
+  # Hold at FF from each input port to the flops' D pins it reaches, worst path
+  set file [open $ff_file w]
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    set end [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+    if {$end ne ""} {
+      puts $file [list [get_full_name $port] [get_property $end slack]]
+    }
+  }
+  close $file
+  puts "Port registers: hold at FF written"
+  exit
+}
 if {$::env(PORT_SESSION) eq "plan"} {
+  set ::ff_hold {}
+  set file [open $ff_file]
+  foreach line [split [string trim [read $file]] "\n"] {
+    dict set ::ff_hold [lindex $line 0] [lindex $line 1]
+  }
+  close $file
   set ::port_plan {}
   # One removal in all: a database with two cells removed stopped the next session's first new cell
   set ::removals 0
