@@ -422,6 +422,57 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - passes
      - 2,881 um2
 
+   * - :doc:`unit_insertion` tile tree trials
+     - caf0e9a, copies of the tile's folder, tree stage only, 4 threads
+     - tmu_tile
+     - tree stage, seven settings; the port driving the root gate and the gate driving its first level (ICGx5) kept, insertion 282.2 ps at SS against 349.7 ps
+     - +0.027
+     - 0
+     - +0.005
+     - n/a
+     - n/a
+     - not recorded
+   * - :doc:`unit_insertion` tile rebuild
+     - caf0e9a, the release folder, tile from the tree, 10 threads
+     - tmu_tile
+     - GDS and views, sign-off SIGNOFF PASS (record written); views' insertion 268.1 ps at SS
+     - +0.0167
+     - 0
+     - +0.0031
+     - 0
+     - passes
+     - 5,311 um2
+   * - :doc:`unit_insertion` ECO clock round trial
+     - 403ba20, a copy of the 24b3e99 top, ECO only, 4 threads
+     - tmu_top
+     - ECO; the trunk offset taken off the register chain, ``s_axil_aresetn`` window -23.5 to -11.2 ps in the ECO's timing
+     - -0.0260
+     - -0.0261
+     - +0.0148
+     - 0
+     - not run
+     - not recorded
+   * - :doc:`unit_insertion` top rebuild
+     - 403ba20, the top from its floorplan on the rebuilt tile, 8 threads
+     - tmu_top
+     - GDS; sign-off stopped after its timing groups: slack fails on ``s_axil_aresetn`` (-0.0099) and ``s_axil_phase`` (-0.0053), every other group that ran passes
+     - -0.0099
+     - -0.0152
+     - +0.0115 (SS, that path)
+     - 0
+     - not run
+     - not recorded
+   * - :doc:`unit_insertion` final build
+     - 6295440, the 403ba20 folder, the top from its post-route round, 8 threads; sign-off at b083782
+     - tmu_top
+     - GDS, sign-off SIGNOFF PASS (29 passed, record written); flat timing fails on ``s_axil_aresetn`` (-17.1 ps), view_check fails
+     - +0.0062
+     - 0
+     - +0.0037
+     - 0
+     - passes
+     - 2,874 um2
+
 .. toctree::
    :hidden:
 
@@ -450,3 +501,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    clean_build
    release_1_0
    top_south_ports
+   unit_insertion

@@ -161,3 +161,139 @@ The round's new trunk choice was tried on the 24b3e99 top with the release tile 
      - not measured
 
 The window opened by 0.27 ps for each picosecond off the unit's insertion, as read above. The resizer refuses to remove a buffer whose load is a dont_touch cell (RSZ-0097) and says so only as a warning; the round now frees the chain and the register trunk's centre for the removal, keeps them again after it, and fails if any chosen cell is still there.
+
+Top rebuild on the rebuilt tile
+-------------------------------
+
+``make top-layout THREADS=8`` at 403ba20 (the tile of caf0e9a, whose views changed, so the top ran from its floorplan): floorplan 10 s, grid 46 s, global placement 181 s, tree 267 s, global route 133 s, detailed route 784 s, ECO 1,805 s, post-route round 938 s, finish 47 s. The tree script's trunk balance needed eight register-trunk cells where it had taken eleven on the release tile. The ECO's clock round (``reports/eco_clock.txt``):
+
+.. code-block:: text
+
+   before at SS: top registers mean 515.9 ps, tiles' pins 230.0 ps + insertion 268.1 ps, trunk delay cell 23.9 ps
+   after 296 leaf cells at SS: top registers 533.4 to 572.7 ps, mean +52.2 ps from the tiles' (+17.8 before); tiles' registers 464.2 to 537.0 ps
+   trunk: 3 delay cells on the tile trunk, unit skew 75.5 ps at the worse corner (target 80 ps), 13.9 ps from the target offset over both corners
+   register chain: 7 cells, 3 taken out next to the centre's driver (clkregister_delay67593 clkregister_delay57592 clkregister_delay47591)
+
+The unit's mean arrival at SS on the post-route round's extraction is 479.3 ps (595.8 ps after the clock round of the 24b3e99 build). ``s_axil_aresetn`` and one more port path, both at the south pins of the central gap, each with 100 um of M7 between pin and spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - ``s_axil_aresetn`` setup / hold at SS
+     - ``s_axil_phase`` setup at SS
+   * - ECO's own, after its repairs
+     - -7.4 / +14.6 ps
+     - -10.8 ps
+   * - Post-route round, on the routed ECO before its repairs
+     - -7.6 / +13.6 ps
+     - not read
+   * - Post-route round, after its sizing and hold repair
+     - -7.6 / +13.6 ps
+     - -8.0 ps
+   * - Sign-off (``signoff run signoff/tmu_top.toml -j 8``, stopped after its timing groups)
+     - -9.9 / +11.5 ps (FF hold +11.9 ps)
+     - -5.3 ps
+
+Against the 24b3e99 build the input's window in sign-off went from -23.9 to +1.6 ps. Sign-off's slack group failed on these two paths only (6 of 84 items: setup and output setup in func, capture and mbist at SS); every group that had run before it was stopped passed (lock, size, structure, crossings, design, grid, parasitics, placement, electrical, corners, equiv, bench, power, macros, routing, coverage, rtl, gatesim).
+
+Both misses are at registers whose clock the ECO set for the unit's skew and not for their pins. ``s_axil_phase_reg`` sits 23.6 ps after the mean, behind four delay cells of its own (two from the tree's early-leaf balance, two from the clock round), and its output budget counts from the mean. The synchronizer's setup and hold at SS were 21 ps apart.
+
+The port registers' session
+---------------------------
+
+``flow/top_port_clocks.tcl`` is a session of the post-route round on the round's extraction. It runs after the round's sizing and hold repair, and the hold repair runs again after it (6295440):
+
+- An FF session writes each input's hold at FF.
+- A session at SS tries the changes and writes their list. For an output port that misses setup, the delay cells that serve the launching register alone are sized to ``PORT_FAST_CELL`` (BUFx12f LVT), nearest the register first, until the miss and ``PORT_MARGIN_PS`` (10 ps) are covered or the register would lead the mean by more than ``PORT_LEAD_LIMIT_PS`` (40 ps; sign-off's limit on port registers is 58.8 ps). For an input port that misses setup at a flop's D pin, the capturing flop takes its LVT twin where that widens its window. Then, one change at a time, a hold buffer on the path or the leaf buffer that drives the flop's clock pin is resized to a cell of ``PORT_DATA_CELLS``, or a hold buffer is removed (once in all, judged by its delays on the two paths), whichever makes the lesser of setup and hold at SS largest. A change must leave the estimated hold at FF (the FF session's figure less ``PORT_FF_RATIO`` = 0.7 times what the changes take off the hold at SS) at ``PORT_FF_HOLD_PS`` = 4.5 ps or more, just above the round's hold margin at FF.
+- Later sessions make the changes, at most one removal a session.
+
+A trial run on the 403ba20 build's ECO database, before the round's sizing:
+
+.. code-block:: text
+
+   Port registers: u_control.u_clock_div.u_reset_sync.first_stage_reg as DFFHQNx1_ASAP7_75t_L: setup -4.0 ps, hold 15.2 ps
+   Port registers: s_axil_aresetn hold at FF 11.6 ps before the trials
+   Port registers: clkdivided_2_111119 as BUFx2_ASAP7_75t_R: setup 3.4 ps, hold 6.2 ps
+   Port registers: hold11131 as BUFx6f_ASAP7_75t_L: setup 4.1 ps, hold 5.7 ps
+   Port registers: u_control.u_clock_div.u_reset_sync.first_stage_reg captures s_axil_aresetn: setup 4.1 ps, hold 5.7 ps, hold at FF about 5.0 ps
+   Port registers: s_axil_phase_reg launches s_axil_phase at +23.6 ps from the mean, 8.0 ps short: 3 delay cells as BUFx12f_ASAP7_75t_L (clkdelay_2_17578 clkeco_leaf_4410865 clkeco_leaf_4310864), 27.2 ps earlier, slack 22.4 ps
+
+The synchronizer's first flop as LVT widens the window by 5.3 ps at SS (the setup and hold times of ``DFFHQNx1_ASAP7_75t_L`` against ``_R``; ``DFFHQNx2`` gave the same as its own Vt twin). A synchronizer's first stage resolves faster as LVT, and the SLVT share is unaffected.
+
+Trials that were dropped on the way, all on the same database:
+
+- A delay cell ahead of the synchronizer's clock pin. It costs window, since its own delay is derated too: the best cell left setup +3.0 ps and hold -0.7 ps.
+- Resizing the hold buffers without removing one: setup -1.3 ps, hold +13.4 ps.
+- Removing one hold buffer and resizing the rest, with no bound on the hold at FF: setup +7.2 ps and hold +7.5 ps at SS in the session, after which the round's hold repair at FF put a buffer back on the path and left setup at -13.7 ps.
+- Removing the output register's own delay cell, which gave +23.6 ps on ``s_axil_phase``. With that and the hold buffer both removed, the next session's hold repair stopped OpenROAD at its first new cell (signal 11 in ``dbInst::create``). Probes on copies of the ECO database, each writing one change in a session of its own and then making 50 cells in a new session, found the fault: any one removal, and any number of resizes, left a database that takes new cells. Two removals, in one session or in two, did not. Trial cells made and destroyed, and buffers bypassed and restored, in the session of the trials stopped it too, as did ``insert_buffer`` after ``remove_buffers`` in one session. This was not reduced further and is not reported upstream.
+- The session before the round's sizing. It took ``hdr_valid`` into the steering unit's clock gate (-2.9 ps before the sizing) for a port register and delayed the gate's clock. It now runs after the sizing, on flops' D pins only.
+- Larger trunk buffers (BUFx16f, BUFx24) at the trunks' root, centres and halves, timed in a probe of the ECO database: the unit's mean arrival rose from 479.3 to 482.2 and 496.4 ps, since each larger input loads the stage before it.
+- The trunk's root beside the clock pin, to drive the 100 um wire up the central gap. The gap between the south tiles has no rows, and the root came out of legalization at the spine's edge.
+
+Final build and sign-off
+------------------------
+
+``make top-layout THREADS=8`` at 6295440 on the 403ba20 folder ran the post-route round again (1,220 s) and the stages after it. Its port registers' session:
+
+.. code-block:: text
+
+   Port registers: s_axil_aresetn hold at FF 11.6 ps before the trials
+   Port registers: clkdivided_2_111119 as BUFx2_ASAP7_75t_R: setup 3.4 ps, hold 6.2 ps
+   Port registers: hold11131 as BUFx6f_ASAP7_75t_L: setup 4.1 ps, hold 5.7 ps
+   Port registers: 6 of 6 changes made
+   REPAIR ports SS func: setup WNS 4.1 ps, TNS 0.0 ps, 0 failing; hold WNS 5.7 ps, TNS 0.0 ps, 0 failing
+
+The round's hold repair after it left setup at +4.1 ps and hold at +5.7 ps at SS and +4.0 ps at FF, with no failing endpoint in any mode.
+
+Sign-off, ``signoff run signoff/tmu_top.toml -j 8 --record --out build/signoff/tmu_top.final`` at b083782 (``signoff/pending`` without the row of ``s_axil_aresetn``, which an earlier run of the same databases flagged as stale): SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, faults, record (the run wrote ``runs/signoff.csv``). The project's checks ran on the same databases and on the parasitics that an earlier sign-off run of those databases had written (``build/signoff/tmu_top/parasitics``; that run was stopped once it had flagged the stale pending row).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top rebuilt at 24b3e99 (release tile)
+     - Final build (tile caf0e9a, top 6295440)
+   * - Sign-off of the top
+     - OPEN, slack on ``s_axil_aresetn``
+     - PASS
+   * - ``s_axil_aresetn`` setup / hold at SS, hold at FF
+     - -46.8 / +22.9 ps, +17.4 ps
+     - +6.2 / +6.4 ps, +9.3 ps
+   * - Window of that path at SS (setup plus hold)
+     - -23.9 ps
+     - +12.6 ps
+   * - ``s_axil_phase`` setup at SS
+     - not read
+     - +20.3 ps
+   * - Worst setup, worst hold
+     - -0.0468 ns, +0.0043 ns
+     - +0.0062 ns, +0.0037 ns
+   * - Worst slew
+     - 0.2684 ns at SS
+     - 0.2975 ns at SS
+   * - Unit mean arrival at SS (``make clock_skew``)
+     - about 600 ps
+     - 497.1 ps
+   * - Unit clock skew, SS / FF
+     - 93.3 / 80.2 ps
+     - 78.3 / 60.6 ps
+   * - Flat timing, setup at SS
+     - -62.3 ps, 2 endpoints
+     - -17.1 ps, 1 endpoint (``s_axil_aresetn``)
+   * - Flat timing, hold at SS / FF
+     - +15.2 / +4.1 ps
+     - +19.5 / +3.1 ps
+   * - Tile's views against flat timing, worst
+     - +36.4 ps (early clock-to-output at SS)
+     - +34.2 ps (early clock-to-output at SS)
+   * - Power, workload / capture / idle (``make power_loads idle_power``)
+     - 8.855 / 256.659 / 1.174 mW, idle 13.26%
+     - 8.618 / 254.633 / 1.081 mW, idle 12.54%
+   * - Static IR drop (``make ir_drop``)
+     - 2.60% (tile 7 VSS); tile alone 0.80%, top 1.82%
+     - 2.60% (tile 7 VSS); tile alone 0.79%, top 1.82%
+
+Chains (72 chains of 895 to 896 flops, 85 lockup latches), scan shift through every chain, the shift on a swapped chain (fails as it must), March C- on the final netlist, the AXI4-Lite capture, the Vt mix (0% SLVT, 6.5% LVT) and the four-state reset (3 cases) pass. The first runs of the netlist simulations and the power loads stopped in Verilator, since the clock gate models lacked the tile's new ICGx5 root gate; with the model added (b083782) they ran as above.
+
+Not done: a build from a clean checkout of the present commit, and a ``--release`` run of either level.
