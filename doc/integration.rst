@@ -105,7 +105,7 @@ Clocks
      - 40 ns (25 MHz) or longer
      - Asynchronous to ``clk``
 
-The unit balances its own tree from the ``clk`` pin, and the Liberty view of the top includes the insertion delay of that tree, so you can balance your own tree against it. In the release build (``make clock_skew`` on its final netlists and sign-off's parasitics), the unit's 64,496 core-clock registers are clocked 571.2 to 647.6 ps after the pin at SS, with a mean of 604.7 ps, and 302.9 to 367.0 ps at FF, with a mean of 330.9 ps. The skew over the unit is 76.4 ps at SS and 64.1 ps at FF, within the limit of 100 ps.
+The unit balances its own tree from the ``clk`` pin, and the Liberty view of the top includes the insertion delay of that tree, so you can balance your own tree against it. In the release build (``make clock_skew`` on its final netlists and sign-off's parasitics), the unit's 64,496 core-clock registers are clocked 571.2 to 647.6 ps after the pin at SS, with a mean of 604.7 ps, and 302.9 to 367.0 ps at FF, with a mean of 330.9 ps. The skew over the unit is 76.4 ps at SS and 64.1 ps at FF, within the limit of 100 ps. In the present build (the top's post-route round of 6295440 on the tile of caf0e9a, ``make clock_skew`` at b083782), they are clocked 461.0 to 539.4 ps after the pin at SS, with a mean of 497.1 ps, and 244.2 to 304.8 ps at FF, with a mean of 273.9 ps; the skew is 78.3 ps at SS and 60.6 ps at FF.
 
 ``axil_clk`` never appears at a pin. Paths between ``clk`` and ``axil_clk`` are timed as synchronous paths. ``tck`` needs no phase relation to ``clk``. The MBIST start bit and the TAP reset level reach the core through two-flop synchronizers, and ``test_mode`` changes only while ``rst_n`` and ``s_axil_aresetn`` are both asserted. On the way back, done passes a two-flop synchronizer on ``jtag_tck``, and the MBIST result is captured as data qualified by it. The constraints bound each of these crossings to one ``clk`` period and check no hold on them.
 
