@@ -58,6 +58,9 @@ if {[string match 6_* $::env(ABSTRACT_SOURCE)]} {
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 puts "Wrote $build/${design}_$corner.lib"
 
+# Add the early clock-to-output and the constraints' edge-rate tables
+source $::env(FLOW)/view_tables.tcl
+
 # Write the layout abstract once, from the slow session
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef

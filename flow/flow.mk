@@ -159,7 +159,7 @@ export CLOCK_TRANSITION_PS_FF ?= 0
 abstract: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_SS.lib $(BUILD)/$(DESIGN)_FF.lib $(BUILD)/$(DESIGN)_TT.lib
 
 $(BUILD)/$(DESIGN)_SS.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
-	$(call stage,abstract_ss,$(FLOW)/abstract.tcl $(FLOW)/extract.tcl $<, \
+	$(call stage,abstract_ss,$(FLOW)/abstract.tcl $(FLOW)/view_tables.tcl $(FLOW)/extract.tcl $<, \
 	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_SS LIBS_SS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
 	  ABSTRACT_CORNER=SS $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
@@ -167,12 +167,12 @@ $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_SS.lib
 	@test -f $@
 
 $(BUILD)/$(DESIGN)_FF.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
-	$(call stage,abstract_ff,$(FLOW)/abstract.tcl $(FLOW)/extract.tcl $<, \
+	$(call stage,abstract_ff,$(FLOW)/abstract.tcl $(FLOW)/view_tables.tcl $(FLOW)/extract.tcl $<, \
 	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_FF LIBS_FF MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
 	  ABSTRACT_CORNER=FF $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
 $(BUILD)/$(DESIGN)_TT.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
-	$(call stage,abstract_tt,$(FLOW)/abstract.tcl $(FLOW)/extract.tcl $<, \
+	$(call stage,abstract_tt,$(FLOW)/abstract.tcl $(FLOW)/view_tables.tcl $(FLOW)/extract.tcl $<, \
 	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_TT LIBS_TT MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
 	  ABSTRACT_CORNER=TT $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
