@@ -140,7 +140,7 @@ export ECO_CLOCK_MAX_CELLS = 6
 export ECO_GATE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_SKEW_TARGET_PS = 80
 # Lead of the top's registers' mean ahead of the tiles' at SS that the clock round aims the tiles' trunk at,
-# for the paths across a tile's edge that its views read optimistically (flow/top_eco_balance.tcl)
+# for the paths across a tile's edge that flat timing reads worse than the views (flow/top_eco_balance.tcl)
 export ECO_TOP_LEAD_PS = 10
 ECO_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/top_eco_balance.tcl $(FLOW)/top_eco_clock.tcl $(TILE_CLOCK_REPORT)
 export ECO_PASSES = 2

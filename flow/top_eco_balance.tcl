@@ -89,10 +89,10 @@ proc clock_state {} {
 # A leaf buffer below another group's buffer counts that group's chain. The tiles' trunk then takes the
 # chain that brings the top's registers' mean ECO_TOP_LEAD_PS ahead of the tiles' at SS (in the trunk
 # cell's proportion at FF), among the chains that hold the unit's skew within ECO_SKEW_TARGET_PS at both
-# corners; where none does, the one with the least skew. The tile's views read the paths across its edge
-# optimistically where a lead of the top helps: flat timing of the rebuild on the global route with M8
+# corners; where none does, the one with the least skew. A lead of the top helps the paths across a tile's
+# edge that flat timing reads worse than the views: flat timing of the rebuild on the global route with M8
 # reserved missed the setup of tile 3's root gate enable by 7.5 ps (+28.1 ps in sign-off) and the hold of
-# a tile result at FF by 0.1 ps, and the views' early clock-to-output is up to 16.8 ps late at FF (runs,
+# a tile result at FF by 0.1 ps, on views that still gave the late clock-to-output for the early one (runs,
 # "Top south ports routed over the tiles", "Tile view against flat timing"). The round there had kept the
 # offset where the tree left it (+2.5 ps at SS) with one trunk cell; the release build's two cells had
 # left the top about 8 ps ahead, and its flat timing met those paths. The paths that the lead costs are
