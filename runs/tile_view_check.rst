@@ -156,3 +156,47 @@ On the signed-off tile, at the top's clock edge
    view_check: worst difference +36.4 ps (clock_to_output_min at SS, scan_out[8] fall), tolerance 5 ps
 
 The check still fails, on the same two causes and by the same amounts: the view's scalar setup and hold come from ideal edges at the data inputs, and its one clock-to-output table holds the late arrival. The late clock-to-output agrees within 1.2 ps, now from the top's edge: ``res_valid`` at 579.2 ps at SS, 13.9 ps later than from the ideal edge (565.3 ps above).
+
+With early clock-to-output arcs and edge-rate tables
+---------------------------------------------------
+
+From bee72a4, each view is rewritten in the session that writes it (``flow/view_tables.tcl``). The script times every data port of the level against its clock port with zero external delay. At each load of the view's clock-to-output index it reads the early arrival and edge rate at every output, and it adds them as a second ``rising_edge`` group beside the late one. At edge rates of 5, 10, 20, 40, 80, 160 and 320 ps on the data inputs it reads the margin that each input needs before and after the clock edge, and these tables replace the scalar setup and hold. OpenSTA keeps only one of two groups with the same pins, type and condition, so the early group carries ``sdf_cond : "early"``. With the two groups given the same condition, the early clock-to-output was still the late one (+34.2 ps at SS), which shows that the condition is needed. Max analysis takes the later of the two arcs and min analysis the earlier, so the late figures are unchanged.
+
+``make view_check`` in the clean checkout of b894c6e, on the tile that it built there (files: ``6_final.v`` a08ec621171f, ``tmu_tile_SS.spef`` 37e8e944ae4c, ``tmu_tile_SS.lib`` 47d6f7e27431, ``tmu_tile_FF.spef`` 8b7c2c7976b7, ``tmu_tile_FF.lib`` 7f5a39deb226; 70 s). The netlist is the same as that of the tile of caf0e9a. On that tile with the views of caf0e9a, the check had failed at the start of this run (early clock-to-output +34.2 ps at SS and +15.9 ps at FF, setup -6.9 ps and hold +6.5 ps at SS).
+
+.. code-block:: text
+
+   SS     setup                   436       +0.5          0  cmd_post_key[41] fall (flat -120.4, view -119.8)
+   SS     hold                    436       -1.0          0  cmd_post_key[41] rise (flat 161.5, view 160.6)
+   SS     clock_to_output_max     160       -1.1          0  res_seq[25] rise (flat 442.8, view 441.7)
+   SS     clock_to_output_min     160       -1.3          0  res_seq[25] rise (flat 414.6, view 413.4)
+   FF     setup                   436       +0.4          0  cmd_post_key[41] fall (flat -75.5, view -75.1)
+   FF     hold                    436       -0.5          0  cmd_post_key[41] fall (flat 101.1, view 100.6)
+   FF     clock_to_output_max     160       -1.1          0  res_seq[25] rise (flat 221.3, view 220.2)
+   FF     clock_to_output_min     160       -1.2          0  res_seq[25] rise (flat 209.0, view 207.8)
+   view_check: worst difference -1.3 ps (clock_to_output_min at SS, res_seq[25] rise), tolerance 5 ps
+   view_check: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst difference (ps)
+     - Views of caf0e9a
+     - Views of b894c6e
+   * - Setup, SS
+     - -6.9
+     - +0.5
+   * - Hold, SS
+     - +6.5
+     - -1.0
+   * - Early clock-to-output, SS
+     - +34.2
+     - -1.3
+   * - Early clock-to-output, FF
+     - +15.9
+     - -1.2
+   * - Late clock-to-output, SS
+     - -1.1
+     - -1.1
+
+Before the top was rebuilt on them, the new views were read by the top's sign-off timing (``--only slack``) on the top of 6295440. Every one of its 84 slack items was the same as with the old views, with setup +0.006156 ns and hold +0.00373 ns. The hold on paths from the tiles into the top's registers therefore did not set the worst figure with either view. The edge-rate tables were compared only at the one driving cell of the check, and the TT view and the top's views were not compared.
