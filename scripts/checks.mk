@@ -52,14 +52,16 @@ clock_skew:
 power_loads:
 	bash scripts/power_loads.sh loads
 
-# Idle power against the workload's, measuring the loads again only when their inputs changed
+# Idle power against the workload's, after the loads, because two checks measuring them side by side
+# build the same bench folder at once
 POWER_IDLE_LIMIT_PCT ?= 15
-idle_power:
+idle_power: power_loads
 	POWER_IDLE_LIMIT_PCT=$(POWER_IDLE_LIMIT_PCT) bash scripts/power_loads.sh idle
 
-# Static IR drop of the tile and the top added, at 1.25 times the higher of the workload and capture loads
+# Static IR drop of the tile and the top added, at 1.25 times the higher of the workload and capture loads,
+# after the loads as well
 IR_DROP_LIMIT_PCT ?= 3
-ir_drop:
+ir_drop: power_loads
 	IR_DROP_LIMIT_PCT=$(IR_DROP_LIMIT_PCT) bash scripts/power_loads.sh ir
 
 # Each load's power by clock tree level and cell kind, on the placed and the final databases
