@@ -472,6 +472,36 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - 0
      - passes
      - 2,874 um2
+   * - :doc:`clean_signoff`
+     - b894c6e, clean checkout, 10 threads
+     - tmu_tile
+     - sign-off, SIGNOFF PASS (28 checks)
+     - +0.0167
+     - 0
+     - +0.0031
+     - 0
+     - passes
+     - 5,311 um2
+   * - :doc:`clean_signoff`
+     - b894c6e, clean checkout, 8 threads
+     - tmu_top
+     - sign-off, SIGNOFF OPEN (slack on ``s_axil_aresetn``, record written); flat timing fails (-35.5 ps), view_check passes
+     - -0.0092
+     - -0.0092
+     - +0.0038
+     - 0
+     - passes
+     - 2,876 um2
+   * - :doc:`clean_signoff` port session with a setup bias
+     - b894c6e with the session's bias, copy of the clean build, post-route round
+     - tmu_top
+     - sign-off slack group only: fails on ``s_axil_aresetn``; not landed
+     - -0.0057
+     - -0.0057
+     - +0.0038
+     - 0
+     - not run
+     - not recorded
 
 .. toctree::
    :hidden:
@@ -502,3 +532,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    release_1_0
    top_south_ports
    unit_insertion
+   clean_signoff
