@@ -38,7 +38,7 @@ Hand-off views
      - ``tmu_top``, ``tmu_tile``
      - ``LEVEL_chains.stil`` and ``LEVEL_chains.rst``, written by ``make chains``
 
-The top's GDS contains the tiles. ASAP7 has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. Each Liberty view is written by a timing run that loads only its own corner, because a run with several corners gives every view the slow clock-to-output. Note that a view still holds only the late clock-to-output of its corner, so it reads hold at the registers that capture the unit's outputs better than flat timing does. Keep a hold margin of your own at those registers (run "Tile view against flat timing").
+The top's GDS contains the tiles. ASAP7 has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. Each Liberty view is written by a timing run that loads only its own corner, because a run with several corners gives every view the slow clock-to-output. Each output has two clock-to-output arcs, the late one and an early one marked ``sdf_cond : "early"``, so that OpenSTA keeps both and times hold from the early arrival. Setup and hold at each input are tables over the input's edge rate. On the tile, the views agree with flat timing of its netlist within 1.3 ps at SS and FF (run "Tile view against flat timing"). A tool that keeps one arc for each pin pair reads hold at the registers that capture the unit's outputs up to 34 ps better at SS than flat timing does.
 
 Outline
 -------

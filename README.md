@@ -4,29 +4,22 @@ Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC 
 
 ![Routed top level](runs/tmu_top_routed.png)
 
-*Routed top level rebuilt on the tile of caf0e9a, with the post-route round of 6295440 (drawn by `flow/routed_picture.py`): the eight tiles, the SRAM pairs between tile columns 2 and 3 and at the east end, the top's cells by unit, and the clock trunks.*
+*Routed top level of the clean-checkout build of b894c6e (drawn by `flow/routed_picture.py`): the eight tiles, the SRAM pairs between tile columns 2 and 3 and at the east end, the top's cells by unit, and the clock trunks.*
 
 ## Status
 
-Both levels are signed off: the tile's sign-off and the top's sign-off give **SIGNOFF PASS**. The project's own checks pass but two, listed in the open items:
-
-- Flat timing misses setup on `s_axil_aresetn` by 17.1 ps at SS, where sign-off meets it (+6.2 ps).
-- The tile's views against flat timing (`make view_check`) differ by more than 5 ps.
-
-Sign-off of the top gives SIGNOFF PASS with 29 checks passing (`signoff run signoff/tmu_top.toml -j 8 --record`, whose record is `runs/signoff.csv`).
-
-The figures come from builds in the project's place that started from the release build's folder (run "Release 1.0", 3648931) and reran each stage whose inputs had changed (run "Unit clock insertion for the AXI4-Lite reset window"). The tile ran from its clock tree at caf0e9a with 10 threads, and its sign-off ran at 403ba20, whose tile inputs are the same. The top ran from its floorplan at 403ba20 with 8 threads, and its post-route round onward again at 6295440. Its sign-off and the project's checks ran at b083782 on the same databases, the checks on sign-off's parasitics of those databases. A build from a clean checkout of the present commit has not been made, and neither level has had a `--release` run since Release 1.0.
+The figures below come from one build of b894c6e from a clean checkout (run "Both levels from a clean checkout with early clock-to-output views"): `make tile-layout` with 10 threads, `make signoff` with 8, then the project's checks in the same checkout. The tile gives **SIGNOFF PASS**. The top gives **SIGNOFF OPEN**: every check passes but slack, where `s_axil_aresetn` misses setup by 9.2 ps at SS, the one item in `signoff/pending`. The project's own checks pass but flat timing. The build before this one, on the same tile with views that lacked early clock-to-output arcs (post-route round of 6295440, sign-off at b083782), gave SIGNOFF PASS at both levels, with the path at +6.2 ps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | tile **PASS** (27 checks, lock among them); top **PASS** (29 checks; the record written by that run) | `signoff run` |
+| Sign-off | SIGNOFF PASS at both levels | tile **PASS** (28 checks, lock among them); top **OPEN** (28 checks pass, slack open; the record written by that run) | `signoff run` |
 | Header interval with full tiles | at most 11 cycles | 11.00 | bench `+test=workload`, sign-off `bench` |
 | Tile timing, every mode and corner | no negative slack | setup +0.0167 ns, hold +0.0031 ns | sign-off `slack` |
-| Top timing, every mode and corner | no negative slack | setup +0.0062 ns (`s_axil_aresetn` at SS, hold on that path +0.0064 ns at SS and +0.0093 ns at FF), hold +0.0037 ns | sign-off `slack` |
-| Flat timing of the unit | no negative slack | fails: setup -17.1 ps at SS on `s_axil_aresetn` in func, capture and mbist; hold met in every mode (+19.5 ps at SS, +3.1 ps at FF) | `make flat_timing` |
-| Slew | 0.32 ns | top: none over, worst 0.2975 ns at SS; tile: none | sign-off `electrical` |
+| Top timing, every mode and corner | no negative slack | fails: setup -0.0092 ns on `s_axil_aresetn` at SS (hold on that path +0.0242 ns at SS, +0.0179 ns at FF), every other path met; hold +0.0038 ns | sign-off `slack` |
+| Flat timing of the unit | no negative slack | fails: setup -35.5 ps at SS on `s_axil_aresetn` and -0.1 ps on `cpl_ready` in func, capture and mbist; hold met in every mode (+19.5 ps at SS, +3.1 ps at FF) | `make flat_timing` |
+| Slew | 0.32 ns | none over at either level | sign-off `electrical` |
 | DRC, LVS, routing, grid, IR in sign-off | clean | clean at both levels, 0 router markers | sign-off |
-| Core-clock skew | 100 ps | 78.3 ps at SS, 60.6 ps at FF over the unit's 64,496 registers (mean arrival 497.1 ps at SS) | `make clock_skew` |
+| Core-clock skew | 100 ps | 85.1 ps at SS, 66.7 ps at FF over the unit's 64,496 registers (mean arrival 500.0 ps at SS) | `make clock_skew` |
 | Port skew | 58.8 ps | passes | sign-off `clocks` |
 | Tile size | 23,000 cells planned, 46,000 ceiling | 23,148 at synthesis | sign-off `size` |
 | Top's own size | 16,000 cells planned, 32,000 ceiling | 15,283 at synthesis | sign-off `size` |
@@ -34,13 +27,13 @@ The figures come from builds in the project's place that started from the releas
 | SLVT share | at most 32% of cells | 0% | `make vt_mix` |
 | Line and branch coverage | 90% each | 100% and 100% at both levels (top 382 lines and 198 branches) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20, tile 28 of 30 and 20 of 20, by the design's own bench | sign-off `mutants` |
-| Power, workload / capture / idle | idle at most 15% of the workload | 8.618 / 254.6 / 1.081 mW of standard cells at TT; idle is 12.5% | `make power_loads idle_power` |
-| Static IR drop | 3% at 1.25 times the higher load | 2.60% at tile 7 (VSS); the top's grid 1.82% against its 2.25% share, a tile alone 0.79% against its 0.75% share | `make ir_drop` |
-| Scan | 72 chains, longest within 3% of the mean | 72 chains of 895 to 896 flops with 85 lockup latches; shift through every chain passes against the STIL definitions | `make chains scan_shift_sim` |
+| Power, workload / capture / idle | idle at most 15% of the workload | 8.597 / 257.3 / 1.044 mW of standard cells at TT; idle is 12.1% | `make power_loads idle_power` |
+| Static IR drop | 3% at 1.25 times the higher load | 2.62% at tile 7 (VSS); the top's grid 1.84% against its 2.25% share, a tile alone 0.81% against its 0.75% share | `make ir_drop` |
+| Scan | 72 chains, longest within 3% of the mean | 72 chains of 895 to 896 flops with 86 lockup latches; shift through every chain passes against the STIL definitions | `make chains scan_shift_sim` |
 | MBIST on the final netlist | passes | passes through the TAP, and reports a stuck cell where it was placed | `make mbist_netlist_sim` |
 | AXI4-Lite capture | launch at the first, capture at the third of three pulses | passes | `make axil_capture_sim` |
 | Four-state reset | no unknown control output after reset | passes, 3 cases | `make reset_xsim` |
-| Tile's views against flat timing | within 5 ps | fails: early clock-to-output up to 34.2 ps late at SS (15.9 ps at FF), setup and hold up to 6.9 ps at SS | `make view_check` |
+| Tile's views against flat timing | within 5 ps | passes: worst 1.3 ps (early clock-to-output at SS) | `make view_check` |
 
 ## Release 1.0
 
@@ -50,15 +43,15 @@ Release 1.0 is tagged `v1.0`. Its layouts, views and figures are those of the re
 - Not signed off: `tmu_top`. Its sign-off gives SIGNOFF OPEN on slack and electrical, and its `--release` run gives SIGNOFF FAIL on the same two checks, with 28 checks passing, the record among them.
 - `make views` builds the hand-off views of both levels into `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of every mode and the scan chains in STIL.
 
-Since the tag, the top's global route no longer counts M7 over the tiles as blocked (a6d2b57), which closes the slews of Release 1.0. The unit's clock insertion is lower: the tile's root gate is fed by its port and drives its subtree's first level without the builder's buffers (caf0e9a, the tile's insertion 268.1 against 331.1 ps at SS), and the ECO's clock round takes the tiles' trunk offset off the register trunk's delay chain (403ba20). The post-route round adjusts the registers at port paths that still miss setup (6295440). The builds on these commits are not a release. Their figures are those in the table above.
+Since the tag, the top's global route no longer counts M7 over the tiles as blocked (a6d2b57), which closes the slews of Release 1.0. The unit's clock insertion is lower: the tile's root gate is fed by its port and drives its subtree's first level without the builder's buffers (caf0e9a, the tile's insertion 268.1 against 331.1 ps at SS), and the ECO's clock round takes the tiles' trunk offset off the register trunk's delay chain (403ba20). The post-route round adjusts the registers at port paths that still miss setup (6295440). Each timing view carries an early clock-to-output arc beside the late one, and setup and hold tables over the input's edge rate (bee72a4). The builds on these commits are not a release. The figures in the table above are those of the clean-checkout build of b894c6e.
 
 ## Open items
 
-The flat timing miss stands in `signoff/pending` with its figure and attempts.
+Both timing misses stand in `signoff/pending` with their figures and attempts.
 
-- Flat timing misses setup on `s_axil_aresetn` by 17.1 ps at SS, where sign-off meets it (+6.2 ps). Flat timing counts the input's budget from the mean arrival over the whole unit's registers (497.1 ps at SS), and sign-off from the register nearest the top's own registers' mean, which the ECO's clock round sets 10 ps ahead of the tiles (478.6 ps in `make clock_skew`). The path's window at SS, setup plus hold, is 12.6 ps in sign-off, less than those 18.5 ps between the two references, so no capture clock meets both. The window was -23.9 ps before the unit's insertion was lowered (run "Unit clock insertion for the AXI4-Lite reset window").
-- The tile's Liberty view holds one clock-to-output table, with the late arrival, so its early clock-to-output is up to 34.2 ps late at SS (`make view_check` fails). Its scalar setup and hold come from ideal input edges. Flat timing, which times the tile's own cells, meets hold on the tile outputs.
-- A tile's own grid reads 0.79% against its 0.75% share of the IR limit, inside a unit total that passes (2.60%).
+- `s_axil_aresetn` misses setup by 9.2 ps at SS in sign-off (hold +24.2 ps at SS). Sign-off times the input's data path about 7 ps slower than the flow, and the post-route round's port registers' session stops at an estimate of the hold at FF that is far more pessimistic than measured. The session judged against a setup bias reached -5.7 ps in a copy of the build and was not landed. The cause of the gap between the flow's and sign-off's timing of the input port is not yet found.
+- Flat timing misses setup on `s_axil_aresetn` by 35.5 ps and on `cpl_ready` by 0.1 ps at SS. Flat timing counts an input's budget from the mean arrival over the whole unit's registers (500.0 ps at SS), and sign-off from the register nearest the top's own registers' mean (476.9 ps), which the ECO's clock round sets ahead of the tiles. The 23.1 ps between the two is more than the reset path's window.
+- A tile's own grid reads 0.81% against its 0.75% share of the IR limit, inside a unit total that passes (2.62%).
 - The kit has no layout for `fakeram_256x64`. The four SRAMs are black boxes in LVS and empty cells in the top's GDS, and the integrator merges the memory's layout into that cell (see the integration notes).
 
 Three top mutants and two tile mutants survive, for the reasons given in `doc/verification.rst`.
