@@ -268,13 +268,25 @@ $(BUILD)/6_5_eco.odb: $(BUILD)/6_4_fill.odb FORCE
 POST_ECO_SCRIPT ?=
 POST_ECO_INPUTS ?=
 POST_ECO_SETTINGS ?=
-export ROUTED := $(if $(POST_ECO_SCRIPT),6_6_post,6_5_eco)
 .PHONY: post_eco
 post_eco: $(BUILD)/6_6_post.odb
 $(BUILD)/6_6_post.odb: $(BUILD)/6_5_eco.odb FORCE
 	$(call stage,post_eco,$(POST_ECO_SCRIPT) $(FLOW)/eco_procs.tcl $(FLOW)/extract_stage.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS) $(POST_ECO_INPUTS), \
 	  $(CTS_SETTINGS) FILL_CELLS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_NEIGHBOUR_UM $(ECO_LEVEL_SETTINGS) $(POST_ECO_SETTINGS), \
 	  { $(OPENROAD_RUN) $(POST_ECO_SCRIPT) || test -f $(BUILD)/6_6_post.written; })
+
+# Trim, where a level names its script: the routed post-route round extracted, timed as sign-off times it,
+# and the cells on the paths that still miss sized, each size judged at both corners in every mode
+TRIM_SCRIPT ?=
+TRIM_INPUTS ?=
+TRIM_SETTINGS ?=
+export ROUTED := $(if $(TRIM_SCRIPT),6_7_trim,$(if $(POST_ECO_SCRIPT),6_6_post,6_5_eco))
+.PHONY: trim
+trim: $(BUILD)/6_7_trim.odb
+$(BUILD)/6_7_trim.odb: $(BUILD)/6_6_post.odb FORCE
+	$(call stage,trim,$(TRIM_SCRIPT) $(FLOW)/eco_procs.tcl $(FLOW)/extract_stage.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS) $(TRIM_INPUTS), \
+	  $(CTS_SETTINGS) FILL_CELLS ECO_NEIGHBOUR_UM $(ECO_LEVEL_SETTINGS) $(POST_ECO_SETTINGS) $(TRIM_SETTINGS), \
+	  { $(OPENROAD_RUN) $(TRIM_SCRIPT) || test -f $(BUILD)/6_7_trim.written; })
 
 $(BUILD)/6_final.odb: $(BUILD)/$(ROUTED).odb FORCE
 	$(call stage,finish,$(FLOW)/finish.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS), \

@@ -175,6 +175,15 @@ export PORT_FF_HOLD_PS = 4.5
 # The buffer that drives an input's capturing flop may be resized too where it drives at most this many pins
 export PORT_CLOCK_FANOUT = 3
 export PORT_DATA_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# Trim of the input ports' paths on the routed round (top_eco_trim.tcl): rounds of one size a port each,
+# judged at both corners in every mode on the round's own extraction; a port is listed where its setup at
+# SS is under the margin, and a size is kept where it raises the least of the port's setup and hold by the gain
+TRIM_SCRIPT = $(FLOW)/top_eco_trim.tcl
+TRIM_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/top_trim_ports.tcl
+export TRIM_SETUP_MARGIN_PS = 3
+export TRIM_ROUNDS = 6
+export TRIM_GAIN_PS = 0.3
+TRIM_SETTINGS = TRIM_SETUP_MARGIN_PS TRIM_ROUNDS TRIM_GAIN_PS
 POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS POST_SIZE_STAGES PORT_MARGIN_PS PORT_LEAD_LIMIT_PS PORT_FAST_CELL PORT_FF_RATIO PORT_FF_HOLD_PS PORT_CLOCK_FANOUT PORT_DATA_CELLS
 
 # Views of the tile and SRAMs for the stream; the kit ships the SRAM without a layout
