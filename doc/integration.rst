@@ -146,7 +146,7 @@ At power-up, assert all three resets with ``clk`` and ``jtag_tck`` running, then
 Port budgets
 ------------
 
-Each budget is the part of the period that lies outside the unit, counted from the mean clock arrival at the unit's registers, so the insertion delay of the tree cancels. The minimum delay outside is zero for every port. The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF. The source constraints take the mean arrival from a procedure of the sign-off installation (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``). The SDC of the hand-off views needs no such procedure, because it counts every budget from the clock pin of the register whose arrival is nearest the mean (``-reference_pin``).
+Each budget is the part of the period that lies outside the unit, counted from the mean clock arrival at the top's own registers, so the insertion delay of the tree cancels. This is the mean that sign-off takes, with the tiles read as views: the tiles' registers are not among those registers, and the top's clock tree sets the top's registers a few picoseconds ahead of the tiles'. The minimum delay outside is zero for every port. The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF. The source constraints take the mean arrival from a procedure of the sign-off installation (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``). The SDC of the hand-off views needs no such procedure, because it counts every budget from the clock pin of the register whose arrival is nearest the mean (``-reference_pin``).
 
 .. list-table::
    :header-rows: 1

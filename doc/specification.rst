@@ -477,7 +477,7 @@ Timing budgets
 
 Setup is closed at SS, 0.63 V, 100 C and hold at FF, and both are checked at both corners in every mode. The clock uncertainty is 35 ps for setup and 8 ps for hold, and cells and nets carry a 5% derate early and late.
 
-Port budgets count from the mean clock arrival at the registers, so the insertion delay of the tree cancels. What is left inside the unit for a path is the period less the budget outside and the setup uncertainty. It covers the input buffer, the wire and the setup of the port register, or the clock-to-output of the port register, the wire and the output buffer.
+Port budgets count from the mean clock arrival at the registers of the level, so the insertion delay of the tree cancels. At the top these are the top's own registers, as sign-off counts them with the tiles read as views. What is left inside the unit for a path is the period less the budget outside and the setup uncertainty. It covers the input buffer, the wire and the setup of the port register, or the clock-to-output of the port register, the wire and the output buffer.
 
 .. list-table::
    :header-rows: 1

@@ -58,6 +58,33 @@ if {![info exists ::env(FLAT_SESSION)]} {
     puts "$label: $level netlist $netlist"
   }
 
+  # Pick the constraints: beside the final netlists, the top's constraints as sign-off read them for each
+  # mode and corner (effective.sdc), so that each budget counts from the register that sign-off counts it
+  # from; beside placed netlists, the mode's own SDC, whose budgets then count from the flat unit's mean
+  # Sign-off times the top with the tiles as views, so its mean clock arrival is that of the top's own
+  # registers, and each budget counts from the one nearest it. Read flat, the same SDC takes the mean over
+  # the tiles' registers too, 23.1 ps later at SS on the build of b894c6e, which moved every port budget by
+  # that much against the one that sign-off holds the unit to. FLAT_CONSTRAINTS names another folder of
+  # MODE/CORNER/effective.sdc.
+  if {[info exists ::env(FLAT_CONSTRAINTS)]} {
+    set constraints $::env(FLAT_CONSTRAINTS)
+  } elseif {$final(tmu_top)} {
+    set constraints build/signoff/tmu_top/timing
+  } else {
+    set constraints ""
+  }
+  if {$constraints ne ""} {
+    foreach corner {SS FF} {
+      foreach mode {func shift capture mbist} {
+        if {![file exists $constraints/$mode/$corner/effective.sdc]} {
+          fail "no $constraints/$mode/$corner/effective.sdc: run sign-off of the top first, or name a folder in FLAT_CONSTRAINTS"
+        }
+      }
+    }
+  }
+  set ::env(FLAT_CONSTRAINTS_READ) $constraints
+  puts "$label: constraints [expr {$constraints eq "" ? "constraints/tmu_top/MODE.sdc, budgets from the flat mean" : "$constraints/MODE/CORNER/effective.sdc"}]"
+
   if {$check ni {timing skew}} {
     fail "FLAT_CHECK is $check, not timing or skew"
   }
@@ -325,7 +352,19 @@ if {$check eq "skew" && !$tree_built} {
 if {$tree_built} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/tmu_top/$mode.sdc
+if {$::env(FLAT_CONSTRAINTS_READ) eq ""} {
+  read_sdc constraints/tmu_top/$mode.sdc
+  set sdc constraints/tmu_top/$mode.sdc
+} else {
+  # Sign-off writes its constraints in ns
+  set sdc $::env(FLAT_CONSTRAINTS_READ)/$mode/$corner/effective.sdc
+  set_cmd_units -time ns
+  read_sdc $sdc
+  set_cmd_units -time ps
+  if {abs([sta::time_ui_sta 1.0] / 1e-12 - 1.0) > 1e-6} {
+    fail "the session's time unit is not 1 ps again after $sdc"
+  }
+}
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -338,7 +377,7 @@ if {!$tree_built && [llength $unextracted] == 2} {
 } elseif {[llength $unextracted]} {
   puts "note no parasitics for the [join $unextracted { and }]: figures are not sign-off figures"
 }
-puts "$label: read constraints/tmu_top/$mode.sdc"
+puts "$label: read $sdc"
 
 # Measure the core-clock arrival at every register on clk, the divided clock's left out
 if {$check eq "skew"} {
