@@ -78,7 +78,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - With the divider bypassed in capture, the AXI4-Lite paths had 1176 - 940 - 35 = 201 ps, which an RVT flop and port buffer miss by about 58 ps, and the fall of ``scan_en`` was timed in no mode.
      - Serious
      - ``clk`` feeds the AXI4-Lite engine only while shifting, the divider runs in capture, capture is launch-on-capture, ``scan_en`` is timed at shift speed, and ``s_axil_phase`` is a register at its pin.
-     - Closed in sign-off; flat timing misses one input. In the release run (run "Release 1.0"), sign-off with ``scan_en`` free in shift meets hold in every mode and corner (+0.0042 ns) and meets setup in shift and capture everywhere except on ``s_axil_aresetn`` into its synchronizer, which misses by 0.056 ns at SS in func, capture and mbist. That miss is listed in ``signoff/pending`` with its cause, the derate on both whole clock latencies with no reconvergence credit for an input delay counted from a reference pin. Flat timing of the unit (``make flat_timing``) times shift with the gated registers included and meets hold in every mode at both corners (+13.7 ps at SS, +4.1 ps at FF), and setup everywhere but the same input (-64.3 ps at SS). The tile's scan-enable slew and its ``scan_in[2]`` hold were closed in the tile rebuild (run "Tile rebuild for routing time, slew, hold and idle power"), and the tile passes sign-off in the release run. The path of the trials to this result is recorded in the runs of the one-corner trials and the post-route round. In the top rebuilt at 24b3e99 (run "Top south ports routed over the tiles"), sign-off again meets hold everywhere (+0.0043 ns) and setup everywhere but that input (-0.0468 ns), and flat timing meets hold in every mode at both corners (+15.2 ps at SS, +4.1 ps at FF). With the unit's clock insertion lowered and the post-route round's port registers' session (run "Unit clock insertion for the AXI4-Lite reset window", sign-off at b083782), sign-off meets setup and hold in every mode and corner, ``s_axil_aresetn`` at +0.0062 ns setup and +0.0064 ns hold at SS. Flat timing still misses that input by 17.1 ps at SS, because it counts the budget from the whole unit's mean arrival; the miss is listed in ``signoff/pending``.
+     - Closed in sign-off and in flat timing. In the release run (run "Release 1.0"), sign-off with ``scan_en`` free in shift meets hold in every mode and corner (+0.0042 ns) and meets setup in shift and capture everywhere except on ``s_axil_aresetn`` into its synchronizer, which misses by 0.056 ns at SS in func, capture and mbist. That miss is listed in ``signoff/pending`` with its cause, the derate on both whole clock latencies with no reconvergence credit for an input delay counted from a reference pin. Flat timing of the unit (``make flat_timing``) times shift with the gated registers included and meets hold in every mode at both corners (+13.7 ps at SS, +4.1 ps at FF), and setup everywhere but the same input (-64.3 ps at SS). The tile's scan-enable slew and its ``scan_in[2]`` hold were closed in the tile rebuild (run "Tile rebuild for routing time, slew, hold and idle power"), and the tile passes sign-off in the release run. The path of the trials to this result is recorded in the runs of the one-corner trials and the post-route round. In the top rebuilt at 24b3e99 (run "Top south ports routed over the tiles"), sign-off again meets hold everywhere (+0.0043 ns) and setup everywhere but that input (-0.0468 ns), and flat timing meets hold in every mode at both corners (+15.2 ps at SS, +4.1 ps at FF). With the unit's clock insertion lowered and the post-route round's port registers' session (run "Unit clock insertion for the AXI4-Lite reset window", sign-off at b083782), sign-off meets setup and hold in every mode and corner, ``s_axil_aresetn`` at +0.0062 ns setup and +0.0064 ns hold at SS. Flat timing still misses that input by 17.1 ps at SS, because it counts the budget from the whole unit's mean arrival; the miss is listed in ``signoff/pending``. The top built from a clean checkout of b894c6e missed that input by 9.2 ps at SS again, because the post-route round had timed a hold buffer that it added at the port on the wire of the port's old load. The trim stage (63d67e1) times the routed round as sign-off does and sizes three cells on the path and its capture clock. Sign-off then meets setup and hold in every mode and corner, ``s_axil_aresetn`` at +0.0061 ns setup and +0.0060 ns hold at SS and +0.0117 ns hold at FF (run "Trim of the AXI4-Lite reset input on the routed top, and flat timing on sign-off's constraints"). Flat timing now reads the constraints as sign-off read them, so that its budgets count from the same register. It meets setup and hold in every mode at both corners: setup +6.1 ps at SS, hold +5.6 ps at SS and +3.1 ps at FF.
    * - R14
      - A ``test_mode`` port did not let the TAP run scan, and leaving test mode with scan data in the state was undefined.
      - Medium
@@ -113,7 +113,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
      - ``s_axil_phase`` seemed to have only 201 ps after the insertion delay of the tree.
      - Medium
      - None to the plan. Port budgets count from the mean clock arrival, so the insertion delay cancels and 201 ps remain for the clock-to-output and the buffer, provided the phase register is clocked within the window of the clock check around the mean.
-     - Run "Top placement": +1.1 ps at placement with ideal clocks. In the release run's sign-off, setup misses only on ``s_axil_aresetn`` and hold is met, so ``s_axil_phase`` meets both in every mode and corner; the post-route round's swap to LVT took it from +2.1 to +8.8 ps in the flow's own timing (run "Release 1.0"). In the top rebuilt at a6d2b57, flat timing, which counts its output budget from the whole unit's mean arrival, gave it -4.1 ps (sign-off +8.6 ps). At 24b3e99, whose clock round gives the top's registers a lead over the tiles, flat timing meets it (run "Top south ports routed over the tiles"). In the top rebuilt on the tile of caf0e9a, the clock round's leaf balance left the phase register 23.6 ps after the mean and sign-off missed it by 5.3 ps; the post-route round's port registers' session sizes its own delay cells to LVT, and sign-off at b083782 meets it by 20.3 ps (run "Unit clock insertion for the AXI4-Lite reset window").
+     - Run "Top placement": +1.1 ps at placement with ideal clocks. In the release run's sign-off, setup misses only on ``s_axil_aresetn`` and hold is met, so ``s_axil_phase`` meets both in every mode and corner; the post-route round's swap to LVT took it from +2.1 to +8.8 ps in the flow's own timing (run "Release 1.0"). In the top rebuilt at a6d2b57, flat timing, which counts its output budget from the whole unit's mean arrival, gave it -4.1 ps (sign-off +8.6 ps). At 24b3e99, whose clock round gives the top's registers a lead over the tiles, flat timing meets it (run "Top south ports routed over the tiles"). In the top rebuilt on the tile of caf0e9a, the clock round's leaf balance left the phase register 23.6 ps after the mean and sign-off missed it by 5.3 ps; the post-route round's port registers' session sizes its own delay cells to LVT, and sign-off at b083782 meets it by 20.3 ps (run "Unit clock insertion for the AXI4-Lite reset window"). On the sign-off constraints, flat timing of the trimmed clean-checkout build meets every output, ``s_axil_phase`` among them (run "Trim of the AXI4-Lite reset input on the routed top, and flat timing on sign-off's constraints").
    * - S5
      - Two capture pulses never test a path inside the AXI4-Lite slave, which takes every second ``clk`` edge.
      - Medium

@@ -105,7 +105,7 @@ Clocks
      - 40 ns (25 MHz) or longer
      - Asynchronous to ``clk``
 
-The unit balances its own tree from the ``clk`` pin, and the Liberty view of the top includes the insertion delay of that tree, so you can balance your own tree against it. In the release build (``make clock_skew`` on its final netlists and sign-off's parasitics), the unit's 64,496 core-clock registers are clocked 571.2 to 647.6 ps after the pin at SS, with a mean of 604.7 ps, and 302.9 to 367.0 ps at FF, with a mean of 330.9 ps. The skew over the unit is 76.4 ps at SS and 64.1 ps at FF, within the limit of 100 ps. In the present build (the top's post-route round of 6295440 on the tile of caf0e9a, ``make clock_skew`` at b083782), they are clocked 461.0 to 539.4 ps after the pin at SS, with a mean of 497.1 ps, and 244.2 to 304.8 ps at FF, with a mean of 273.9 ps; the skew is 78.3 ps at SS and 60.6 ps at FF.
+The unit balances its own tree from the ``clk`` pin, and the Liberty view of the top includes the insertion delay of that tree, so you can balance your own tree against it. In the release build (``make clock_skew`` on its final netlists and sign-off's parasitics), the unit's 64,496 core-clock registers are clocked 571.2 to 647.6 ps after the pin at SS, with a mean of 604.7 ps, and 302.9 to 367.0 ps at FF, with a mean of 330.9 ps. The skew over the unit is 76.4 ps at SS and 64.1 ps at FF, within the limit of 100 ps. In the build of the top's post-route round of 6295440 on the tile of caf0e9a (``make clock_skew`` at b083782), they are clocked 461.0 to 539.4 ps after the pin at SS, with a mean of 497.1 ps, and 244.2 to 304.8 ps at FF, with a mean of 273.9 ps; the skew is 78.3 ps at SS and 60.6 ps at FF. In the present build (the clean-checkout build of b894c6e with the trim stage of 63d67e1, run "Trim of the AXI4-Lite reset input on the routed top, and flat timing on sign-off's constraints"), they are clocked 453.8 to 539.0 ps after the pin at SS, with a mean of 500.0 ps, and 238.6 to 305.3 ps at FF, with a mean of 276.2 ps. The skew is 85.1 ps at SS and 66.7 ps at FF, and the top's own registers' mean is 476.9 ps at SS.
 
 ``axil_clk`` never appears at a pin. Paths between ``clk`` and ``axil_clk`` are timed as synchronous paths. ``tck`` needs no phase relation to ``clk``. The MBIST start bit and the TAP reset level reach the core through two-flop synchronizers, and ``test_mode`` changes only while ``rst_n`` and ``s_axil_aresetn`` are both asserted. On the way back, done passes a two-flop synchronizer on ``jtag_tck``, and the MBIST result is captured as data qualified by it. The constraints bound each of these crossings to one ``clk`` period and check no hold on them.
 
@@ -146,7 +146,7 @@ At power-up, assert all three resets with ``clk`` and ``jtag_tck`` running, then
 Port budgets
 ------------
 
-Each budget is the part of the period that lies outside the unit, counted from the mean clock arrival at the top's own registers, so the insertion delay of the tree cancels. This is the mean that sign-off takes, with the tiles read as views: the tiles' registers are not among those registers, and the top's clock tree sets the top's registers a few picoseconds ahead of the tiles'. The minimum delay outside is zero for every port. The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF. The source constraints take the mean arrival from a procedure of the sign-off installation (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``). The SDC of the hand-off views needs no such procedure, because it counts every budget from the clock pin of the register whose arrival is nearest the mean (``-reference_pin``).
+Each budget is the part of the period that lies outside the unit, counted from the mean clock arrival at the top's own registers, so the insertion delay of the tree cancels. This is the mean that sign-off takes, with the tiles read as views: the tiles' registers are not among those registers, and the top's clock tree sets the top's registers ahead of the tiles'. In the present build their mean is 476.9 ps at SS, against 500.0 ps over the whole unit. The minimum delay outside is zero for every port. The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF. The source constraints take the mean arrival from a procedure of the sign-off installation (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``). The SDC of the hand-off views needs no such procedure, because it counts every budget from the clock pin of the register whose arrival is nearest the mean (``-reference_pin``).
 
 .. list-table::
    :header-rows: 1

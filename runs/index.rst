@@ -503,6 +503,27 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - not run
      - not recorded
 
+   * - :doc:`top_trim`
+     - bd8ab81 and 2d0950f, the clean checkout of b894c6e resumed at the trim stage, 8 threads
+     - tmu_top
+     - sign-off, **SIGNOFF PASS** (29 checks, record written); flat timing and every project check pass
+     - +0.0061
+     - 0
+     - +0.0038
+     - 0
+     - passes
+     - 2,876 um2
+   * - :doc:`top_trim`
+     - bd8ab81, the same clone
+     - tmu_tile
+     - sign-off, SIGNOFF PASS (28 checks)
+     - +0.0167
+     - 0
+     - +0.0031
+     - 0
+     - passes
+     - 5,311 um2
+
 .. toctree::
    :hidden:
 
@@ -533,3 +554,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    top_south_ports
    unit_insertion
    clean_signoff
+   top_trim

@@ -13,7 +13,7 @@ tmu_tile,synth_cells,23148
 tmu_tile,timed_endpoints,54956
 tmu_tile,wire_length_um,237035
 tmu_top,bench_header_interval_cycles,11
-tmu_top,cell_area_um2,2876.44
+tmu_top,cell_area_um2,2876.15
 tmu_top,core_area_um2,93789.9
 tmu_top,die_area_um2,98992.4
 tmu_top,excepted_endpoints,820
@@ -22,8 +22,8 @@ tmu_top,hold_slack_ns,0.00376
 tmu_top,max_delays_ns,1.176
 tmu_top,multicycles,15
 tmu_top,period_ns,1.176
-tmu_top,power_mw,31.7972
-tmu_top,setup_slack_ns,-0.009198
+tmu_top,power_mw,31.793
+tmu_top,setup_slack_ns,0.006116
 tmu_top,synth_cells,15283
 tmu_top,timed_endpoints,29708
 tmu_top,wire_length_um,401856

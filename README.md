@@ -4,30 +4,30 @@ Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC 
 
 ![Routed top level](runs/tmu_top_routed.png)
 
-*Routed top level of the clean-checkout build of b894c6e (drawn by `flow/routed_picture.py`): the eight tiles, the SRAM pairs between tile columns 2 and 3 and at the east end, the top's cells by unit, and the clock trunks.*
+*Routed top level of the clean-checkout build of b894c6e with the trim stage of 63d67e1 (drawn by `flow/routed_picture.py`): the eight tiles, the SRAM pairs between tile columns 2 and 3 and at the east end, the top's cells by unit, and the clock trunks.*
 
 ## Status
 
-The figures below come from one build of b894c6e from a clean checkout (run "Both levels from a clean checkout with early clock-to-output views"): `make tile-layout` with 10 threads, `make signoff` with 8, then the project's checks in the same checkout. The tile gives **SIGNOFF PASS**. The top gives **SIGNOFF OPEN**: every check passes but slack, where `s_axil_aresetn` misses setup by 9.2 ps at SS, the one item in `signoff/pending`. The project's own checks pass but flat timing. The build before this one, on the same tile with views that lacked early clock-to-output arcs (post-route round of 6295440, sign-off at b083782), gave SIGNOFF PASS at both levels, with the path at +6.2 ps.
+The figures below come from one build from a clean checkout (run "Trim of the AXI4-Lite reset input on the routed top, and flat timing on sign-off's constraints"). The clone built both levels on the inputs of b894c6e with `make tile-layout` (10 threads) and `make signoff` (8 threads), and was then brought to bd8ab81 and 2d0950f. `make top-layout` resumed the top at the new trim stage, which sizes three cells on the path of `s_axil_aresetn`, and its sign-off and the project's checks ran in the same clone. Both levels give **SIGNOFF PASS**: the tile with 28 checks, the top with 29 (the lock among them in both). Every project check passes, flat timing among them, and `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | tile **PASS** (28 checks, lock among them); top **OPEN** (28 checks pass, slack open; the record written by that run) | `signoff run` |
+| Sign-off | SIGNOFF PASS at both levels | tile **PASS** (28 checks, lock among them); top **PASS** (29 checks, lock among them; the record written by that run) | `signoff run` |
 | Header interval with full tiles | at most 11 cycles | 11.00 | bench `+test=workload`, sign-off `bench` |
 | Tile timing, every mode and corner | no negative slack | setup +0.0167 ns, hold +0.0031 ns | sign-off `slack` |
-| Top timing, every mode and corner | no negative slack | fails: setup -0.0092 ns on `s_axil_aresetn` at SS (hold on that path +0.0242 ns at SS, +0.0179 ns at FF), every other path met; hold +0.0038 ns | sign-off `slack` |
-| Flat timing of the unit | no negative slack | fails: setup -35.5 ps at SS on `s_axil_aresetn` and -0.1 ps on `cpl_ready` in func, capture and mbist; hold met in every mode (+19.5 ps at SS, +3.1 ps at FF) | `make flat_timing` |
+| Top timing, every mode and corner | no negative slack | setup +0.0061 ns (`s_axil_aresetn` at SS; its hold +0.0056 ns at SS in shift, +0.0117 ns at FF), hold +0.0038 ns | sign-off `slack` |
+| Flat timing of the unit, on sign-off's constraints | no negative slack | passes: setup +6.1 ps at SS; hold +5.6 ps at SS and +3.1 ps at FF, in every mode | `make flat_timing` |
 | Slew | 0.32 ns | none over at either level | sign-off `electrical` |
 | DRC, LVS, routing, grid, IR in sign-off | clean | clean at both levels, 0 router markers | sign-off |
 | Core-clock skew | 100 ps | 85.1 ps at SS, 66.7 ps at FF over the unit's 64,496 registers (mean arrival 500.0 ps at SS) | `make clock_skew` |
-| Port skew | 58.8 ps | passes | sign-off `clocks` |
+| Port skew | 58.8 ps | 42.8 ps | sign-off `clocks` |
 | Tile size | 23,000 cells planned, 46,000 ceiling | 23,148 at synthesis | sign-off `size` |
 | Top's own size | 16,000 cells planned, 32,000 ceiling | 15,283 at synthesis | sign-off `size` |
 | Outline | tile 8,530 um2, top 99,000 um2 | 8,521.7 and 98,992.4 um2 | sign-off `goals` |
 | SLVT share | at most 32% of cells | 0% | `make vt_mix` |
 | Line and branch coverage | 90% each | 100% and 100% at both levels (top 382 lines and 198 branches) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20, tile 28 of 30 and 20 of 20, by the design's own bench | sign-off `mutants` |
-| Power, workload / capture / idle | idle at most 15% of the workload | 8.597 / 257.3 / 1.044 mW of standard cells at TT; idle is 12.1% | `make power_loads idle_power` |
+| Power, workload / capture / idle | idle at most 15% of the workload | 8.593 / 257.3 / 1.040 mW of standard cells at TT; idle is 12.1% | `make power_loads idle_power` |
 | Static IR drop | 3% at 1.25 times the higher load | 2.62% at tile 7 (VSS); the top's grid 1.84% against its 2.25% share, a tile alone 0.81% against its 0.75% share | `make ir_drop` |
 | Scan | 72 chains, longest within 3% of the mean | 72 chains of 895 to 896 flops with 86 lockup latches; shift through every chain passes against the STIL definitions | `make chains scan_shift_sim` |
 | MBIST on the final netlist | passes | passes through the TAP, and reports a stuck cell where it was placed | `make mbist_netlist_sim` |
@@ -43,14 +43,12 @@ Release 1.0 is tagged `v1.0`. Its layouts, views and figures are those of the re
 - Not signed off: `tmu_top`. Its sign-off gives SIGNOFF OPEN on slack and electrical, and its `--release` run gives SIGNOFF FAIL on the same two checks, with 28 checks passing, the record among them.
 - `make views` builds the hand-off views of both levels into `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of every mode and the scan chains in STIL.
 
-Since the tag, the top's global route no longer counts M7 over the tiles as blocked (a6d2b57), which closes the slews of Release 1.0. The unit's clock insertion is lower: the tile's root gate is fed by its port and drives its subtree's first level without the builder's buffers (caf0e9a, the tile's insertion 268.1 against 331.1 ps at SS), and the ECO's clock round takes the tiles' trunk offset off the register trunk's delay chain (403ba20). The post-route round adjusts the registers at port paths that still miss setup (6295440). Each timing view carries an early clock-to-output arc beside the late one, and setup and hold tables over the input's edge rate (bee72a4). The builds on these commits are not a release. The figures in the table above are those of the clean-checkout build of b894c6e.
+Since the tag, the top's global route no longer counts M7 over the tiles as blocked (a6d2b57), which closes the slews of Release 1.0. The unit's clock insertion is lower: the tile's root gate is fed by its port and drives its subtree's first level without the builder's buffers (caf0e9a, the tile's insertion 268.1 against 331.1 ps at SS), and the ECO's clock round takes the tiles' trunk offset off the register trunk's delay chain (403ba20). The post-route round adjusts the registers at port paths that still miss setup (6295440). Each timing view carries an early clock-to-output arc beside the late one, and setup and hold tables over the input's edge rate (bee72a4). A trim stage on the routed post-route round sizes the cells of input paths that still miss setup, each size judged at both corners in every mode on the round's own extraction (63d67e1). Flat timing reads the top's constraints as sign-off read them, so that each port budget counts from the same register (bd8ab81). The builds on these commits are not a release. The figures in the table above are those of the clean-checkout build with the trim stage.
 
 ## Open items
 
-Both timing misses stand in `signoff/pending` with their figures and attempts.
+`signoff/pending` is empty.
 
-- `s_axil_aresetn` misses setup by 9.2 ps at SS in sign-off (hold +24.2 ps at SS). Sign-off times the input's data path about 7 ps slower than the flow, and the post-route round's port registers' session stops at an estimate of the hold at FF that is far more pessimistic than measured. The session judged against a setup bias reached -5.7 ps in a copy of the build and was not landed. The cause of the gap between the flow's and sign-off's timing of the input port is not yet found.
-- Flat timing misses setup on `s_axil_aresetn` by 35.5 ps and on `cpl_ready` by 0.1 ps at SS. Flat timing counts an input's budget from the mean arrival over the whole unit's registers (500.0 ps at SS), and sign-off from the register nearest the top's own registers' mean (476.9 ps), which the ECO's clock round sets ahead of the tiles. The 23.1 ps between the two is more than the reset path's window.
 - A tile's own grid reads 0.81% against its 0.75% share of the IR limit, inside a unit total that passes (2.62%).
 - The kit has no layout for `fakeram_256x64`. The four SRAMs are black boxes in LVS and empty cells in the top's GDS, and the integrator merges the memory's layout into that cell (see the integration notes).
 
