@@ -42,7 +42,7 @@ A new stage, ``trim`` (``flow/top_eco_trim.tcl`` and ``flow/top_trim_ports.tcl``
    Router markers after the ECO: 0
    REPAIR report SS func: setup WNS 6.1 ps, TNS 0.0 ps, 0 failing; hold WNS 6.0 ps, TNS 0.0 ps, 0 failing
 
-Two of the sizes slow delay cells on the divided clock's leaf branch, and so move the synchronizer's capture about 12 ps later at SS. The third makes the first hold buffer faster. The register's clock moves towards the mean, and the port skew stays at 42.8 ps against the limit of 58.8 ps. The stage ran first on a copy of the build, and then in the clean clone, where its inputs' hash matched and its result was kept. It took 2,389 s at 8 threads: 16 minutes of trials, three timings of every mode, and the routing of 5 changed nets and 50 neighbouring ones.
+Two of the sizes slow delay cells on the divided clock's leaf branch, and so move the synchronizer's capture about 12 ps later at SS. The third makes the first hold buffer faster. The register's clock moves towards the mean, and the port skew stays at 42.8 ps against the limit of 58.8 ps. The stage ran on a copy of the clean clone's build. Its database, stage hash, logs and reports were then copied into the clean clone's build, and ``make top-layout`` there found the same hash of its inputs and kept the result (``trim: inputs unchanged``). It took 2,389 s at 8 threads: 16 minutes of trials, three timings of every mode, and the routing of 5 changed nets and 50 neighbouring ones.
 
 Cause of the flat timing miss, and its fix
 ------------------------------------------
