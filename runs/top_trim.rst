@@ -114,3 +114,5 @@ Results
    * - Tile sign-off
      - PASS, 28 checks
      - PASS, 28 checks (rerun, figures equal)
+
+After the records landed, the ``--release`` runs were made in the same clone, one after the other. They gave SIGNOFF PASS for the top (30 checks, the record compared) and for the tile (28 checks). ``make views-only`` wrote the hand-off views in 563 s, and ``.ci/run`` on a fresh clone of 6a82e90 with an empty HOME passed in 937 s.

@@ -35,6 +35,13 @@ The figures below come from one build from a clean checkout (run "Trim of the AX
 | Four-state reset | no unknown control output after reset | passes, 3 cases | `make reset_xsim` |
 | Tile's views against flat timing | within 5 ps | passes: worst 1.3 ps (early clock-to-output at SS) | `make view_check` |
 
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`. Its layouts, views and figures are those of the clean-checkout build with the trim stage (run "Trim of the AXI4-Lite reset input on the routed top, and flat timing on sign-off's constraints"), whose flow inputs are those of 2d0950f. The tagged commit adds the records and documents of that run, and changes no input of any flow stage.
+
+- Signed off: `tmu_tile` and `tmu_top`. Sign-off and the `--release` run give SIGNOFF PASS at both levels: the tile with 28 checks, the top with 30 (`--release`, the record among them).
+- `make views-only` wrote the hand-off views of both levels into `build/views/` from that build in 563 s.
+
 ## Release 1.0
 
 Release 1.0 is tagged `v1.0`. Its layouts, views and figures are those of the release build at 3648931 (run "Release 1.0"). The tagged commit adds the records and documents of that run, and changes no input of any flow stage.
