@@ -8,6 +8,14 @@ if {$axil_divided} {
   # Create the divided clock on the clock gate's output, because the divider register only enables the gate
   create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 \
     [get_pins u_control.u_clock_div.u_gate.u_icg/GCLK]
+
+  # Time paths between the AXI4-Lite engine's registers over one core period
+  # While the synchronized AXI4-Lite reset is low the divider passes every clk edge, so a launch at one axil_clk edge
+  # is captured at the next clk edge. This is the reset's release (launch at b + 1, capture at b + 2), and in capture
+  # any pattern that loads the synchronizer's second stage with 0 and the divider with 1.
+  set axil_registers [get_cells {u_control.u_axil_slave.*_reg u_control.u_clock_div.u_reset_sync.*_reg}]
+  set axil_gates [get_pins u_control.u_axil_slave.u_*_gate.u_icg/ENA]
+  set_max_delay $clk_period -from $axil_registers -to [concat $axil_registers $axil_gates]
 }
 
 # Test clock
