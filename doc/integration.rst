@@ -127,9 +127,9 @@ Resets
      - Hold asserted
      - Alone, it
    * - ``rst_n``
-     - Two flops on ``clk``
-     - 1 ``clk`` cycle, or 2 while an AXI4-Lite request may be in progress
-     - empties the unit and clears the registers and the MBIST result. The input ports are not ready, ``cpl_valid`` is low, and the AXI4-Lite slave keeps running and answers a request cut by the reset with SLVERR.
+     - Two flops on ``clk``, then six delay flops
+     - 1 ``clk`` cycle
+     - empties the unit and clears the registers and MBIST done. The input ports are not ready, ``cpl_valid`` is low, and the AXI4-Lite slave keeps running, answers every request that it took before the reset and takes no new one until the reset ends.
    * - ``s_axil_aresetn``
      - Two flops on ``axil_clk``
      - 4 ``clk`` cycles

@@ -203,7 +203,7 @@ Ready conditions
 
 A header is in flight from its acceptance until its completion enters the completion buffer. With ``cpl_ready`` held high and headers offered at every edge, exactly one header is accepted every 11 edges.
 
-``cpl_valid`` is low while the core is in reset. Once high it stays high, with ``cpl_data`` unchanged, until the completion is taken.
+A header accepted at edge n puts its completion into the completion buffer at edge n + 11, and ``cpl_valid`` is high whenever the buffer holds a completion. ``cpl_valid`` is low while the core is in reset. Once high it stays high, with ``cpl_data`` unchanged, until the completion is taken.
 
 Register map
 ------------
@@ -224,15 +224,15 @@ Registers are 32 bits wide. ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` ar
    * - 0x04
      - CONTROL
      - RW
-     - Bit 0 FLUSH: writing 1 requests a flush, and the bit reads 1 until the flush has ended. Writing 0 has no effect. Other bits read 0.
+     - Bit 0 FLUSH: writing 1 requests a flush, and the bit reads 1 until the flush has ended. A write of 1 that takes effect before the flush ends is merged into it. Writing 0 has no effect. Other bits read 0.
    * - 0x08
      - STATUS
      - RO
-     - Bits 8:0 receives held. Bit 16 flush in progress. Bit 17 MBIST run holding the ports. Bit 18 test mode.
+     - Bits 8:0 receives held. Bit 16 flush holding the ports. Bit 17 MBIST run holding the ports. Bit 18 test mode.
    * - 0x0C
      - EVENTS
      - W1C
-     - Bit 0 MBIST_DISCARD: an MBIST run discarded at least one receive. Bit 1 FLUSH_DISCARD: a flush discarded at least one receive. Writing 1 to a bit clears it.
+     - Bit 0 MBIST_DISCARD: an MBIST run discarded at least one receive. Bit 1 FLUSH_DISCARD: a flush discarded at least one receive. Writing 1 to a bit clears it. A discard in the cycle of a clearing write leaves its bit set.
    * - 0x10
      - MATCH_COUNT
      - RC
@@ -253,7 +253,7 @@ AXI4-Lite protocol
 
 The slave runs on ``axil_clk``, which is ``clk`` divided by two. A rising edge of ``axil_clk`` falls on the rising edge of ``clk`` that ends each cycle in which ``s_axil_phase`` is high. Drive and sample the AXI4-Lite signals at those edges only. The AXI4-Lite outputs are driven from registers on ``axil_clk`` and change only at ``axil_clk`` edges.
 
-The slave handles one transaction at a time. It chooses a request at the first ``axil_clk`` edge at which it is idle, the core is out of reset and a request is waiting, and takes it at the next ``axil_clk`` edge. A write waits when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and ``s_axil_awready`` and ``s_axil_wready`` rise together. When a write and a read are both waiting at the edge of the choice, the write is chosen. A read chosen before a write arrives is taken first. Every access acts on the register file exactly once, except a request taken in a core reset, which has no effect (see the section "Resets").
+The slave handles one transaction at a time. It chooses a request at the first ``axil_clk`` edge at which it is idle, the core is out of reset and a request is waiting, and takes it at the next ``axil_clk`` edge. A write waits when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and ``s_axil_awready`` and ``s_axil_wready`` rise together. When a write and a read are both waiting at the edge of the choice, the write is chosen. A read chosen before a write arrives is taken first. A request taken at ``axil_clk`` edge t takes effect on the register file at edge t + 2, and its response is given at edge t + 4. A read returns the values of the cycle before edge t + 2, and a counter read clears there. The slave is idle from the ``axil_clk`` edge after the one at which its last response was taken. Every access acts on the register file exactly once.
 
 .. list-table::
    :header-rows: 1
@@ -280,12 +280,12 @@ The slave handles one transaction at a time. It chooses a request at the first `
 Flush
 -----
 
-A write of 1 to CONTROL.FLUSH holds both input ports not ready. The unit then waits until the post path, the descriptor writes, the header loop and the completion buffer are empty, discards every held receive, sets EVENTS.FLUSH_DISCARD if there was at least one, and releases the ports. Headers accepted before the request are answered normally first, so the flush ends only after their completions have been taken. A flush requested while an MBIST run is active is carried out after the run.
+A write of 1 to CONTROL.FLUSH holds both input ports not ready. The unit then waits until the post path, the descriptor writes, the header loop and the completion buffer are empty, discards every held receive, sets EVENTS.FLUSH_DISCARD if there was at least one, and releases the ports. Headers accepted before the request are answered normally first, so the flush ends only after their completions have been taken. A flush write taken at ``axil_clk`` edge t holds the ports by edge t + 4, before its response. A flush ends at the edge after which it no longer holds the ports. A read that takes effect after that edge reads CONTROL.FLUSH and STATUS bit 16 as 0. When a flush or an MBIST run ends while the other waits, the waiting one begins at the same edge, so the ports stay held from the first to the last.
 
 Resets
 ------
 
-Each clock domain has its own reset. ``rst_n`` passes through a two-flop synchronizer on ``clk``. The core is in reset from edge k + 2 through edge m + 1, where ``rst_n`` is first sampled low at edge k and first sampled high again at edge m. A transfer accepted on the post or header stream at edge k or k + 1 is discarded by the reset.
+Each clock domain has its own reset. ``rst_n`` passes through a two-flop synchronizer and six more flops on ``clk``. The core is in reset from edge k + 8 through edge m + 7, where ``rst_n`` is first sampled low at edge k and first sampled high again at edge m. A transfer accepted on the post or header stream at edges k to k + 7 is discarded by the reset.
 
 ``s_axil_aresetn`` passes through a two-flop synchronizer on ``axil_clk``, so it is sampled only at ``axil_clk`` edges. Hold it low for at least four ``clk`` cycles, so that it is sampled low at two ``axil_clk`` edges. Let a be the first ``axil_clk`` edge at which ``s_axil_aresetn`` is sampled low, and b the first ``axil_clk`` edge after it at which it is sampled high again. The slave is in reset from edge a + 4 through edge b + 1. Edge a + 2 is the last ``axil_clk`` edge before the reset, and edge a + 3 is not an ``axil_clk`` edge. From edge a + 4 through edge b + 2 ``axil_clk`` pulses at every ``clk`` edge, so ``s_axil_phase`` is high in every cycle from the one that ends with edge a + 4 to the one that ends with edge b + 2. Edge b + 2 is the first ``axil_clk`` edge after the reset, ``s_axil_phase`` is low in the cycle that follows it, and it alternates from then on.
 
@@ -295,15 +295,13 @@ Each clock domain has its own reset. ``rst_n`` passes through a two-flop synchro
    * - Reset
      - Effect
    * - Core reset alone
-     - Discards every receive, the header in flight and the completion buffer. Clears the sequence number, the register file and the MBIST result, and aborts an MBIST run or a flush. ``post_ready``, ``hdr_ready`` and ``cpl_valid`` are low while the core is in reset. The AXI4-Lite slave answers a request in progress or taken during the reset with SLVERR, as described below. ``axil_clk`` and ``s_axil_phase`` keep running.
+     - Discards every receive, the header in flight and the completion buffer. Clears the sequence number, the register file and MBIST done, and aborts an MBIST run or a flush. ``post_ready``, ``hdr_ready`` and ``cpl_valid`` are low while the core is in reset. The AXI4-Lite slave takes no request during the reset, as described below. ``axil_clk`` and ``s_axil_phase`` keep running.
    * - AXI4-Lite reset alone
      - Ends the slave's transaction. A request taken at edge a + 2 or earlier reaches the register file and takes effect, and a response not taken by edge a + 2 is dropped. ``s_axil_bvalid``, ``s_axil_rvalid`` and the ready outputs are low from edge a + 4 through edge b + 1. The core is not affected.
    * - TAP reset alone
      - Resets the TAP to Test-Logic-Reset, leaves test mode and clears the MBIST start bit. It cancels an MBIST run (see the section "MBIST") and changes nothing else in the core.
 
-The slave sees the core reset only at ``axil_clk`` edges. At every ``axil_clk`` edge at which the core is in reset, the slave chooses no request, and a request that it has taken and not yet answered is answered with SLVERR and read data zero. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low at every ``axil_clk`` edge that follows an ``axil_clk`` edge at which the core is in reset. At the first ``axil_clk`` edge of a core reset they can still be high, because they were set at the edge before, and a request chosen at that edge is then taken. A request taken at an ``axil_clk`` edge at which the core is in reset is answered with SLVERR and read data zero, and it has no effect.
-
-Hold ``rst_n`` low for at least two ``clk`` cycles whenever an AXI4-Lite request may be in progress, so that the core reset covers at least one ``axil_clk`` edge. The slave does not see a one-cycle core reset that falls between two ``axil_clk`` edges, and a request in progress can then act on the register file again after the reset.
+The slave sees the core reset at ``axil_clk`` edges through the synchronizer's output and the six flops after it, which hold the reset from edge k + 2 on. It chooses a request only at an ``axil_clk`` edge at which none of them holds a reset, and it drops a waiting ready at the first ``axil_clk`` edge at which one does. A request taken at edge t therefore completes before the core enters reset, which is at edge t + 5 or later, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low at every ``axil_clk`` edge at which the core is in reset. A request that waits during the reset is taken after it.
 
 A new transfer may be offered at the first edge after a reset ends. For AXI4-Lite that is edge b + 2, but because ``axil_clk`` pulses at edge b + 1 as well, a request offered at edge b + 2 must already be stable at edge b + 1. A master that drives its first request only after the release should present it for edge b + 4.
 
@@ -366,15 +364,15 @@ Every register shifts from ``jtag_tdi`` towards ``jtag_tdo``, one bit at each ri
      - The start bit
    * - MBIST status
      - 12
-     - Bit 0 done, bit 1 fail, bits 3:2 first failing macro, bits 11:4 first failing address. Bits 11:1 read 0 while done is 0.
+     - Bit 0 done, bit 1 fail, bits 3:2 first failing macro, bits 11:4 first failing address. Bits 11:1 read 0 while done is 0, and bits 11:2 while fail is 0.
      - Nothing
 
-Done reaches the TAP through a two-flop synchronizer on ``jtag_tck``. The other status bits are stable before done rises and are captured as data qualified by it, so a capture that shows done also shows the final result.
+Done reaches the TAP through a two-flop synchronizer on ``jtag_tck``. The other status bits are stable before done rises, change only when the next run starts, and are captured as data qualified by it, so a capture that shows done also shows the final result.
 
 Test mode
 ---------
 
-``test_mode`` and ``scan_en`` put the unit in one of the states below. ``test_mode`` is a TAP bit that Update-IR with SCAN sets. It stays set when you load another instruction, and only Test-Logic-Reset clears it. STATUS bit 18 reads it. The TAP is not scanned, so it keeps test mode while the chains shift.
+``test_mode`` and ``scan_en`` put the unit in one of the states below. ``test_mode`` is a TAP bit that Update-IR with SCAN sets. It stays set when you load another instruction, and only Test-Logic-Reset clears it. With test mode on, ``scan_en`` low and both resets released, the registers can be read, and STATUS bit 18 reads 1. The TAP is not scanned, so it keeps test mode while the chains shift.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +415,7 @@ Shift at up to 100 MHz on ``clk``. Change ``scan_in`` while ``clk`` is low, and 
 Capture
 ~~~~~~~
 
-Capture is launch-on-capture. Stop ``clk``, lower ``scan_en``, apply two ``clk`` pulses 1.176 ns apart, then stop ``clk`` and raise ``scan_en`` before you shift the response out. The capture mode of the constraints times these pulses at 850 MHz. The AXI4-Lite engine takes only every second ``clk`` edge, so two pulses test no path inside it.
+Capture is launch-on-capture. Stop ``clk``, lower ``scan_en``, apply two ``clk`` pulses 1.176 ns apart, then stop ``clk`` and raise ``scan_en`` before you shift the response out. The capture mode of the constraints times these pulses at 850 MHz. The AXI4-Lite engine takes every second ``clk`` edge, and every edge while the scanned second stage of its reset synchronizer is 0 and the divider is 1. The constraints time the paths between its registers at one ``clk`` period for that case.
 
 Capture of the AXI4-Lite engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,7 +444,7 @@ Patterns for paths inside the AXI4-Lite engine, or from it into the register fil
    * - ``u_control.u_clock_div.u_reset_sync.second_stage_reg``
      - 1
      - AXI4-Lite reset released
-   * - ``u_core_reset_sync.second_stage_reg``
+   * - ``u_core_reset_sync.second_stage_reg``, ``core_reset_delay[0]_reg`` to ``core_reset_delay[4]_reg`` and ``core_reset_n_reg``
      - 1
      - Core reset released
 
@@ -467,9 +465,9 @@ Traffic may then start as after any reset (see the section "Resets"). The bench 
 MBIST
 -----
 
-An MBIST run tests the four descriptor SRAMs with March C- at the ``clk`` frequency, with test mode off. A run starts when the start bit, written through MBIST_CTRL, changes from 0 to 1 in its synchronizer on ``clk``. A change from 1 to 0, including the one caused by a TAP reset, never starts a run, and neither does any reset.
+An MBIST run tests the four descriptor SRAMs with March C- at the ``clk`` frequency, with test mode off. A run starts when the start bit, written through MBIST_CTRL, changes from 0 to 1 in its synchronizer on ``clk``. A change from 1 to 0, including the one caused by a TAP reset, never starts a run, and neither does any reset. A start that reaches the core while it is in reset is lost. Write 0 and then 1 again after the reset.
 
-A run first holds both input ports not ready. It waits until the post path, the descriptor writes, the header loop and the completion buffer are empty, then discards every held receive and sets EVENTS.MBIST_DISCARD if there was at least one. It then runs March C- on all four macros at once, compares every read, and keeps the first failure. The ports are released when the run ends. A run takes about 2,600 ``clk`` cycles. The result keeps its value until the next run starts or a core reset clears it.
+A run first holds both input ports not ready. It waits until the post path, the descriptor writes, the header loop and the completion buffer are empty, then discards every held receive and sets EVENTS.MBIST_DISCARD if there was at least one. It then runs March C- on all four macros at once, compares every read, and keeps the first failure. The ports are released when the run ends. A run takes about 2,600 ``clk`` cycles. A core reset clears done, and the result keeps its value until the next run starts.
 
 Running MBIST
 ~~~~~~~~~~~~~
@@ -499,7 +497,7 @@ Events during a run
    * - TAP reset after the receives are discarded
      - The March test stops and the ports are released. The register file, including EVENTS.MBIST_DISCARD, is kept, and done stays low.
    * - Core reset in any phase
-     - As a core reset, with done and fail low afterwards
+     - As a core reset, with done low afterwards
    * - Write of CONTROL.FLUSH
      - The flush is carried out after the run
    * - ``cpl_ready`` held low
@@ -507,4 +505,4 @@ Events during a run
    * - A new start (0 then 1)
      - One more run follows, and done stays low until it ends
 
-A flush request that waits at the same time as a start is carried out first.
+A run is active from the edge at which it holds the ports. A flush that takes effect before then is carried out first, and one that takes effect later is carried out after the run.

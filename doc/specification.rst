@@ -198,7 +198,7 @@ Clocks
      - 40 ns (25 MHz), asynchronous
      - TAP
 
-``axil_clk`` is ``clk`` gated by the divider register, and it is defined on the output of that gate. Paths between ``clk`` and ``axil_clk`` are timed, not synchronized. The divider and the ``s_axil_phase`` register are reset by the AXI4-Lite reset, never by the core reset, so the AXI engine keeps its clock while the core is in reset. The AXI4-Lite reset is synchronized on ``axil_clk`` itself, and every AXI4-Lite output comes from an ``axil_clk`` register, so that no output path is launched by a ``clk`` edge that falls between two ``axil_clk`` edges. Such a path would have only the 201 ps of ``s_axil_phase`` to the pin (see the section "Timing budgets"). During the AXI4-Lite reset the gate is held open, so ``axil_clk`` pulses at every ``clk`` edge and the synchronous reset of the engine takes effect.
+``axil_clk`` is ``clk`` gated by the divider register, and it is defined on the output of that gate. Paths between ``clk`` and ``axil_clk`` are timed, not synchronized. The divider and the ``s_axil_phase`` register are reset by the AXI4-Lite reset, never by the core reset, so the AXI engine keeps its clock while the core is in reset. The AXI4-Lite reset is synchronized on ``axil_clk`` itself, and every AXI4-Lite output comes from an ``axil_clk`` register, so that no output path is launched by a ``clk`` edge that falls between two ``axil_clk`` edges. Such a path would have only the 201 ps of ``s_axil_phase`` to the pin (see the section "Timing budgets"). During the AXI4-Lite reset the gate is held open, so ``axil_clk`` pulses at every ``clk`` edge and the synchronous reset of the engine takes effect. The release of that reset is then launched and captured one ``clk`` period apart, so the constraints time every path between the engine's registers over one ``clk`` period in every mode but shift.
 
 The register file stays in the ``clk`` domain. The AXI engine presents each request for one ``clk`` cycle, the one that ends with a rising edge of ``axil_clk``, and the register file holds the response until the engine takes it. Every access therefore acts once. ``s_axil_phase`` is a ``clk`` register at its pin that is high in the cycle that ends with a rising edge of ``axil_clk``, so that the register master of the NIC can align to it.
 
@@ -209,7 +209,7 @@ Resets
 
 Each domain has its own reset. ``rst_n`` (core) is synchronized on ``clk`` and ``s_axil_aresetn`` (AXI4-Lite) on ``axil_clk``, and every flop that they reset has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The TAP is not scanned, and its flops take ``jtag_trst_n`` as an asynchronous reset because IEEE 1149.1 allows TCK to stop while TRST is asserted.
 
-Every clock gate is held open while the synchronized reset of its domain or a flush is asserted. The reset synchronizers and the gate enables run on the ungated clock, so a synchronous reset reaches every flop even in an idle unit with full tiles. Each ready output is forced low by the synchronized reset of the logic behind its port, so no port accepts a transfer in any cycle of a reset. The AXI4-Lite slave sees the core reset only at its own clock edges, so it answers a request taken at the first such edge with SLVERR and lets it have no effect. What each reset does alone is given in the section "Resets" of *Zeya-TMU interface*.
+Every clock gate is held open while the synchronized reset of its domain or a flush is asserted. The reset synchronizers and the gate enables run on the ungated clock, so a synchronous reset reaches every flop even in an idle unit with full tiles. Each ready output is forced low by the synchronized reset of the logic behind its port, so no port accepts a transfer in any cycle of a reset. The core's reset passes six more flops after its synchronizer, and the AXI4-Lite slave reads the synchronizer's output and all six. It takes a request only while none of them holds a reset, so every request that it takes is answered before the register file enters reset, and no ready is high at an ``axil_clk`` edge inside the reset. What each reset does alone is given in the section "Resets" of *Zeya-TMU interface*.
 
 Modes
 -----
@@ -265,9 +265,9 @@ TAP and MBIST
 
 The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register and carries IDCODE, BYPASS, SCAN, MBIST_CTRL and MBIST_STATUS. Codes, data registers and the run procedure are given in the sections "TAP", "MBIST" and "Test mode" of *Zeya-TMU interface*.
 
-The MBIST engine runs March C- on all four macros at once at 850 MHz. A run starts only on a 0 to 1 change of the synchronized start bit, measured against a copy that every reset loads from that bit. The clearing of the start bit by a TAP reset therefore never starts a run, and neither does any reset. A run holds both input ports not ready, drains the unit and flushes every tile as a flush does, and then hands the macros to the engine.
+The MBIST engine runs March C- on all four macros at once at 850 MHz. A run starts only on a 0 to 1 change of the synchronized start bit, measured against a copy that follows that bit at every ``clk`` edge. The clearing of the start bit by a TAP reset therefore never starts a run, and neither does any reset. A run holds both input ports not ready, drains the unit and flushes every tile as a flush does, and then hands the macros to the engine.
 
-A TAP reset before the flush only cancels the run and releases the ports. After the flush it stops the March test and releases the macros and the ports, and the register file and its events are kept. A core reset aborts a run in any phase. Only the done bit crosses to ``tck`` through a synchronizer. The result bits are stable before done rises and are read as data qualified by it. The run as seen at the ports is described in the section "MBIST" of *Zeya-TMU interface*.
+A TAP reset before the flush only cancels the run and releases the ports. After the flush it stops the March test and releases the macros and the ports, and the register file and its events are kept. A core reset aborts a run in any phase and clears done, and the result bits keep their values until the next run starts. When a flush or a run ends while the other waits, the sequencer goes straight to the drain of the waiting one, so the ports stay held. Only the done bit crosses to ``tck`` through a synchronizer. The result bits are stable before done rises and are read as data qualified by it, which also covers the two TCK edges in which the TAP still shows done after a core reset. The run as seen at the ports is described in the section "MBIST" of *Zeya-TMU interface*.
 
 Levels and floorplan
 --------------------
@@ -470,7 +470,7 @@ The static drop may be at most 3% per rail at 1.25 times the higher load, which 
    * - Capture
      - One at-speed capture cycle after a random scan load
 
-The grid is sized for whichever load is higher, at both levels, with the macros counted as in the section "Memories". In the capture load the scanned stage of the reset synchronizer and the flush register must be asserted and the other scan bits random, because either one opens every clock gate of the tiles and the top's gates of reset registers. A purely random load can miss that state. The top's gates of data registers without a reset (the port buffers, the descriptor stage, the grant register, the register file's response and the AXI4-Lite engine) open only on their own transfers, as in function, and ``axil_clk`` pulses in the capture cycle only if the scanned divider bit is 1.
+The grid is sized for whichever load is higher, at both levels, with the macros counted as in the section "Memories". In the capture load the last flop of the core reset and the flush register must be asserted and the other scan bits random, because either one opens every clock gate of the tiles and the top's gates of reset registers. A purely random load can miss that state. The top's gates of data registers without a reset (the port buffers, the descriptor stage, the grant register, the register file's response and the AXI4-Lite engine) open only on their own transfers, as in function, and ``axil_clk`` pulses in the capture cycle only if the scanned divider bit is 1.
 
 Timing budgets
 --------------

@@ -21,7 +21,7 @@ How the bench works
 
 Inputs change at the falling edge of ``clk``, and outputs are sampled a quarter period before the rising edge, so that the bench never races the design. The AXI4-Lite inputs change only in the cycle after an ``axil_clk`` edge, and the AXI4-Lite outputs are judged only at the edges that ``s_axil_phase`` marks. The TAP is driven at 25 MHz with edges that drift against ``clk``, and TMS and TDI change on the falling edge of TCK.
 
-The bench models each reset synchronizer to know when a reset acts. Its AXI4-Lite model samples ``s_axil_aresetn`` at the edges that ``s_axil_phase`` marks and starts released, because the design's two synchronizer stages can power up released and then pass the first reset only at their second ``axil_clk`` edge. The AXI4-Lite checks start four edges after the model's reset has acted. A model that started in reset would judge ``s_axil_phase`` at edge 4 of such a start, while the divider is still free.
+The bench models each reset synchronizer to know when a reset acts. Its core model passes ``rst_n`` through the eight stages of the design, so the core is in reset from edge k + 8 through edge m + 7, where ``rst_n`` is first sampled low at edge k and high again at edge m. The same model gives stages 2 to 8, which the AXI4-Lite slave reads at its own edges. Both models start released, because the design's stages can power up released and then pass the first reset only after eight ``clk`` edges, or two ``axil_clk`` edges for ``s_axil_aresetn``. The AXI4-Lite model samples ``s_axil_aresetn`` at the edges that ``s_axil_phase`` marks. Each group of checks starts four edges after its model's reset has acted, so no output is judged before the first reset has reached the logic behind it, also when a netlist starts from random register values. A model that started in reset would judge the ports while the core might still be running, and ``s_axil_phase`` while the divider is still free.
 
 Checks made at every edge once the first reset has acted:
 
@@ -39,7 +39,7 @@ Checks made at every edge once the first reset has acted:
    * - ``s_axil_phase``
      - High during the AXI4-Lite reset and at edge b + 2, low at b + 3, alternating at all other edges (edges as in the section "Resets" of *Zeya-TMU interface*).
    * - AXI4-Lite outputs
-     - Readies low in either reset, ``awready`` equal to ``wready`` and high only with both write valids, no ready while a transaction is outstanding, the write taken first when a read waits too, responses stable until taken, response codes and read data as in the register map, SLVERR for a request cut by a core reset, no response after an AXI4-Lite reset.
+     - Readies low in either reset, ``awready`` equal to ``wready`` and high only with both write valids, no ready while a transaction is outstanding, the write taken first when a read waits too, responses stable until taken, no response after an AXI4-Lite reset. Around a core reset, no ready high at an ``axil_clk`` edge at which the core is in reset or after one at which any of stages 2 to 8 held the reset, and no handshake at an edge in the core reset. A request that waits at an idle slave must be chosen at the first ``axil_clk`` edge at which every such stage is released. Every request taken at edge t is answered from edge t + 4, before the core enters reset at edge t + 5 or later, with OKAY and the register's data, or with SLVERR only for a partial strobe, a read-only or an unmapped register.
    * - ``jtag_tdo``
      - Changes only at a falling edge of TCK (or at a TRST edge). Captured values as in the TAP table.
 
@@ -48,7 +48,7 @@ The flush and MBIST hold of the input ports has no fixed start edge, so the benc
 Runs
 ----
 
-All runs together take about 9 s on the RTL with Verilator, of which ``+test=age_pairs`` takes about 1.5 s.
+All runs together take about 6 s on the RTL with Verilator, and the six runs of the fault bench (see below) about 5 s more. The longest run takes about 1.3 s.
 
 .. list-table::
    :header-rows: 1
@@ -72,20 +72,37 @@ All runs together take about 9 s on the RTL with Verilator, of which ``+test=age
      - Constant registers, reset values, SLVERR for unmapped offsets, read-only registers and partial strobes with no side effect, a read and a write waiting at the same edge, exact counts then zero after the clearing read, counters read under traffic with back-pressure on the responses, EVENTS.FLUSH_DISCARD set and cleared bit by bit, a flush of full idle tiles followed by a header for every flushed receive, none of which may match, a flush with no receives, and a flush under traffic with a completion waiting on ``cpl_ready``.
      - R3, R4
    * - ``+test=resets``
-     - A core reset of full idle tiles followed by a header for every receive from before it, none of which may match. One-cycle core resets at 12 offsets from a header whose receive is in each tile in turn. Core resets in mid-traffic at six offsets from an AXI4-Lite read, with transfers offered on every port through each reset and at its first edge after, and requests queued during the reset. AXI4-Lite resets in mid-request with counter reads that check the request acted at most once. ``rst_n`` held low while ``s_axil_aresetn`` is released, so that reads wait for the core. Both resets together, then TRST and a TMS reset alone in mid-traffic, each followed by a scan from the first TCK.
+     - A core reset of full idle tiles followed by a header for every receive from before it, none of which may match. One-cycle core resets with ``rst_n`` sampled low from seven edges before a matching header is taken to eleven edges after it, with the receive in each tile in turn. The core thus enters reset at every edge from the one after the header to eight edges after its completion is due, and a header taken while the reset is on its way is discarded with its receive. Core resets in mid-traffic at six offsets from an AXI4-Lite read, with transfers offered on every port through each reset and at its first edge after, and requests queued during the reset. The reset sweep described below. AXI4-Lite resets in mid-request with counter reads that check the request acted at most once. ``rst_n`` held low while ``s_axil_aresetn`` is released, so that reads wait for the core. Both resets together, then TRST and a TMS reset alone in mid-traffic, each followed by a scan from the first TCK.
      - R3, R4, R6, R7, R8
    * - ``+test=tap``
      - IDCODE after Test-Logic-Reset and by instruction, the 4'b0001 capture of every IR scan, BYPASS and every unused code as a 1-bit bypass, IR and DR scans that go from Capture straight to Exit1 and pass through Pause-IR, Pause-DR and both Exit2 exits, with the captured and shifted data checked, an IR scan with no shift that loads IDCODE, MBIST_CTRL capture, TAP scans under traffic, SCAN entered under the core and AXI4-Lite resets with STATUS bit 18 set, and test mode left by TRST and by a TMS reset, followed by all three resets and checked traffic.
      - R14
    * - ``+test=mbist``
-     - A run with full idle tiles that sets EVENTS.MBIST_DISCARD, followed by a header for every discarded receive, none of which may match. No second run after the status read, after a TRST with the start bit set (receives kept) and after a core reset (result cleared). A run started under saturating traffic with full tiles. Three runs with the status polled as the TCK phase is swept against ``clk``.
+     - A run with full idle tiles that sets EVENTS.MBIST_DISCARD, followed by a header for every discarded receive, none of which may match. No second run after the status read, after a TRST with the start bit set (receives kept) and after a core reset, which leaves done and fail low. A run started under saturating traffic with full tiles. Three runs with the status polled as the TCK phase is swept against ``clk``.
      - R4, R9, R10, R11, R12, S1
    * - ``+test=mbist_abort``
-     - TRST during the drain with a completion waiting on ``cpl_ready``, which must lose no completion and no receive. TRST with TCK stopped during the March test, then an IR scan from the first TCK, with EVENTS.MBIST_DISCARD kept and done low. A core reset during a run. A flush written during a run, carried out after it.
+     - TRST during the drain with a completion waiting on ``cpl_ready``, which must lose no completion and no receive. TRST with TCK stopped during the March test, then an IR scan from the first TCK, with EVENTS.MBIST_DISCARD kept and done low. A core reset during a run. Four chains of operations that hand the ports over (see below).
      - R8, R10, R12, S2
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Sixteen blocks of random rates, key styles, any flags, completion and response back-pressure, register accesses with random strobes, flushes and long ``cpl_ready`` stalls, all against the model.
      -
+
+Reset sweep in ``+test=resets``
+-------------------------------
+
+The sweep offers three requests to the idle slave in turn, a write of 3 to EVENTS, a write of 1 to CONTROL.FLUSH and a read of ID. Each is offered with a core reset of one ``clk`` cycle and again with one of three cycles, with ``rst_n`` first sampled low at every offset from 13 edges before to 2 edges after the ``axil_clk`` edge at which the slave first sees the request, 96 trials in all. The reset has then passed through every stage before that edge, holds the request back, or follows the choice, and the run fails if either pulse width misses one of the three cases. For every trial the bench works out from the stages the edge at which the slave must choose the request, and checks the following.
+
+- The handshake falls exactly two edges after that choice. A request that the reset held back is chosen at the first ``axil_clk`` edge at which stages 2 to 8 are all released.
+- The response is OKAY and comes four edges after the handshake. A request taken ahead of the reset is answered before the core enters reset.
+- The read of ID returns ``32'h7A3C_0100``.
+- The flush holds the ports by edge t + 4 of its handshake at edge t, also when the reset follows one edge later, and CONTROL.FLUSH reads 0 once the flush or the reset has ended it.
+
+The write of EVENTS has no effect to read back, because the reset clears EVENTS whether it comes before or after the write.
+
+Chains in ``+test=mbist_abort``
+-------------------------------
+
+Posts and a header are offered once the ports are held by the first operation of each chain. The chains are a flush written during an MBIST run, a start written during a flush that waits for a completion, a second start written during a run, and a TRST that cancels a run in its drain while a flush waits behind it. In each chain the next operation must take over at the edge at which the last one ends, so the ports stay held to the end of the chain, and two runs must hold them for at least two March C- runs. STATUS bit 16 (flush holding the ports) and bit 17 (MBIST run holding the ports) must name the operation that holds the ports, and never both. After the chain CONTROL.FLUSH and both STATUS bits read 0, MBIST done reads 1 unless the last run was cancelled, EVENTS shows the discard of the operation that emptied the tiles, and every post offered during the hold is kept and matches a header afterwards. At every edge the bench also checks that the ports are not held again within four edges of the end of a hold when nothing was queued.
 
 Directed cases in ``+test=match``
 ---------------------------------
@@ -140,7 +157,9 @@ A fault in a descriptor SRAM cannot be inserted from the ports, so a second buil
    * - ``+fault_aggressor=G``
      - Makes the fault a coupling fault instead. A write that makes bit B of address G fall from 1 to 0 sets the faulty cell to V. March C- first finds this fault in its last element, so with A = 255 and G below it the first failure is the last read of the run.
 
-The run ``+test=mbist_fault`` reads the same plusargs. For a stuck cell at an address that an entry uses, the reference model gives that bit its stuck value in every descriptor read back from the cell, and the bench posts a receive whose bit differs and reads it back. A coupled cell must lie at an address that no entry uses. The bench then makes ``+sweep=N`` + 1 MBIST runs (three by default). Every MBIST_STATUS capture that shows done must show fail with the faulty macro and address. The first run is polled from the start, which brackets the rise of done between two captures. Each later run places its first capture in the middle of the narrowest bracket found so far, shifted by 0.29 ``clk`` periods times the run number modulo 4, so the captures close in on the rise of done from both sides. A core reset must then clear done and fail.
+The run ``+test=mbist_fault`` reads the same plusargs. For a stuck cell at an address that an entry uses, the reference model gives that bit its stuck value in every descriptor read back from the cell, and the bench posts a receive whose bit differs and reads it back. A coupled cell must lie at an address that no entry uses. The bench then makes ``+sweep=N`` + 1 MBIST runs (three by default). Every MBIST_STATUS capture that shows done must show fail with the faulty macro and address. The first run is polled from the start, which brackets the rise of done between two captures. Each later run places its first capture in the middle of the narrowest bracket found so far, shifted by 0.29 ``clk`` periods times the run number modulo 4, so the captures close in on the rise of done from both sides. After a core reset MBIST_STATUS must read ``12'h000``, because the reset clears done and the TAP masks the kept result while done is low.
+
+The run ``+test=mbist_reset_capture`` checks MBIST_STATUS captures that a core reset overtakes. It makes ten MBIST runs against the faulty cell, and after each one it starts a capture from Run-Test/Idle and lowers ``rst_n`` for three cycles at a different time, so that done falls between 24 ns before and 137 ns after the first TCK edge of the scan. The TAP sees done through its synchronizer, so the capture at the third TCK edge shows done as it was at the first, and every capture must show either the whole result (``12'h4DB`` for the fault of the run) or ``12'h000``. It must show the result when done falls more than 0.7 ns after the first TCK edge, and ``12'h000`` when done falls more than 0.7 ns before it. A second capture after the reset must read ``12'h000``, at least four captures must have shown the result and two nothing, and a new run must report the fault again.
 
 Build the fault bench as the main bench, with the test file in place of ``model/fakeram_256x64.sv``:
 
@@ -151,7 +170,7 @@ Build the fault bench as the main bench, with the test file in place of ``model/
    obj_dir/Vtmu_tb +test=mbist_fault +fault_macro=3 +fault_address=255 +fault_bit=63 +fault_value=1 \
        +fault_aggressor=254 +sweep=8 +period_ns=1.176
 
-Every run of the fault bench takes ``+test=mbist_fault`` and the plusargs below.
+The first five runs of the fault bench take ``+test=mbist_fault`` with the plusargs below, and the last run is given in full.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +193,9 @@ Every run of the fault bench takes ``+test=mbist_fault`` and the plusargs below.
    * - ``+fault_macro=3 +fault_address=255 +fault_bit=63 +fault_value=1 +fault_aggressor=254 +sweep=8``
      - Coupling fault at the last address of the last macro, first seen at the last read of the run, with the captures swept onto the rise of done
      - R11
+   * - ``+test=mbist_reset_capture +fault_macro=2 +fault_address=77 +fault_bit=13 +fault_value=1``
+     - Stuck-at-1 in macro 2, with ten MBIST_STATUS captures overtaken by a core reset
+     -
 
 What is not covered
 -------------------

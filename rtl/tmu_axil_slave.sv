@@ -3,7 +3,7 @@
 module tmu_axil_slave (
   input  logic        axil_clk,
   input  logic        axil_reset_n,
-  input  logic        core_reset_n,
+  input  logic [6:0]  core_reset_stages,
   input  logic        test_enable,
 
   // Address bits 1:0 and write data bits 31:2 are ignored, because every writable bit sits in bits 1:0
@@ -49,14 +49,14 @@ module tmu_axil_slave (
   logic write_accept;
   logic read_accept;
   logic accept;
-  logic refuse;
   logic request_done;
   logic idle;
+  logic core_ready;
   logic choose;
 
   // Hold the readies and valids low in the AXI4-Lite reset
   // Every output comes from axil_clk flops alone, because the port budget leaves no time for a clk launch between two
-  // axil_clk edges. The core reset therefore reaches the readies only through their registers, one axil_clk edge late.
+  // axil_clk edges. The core reset therefore reaches the readies only through their registers.
   assign s_axil_awready = write_ready & axil_reset_n;
   assign s_axil_wready = write_ready & axil_reset_n;
   assign s_axil_arready = read_ready & axil_reset_n;
@@ -70,15 +70,15 @@ module tmu_axil_slave (
   assign write_accept = write_waiting & s_axil_awready;
   assign read_accept = s_axil_arvalid & s_axil_arready;
   assign accept = write_accept | read_accept;
-  assign request_done = request_valid & (response_valid | ~core_reset_n);
+  assign request_done = request_valid & response_valid;
   assign idle = ~(write_ready | read_ready | request_valid | write_response | read_response);
 
-  // Make no choice during a core reset
-  assign choose = idle & core_reset_n;
-
-  // Refuse a request taken at the first axil_clk edge of a core reset
-  // Answer it with SLVERR and keep it from the register file, which may leave its reset before it would act.
-  assign refuse = accept & ~core_reset_n;
+  // Choose only while no core reset is on its way
+  // The stages cover the six clk edges between the synchronizer and the core, so a reset that they did not show when
+  // a ready was set reaches the register file only after the request is answered, and one that they show drops the
+  // ready at the next axil_clk edge.
+  assign core_ready = &core_reset_stages;
+  assign choose = idle & core_ready;
 
   // Gate the slave clocks
   tmu_clock_gate u_control_gate (
@@ -97,7 +97,7 @@ module tmu_axil_slave (
 
   tmu_clock_gate u_response_gate (
     .clk         (axil_clk),
-    .enable      (request_done | refuse),
+    .enable      (request_done),
     .test_enable (test_enable),
     .gated_clk   (response_clk)
   );
@@ -112,11 +112,11 @@ module tmu_axil_slave (
       write_response <= 1'b0;
       read_response <= 1'b0;
     end else begin
-      write_ready <= (choose & write_waiting) | (write_ready & ~write_accept & core_reset_n);
-      read_ready <= (choose & ~write_waiting & s_axil_arvalid) | (read_ready & ~read_accept & core_reset_n);
-      request_valid <= (accept & core_reset_n) | (request_valid & ~request_done);
-      write_response <= (request_done & request_write) | (write_accept & refuse) | (write_response & ~s_axil_bready);
-      read_response <= (request_done & ~request_write) | (read_accept & refuse) | (read_response & ~s_axil_rready);
+      write_ready <= (choose & write_waiting) | (write_ready & ~write_accept & core_ready);
+      read_ready <= (choose & ~write_waiting & s_axil_arvalid) | (read_ready & ~read_accept & core_ready);
+      request_valid <= accept | (request_valid & ~request_done);
+      write_response <= (request_done & request_write) | (write_response & ~s_axil_bready);
+      read_response <= (request_done & ~request_write) | (read_response & ~s_axil_rready);
     end
   end
 
@@ -129,10 +129,9 @@ module tmu_axil_slave (
   end
 
   // Capture the response
-  // A request taken or still outstanding in a core reset ends with SLVERR and zero data.
   always_ff @(posedge response_clk) begin
-    error <= response_error | ~core_reset_n;
-    s_axil_rdata <= response_data & {32{core_reset_n}};
+    error <= response_error;
+    s_axil_rdata <= response_data;
   end
 
 endmodule

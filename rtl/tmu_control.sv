@@ -2,6 +2,7 @@
 
 module tmu_control (
   input  logic         clk,
+  input  logic [6:0]   core_reset_stages,
   input  logic         core_reset_n,
   input  logic         s_axil_aresetn,
   output logic         s_axil_phase,
@@ -84,7 +85,7 @@ module tmu_control (
   tmu_axil_slave u_axil_slave (
     .axil_clk            (axil_clk),
     .axil_reset_n        (axil_reset_n),
-    .core_reset_n        (core_reset_n),
+    .core_reset_stages   (core_reset_stages),
     .test_enable         (test_enable),
     .s_axil_awvalid      (s_axil_awvalid),
     .s_axil_awready      (s_axil_awready),

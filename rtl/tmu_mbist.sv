@@ -45,9 +45,12 @@ module tmu_mbist (
   logic            start_edge;
   logic            run_clk;
   sequence_state_t state;
+  sequence_state_t state_after;
   sequence_state_t state_next;
   logic            testing;
   logic            start_pending;
+  logic            free;
+  logic            flush_waiting;
   logic            begin_flush;
   logic            begin_run;
   logic            cancel;
@@ -99,48 +102,51 @@ module tmu_mbist (
 
   // Choose the next step
   // A pending flush goes ahead of a pending MBIST run. A TAP reset cancels an MBIST run in any phase, and leaves a flush alone.
-  assign begin_flush = (state == IDLE) & flush_request;
-  assign begin_run = (state == IDLE) & ~flush_request & start_pending & ~tap_reset_sync;
+  // A waiting request begins at the edge at which the last operation ends, so the ports stay held from one to the next.
   assign cancel = testing & tap_reset_sync;
   assign finish = (state == TAIL) & pipeline_empty & ~cancel;
 
   always_comb begin
-    state_next = state;
+    state_after = state;
     case (state)
       IDLE: begin
-        if (begin_flush | begin_run) begin
-          state_next = DRAIN;
-        end
+        state_after = IDLE;
       end
       DRAIN: begin
         if (cancel) begin
-          state_next = IDLE;
+          state_after = IDLE;
         end else if (drained) begin
-          state_next = DISCARD;
+          state_after = DISCARD;
         end
       end
       DISCARD: begin
         if (testing && !cancel) begin
-          state_next = MARCH;
+          state_after = MARCH;
         end else begin
-          state_next = IDLE;
+          state_after = IDLE;
         end
       end
       MARCH: begin
         if (cancel) begin
-          state_next = IDLE;
+          state_after = IDLE;
         end else if (last_operation) begin
-          state_next = TAIL;
+          state_after = TAIL;
         end
       end
       TAIL: begin
         if (cancel | pipeline_empty) begin
-          state_next = IDLE;
+          state_after = IDLE;
         end
       end
-      default: state_next = IDLE;
+      default: state_after = IDLE;
     endcase
   end
+
+  assign free = state_after == IDLE;
+  assign flush_waiting = flush_request & ~flush_end;
+  assign begin_flush = free & flush_waiting;
+  assign begin_run = free & ~flush_waiting & start_pending & ~tap_reset_sync;
+  assign state_next = (begin_flush | begin_run) ? DRAIN : state_after;
 
   // Step the sequencer
   always_ff @(posedge run_clk) begin
@@ -154,7 +160,7 @@ module tmu_mbist (
       bist_chip_enable <= 1'b0;
     end else begin
       state <= state_next;
-      if (state == IDLE) begin
+      if (free) begin
         testing <= begin_run;
       end
       start_pending <= ~tap_reset_sync & (start_edge | (start_pending & ~begin_run));
@@ -222,25 +228,28 @@ module tmu_mbist (
 
   assign pipeline_empty = ~compare_valid & (mismatch == 4'b0);
 
-  // Keep the first failure
+  // Clear done in a core reset
   // done is cleared by the start and raised one cycle after the last result, and stays low while another start waits.
   always_ff @(posedge run_clk) begin
     if (!core_reset_n) begin
       done <= 1'b0;
+    end else begin
+      done <= ~start_edge & (done | (finish & ~start_pending));
+    end
+  end
+
+  // Keep the first failure
+  // A core reset leaves the result alone, because the TAP's copy of done falls two TCK edges after done and a capture
+  // in between must still show the result of the run. The TAP masks the result while its copy of done is low.
+  always_ff @(posedge run_clk) begin
+    if (begin_run & core_reset_n) begin
       fail <= 1'b0;
       fail_macro <= 2'd0;
       fail_address <= 8'h00;
-    end else begin
-      done <= ~start_edge & (done | (finish & ~start_pending));
-      if (begin_run) begin
-        fail <= 1'b0;
-        fail_macro <= 2'd0;
-        fail_address <= 8'h00;
-      end else if (bist_active & ~fail & (mismatch != 4'b0)) begin
-        fail <= 1'b1;
-        fail_macro <= mismatch[0] ? 2'd0 : mismatch[1] ? 2'd1 : mismatch[2] ? 2'd2 : 2'd3;
-        fail_address <= mismatch_address;
-      end
+    end else if (bist_active & ~fail & (mismatch != 4'b0)) begin
+      fail <= 1'b1;
+      fail_macro <= mismatch[0] ? 2'd0 : mismatch[1] ? 2'd1 : mismatch[2] ? 2'd2 : 2'd3;
+      fail_address <= mismatch_address;
     end
   end
 

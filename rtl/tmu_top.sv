@@ -47,6 +47,8 @@ module tmu_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  logic                                  core_reset_early_n;
+  logic [5:0]                            core_reset_delay;
   logic                                  core_reset_n;
   logic                                  test_mode;
   logic                                  test_enable;
@@ -110,8 +112,17 @@ module tmu_top
   tmu_reset_sync u_core_reset_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
-    .reset_out_n (core_reset_n)
+    .reset_out_n (core_reset_early_n)
   );
+
+  // Delay the core reset by six edges
+  // The AXI4-Lite slave takes a request only while every stage is released, so each request that it takes is
+  // answered before the reset reaches the register file.
+  always_ff @(posedge clk) begin
+    core_reset_delay <= {core_reset_delay[4:0], core_reset_early_n};
+  end
+
+  assign core_reset_n = core_reset_delay[5];
 
   assign test_enable = test_mode & scan_en;
 
@@ -278,6 +289,7 @@ module tmu_top
   // Registers, TAP and memory BIST
   tmu_control u_control (
     .clk               (clk),
+    .core_reset_stages ({core_reset_delay, core_reset_early_n}),
     .core_reset_n      (core_reset_n),
     .s_axil_aresetn    (s_axil_aresetn),
     .s_axil_phase      (s_axil_phase),

@@ -64,13 +64,14 @@ plusargs = [
   "+test=mbist_fault +fault_macro=2 +fault_address=200 +fault_bit=5 +fault_value=0",
   "+test=mbist_fault +fault_macro=3 +fault_address=255 +fault_bit=63 +fault_value=1 +sweep=8",
   "+test=mbist_fault +fault_macro=3 +fault_address=255 +fault_bit=63 +fault_value=1 +fault_aggressor=254 +sweep=8",
+  "+test=mbist_reset_capture +fault_macro=2 +fault_address=77 +fault_bit=13 +fault_value=1",
 ]
 
 # Unreachable state codes
 [[coverage.exclude]]
 module = "tmu_mbist"
-text = ["default: state_next = IDLE;"]
-reason = "state is a five-value enum in three bits, reset to IDLE and loaded only from state_next, which the case always sets to one of the five values, so codes 5 to 7 never occur"
+text = ["default: state_after = IDLE;"]
+reason = "state is a five-value enum in three bits, reset to IDLE and loaded only from state_next, which is DRAIN or state_after, and the case always sets state_after to one of the five values, so codes 5 to 7 never occur"
 
 # Scan lockup latches
 [[allow]]

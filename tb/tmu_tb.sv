@@ -28,6 +28,10 @@ module tmu_tb;
   localparam realtime TCK_HALF = 20.0;
   localparam realtime DONE_SETTLE = 160.0;
 
+  // Flops from rst_n to the core, and the first of them that the AXI4-Lite slave reads
+  localparam int CORE_RESET_STAGES = 8;
+  localparam int SLAVE_FIRST_STAGE = 2;
+
   // Post key styles
   localparam int STYLE_POOL = 0;
   localparam int STYLE_TILE7 = 1;
@@ -275,7 +279,6 @@ module tmu_tb;
     bit [3:0]  strobe;
     longint    accept_edge;
     longint    response_edge;
-    bit        reset_hit;
     bit        presented;
   } axil_request_t;
 
@@ -290,6 +293,8 @@ module tmu_tb;
   int            rready_rate;
   bit            axil_done[int];
   bit [1:0]      axil_resp[int];
+  longint        axil_accept[int];
+  longint        axil_response_edge[int];
   bit [31:0]     axil_data[int];
   bit            axil_dropped[int];
   bit            aw_fired;
@@ -302,13 +307,14 @@ module tmu_tb;
 
   // Reset tracking and checks state
 
-  bit     rst_s0;
-  bit     rst_s1;
-  bit     rst_s2;
+  bit     rst_stage[CORE_RESET_STAGES + 1];
   bit     axil_s0;
   bit     axil_s1;
   bit     core_reset_now;
-  bit     core_reset_last_axil;
+  bit     stage_holds_reset;
+  bit     stage_held_last_axil;
+  int     choice_due;
+  longint last_accept_edge;
   bit     core_reset_prev;
   bit     axil_reset_now;
   bit     axil_reset_prev;
@@ -336,6 +342,7 @@ module tmu_tb;
   bit      mbist_unresolved;
   realtime mbist_request_time;
   longint  mbist_request_edge;
+  realtime mbist_start_time;
   bit      hold_active;
   bit      hold_is_mbist;
   longint  hold_start_edge;
@@ -361,6 +368,8 @@ module tmu_tb;
   longint   events_change_edge;
   longint   match_read_sum;
   longint   nomatch_read_sum;
+  longint   match_clear_edge;
+  longint   nomatch_clear_edge;
   bit       match_uncertain;
   bit       nomatch_uncertain;
   longint   matched_edges[$];
@@ -375,8 +384,6 @@ module tmu_tb;
   realtime  tck_fall_time;
   realtime  trst_change_time;
   bit       tdo_checking;
-
-  int       reset_errors_seen;
 
   // Faulty macro, from the same plusargs as the fault model
   bit       fault_expected;
@@ -535,11 +542,16 @@ module tmu_tb;
     bit unresolved;
 
     edge_number++;
-    rst_s2 = rst_s1;
-    rst_s1 = rst_s0;
-    rst_s0 = rst_n;
+
+    // Step the core reset stages, stage 0 being rst_n as sampled at this edge
+    for (int stage = CORE_RESET_STAGES; stage > 0; stage--) rst_stage[stage] = rst_stage[stage - 1];
+    rst_stage[0] = rst_n;
     core_reset_prev = core_reset_now;
-    core_reset_now = !rst_s2;
+    core_reset_now = !rst_stage[CORE_RESET_STAGES];
+    stage_holds_reset = 1'b0;
+    for (int stage = SLAVE_FIRST_STAGE; stage <= CORE_RESET_STAGES; stage++) begin
+      if (!rst_stage[stage]) stage_holds_reset = 1'b1;
+    end
     axil_reset_prev = axil_reset_now;
     // Synchronize the AXI4-Lite reset at axil_clk edges only, as the slave does
     if (s_axil_phase) begin
@@ -632,6 +644,11 @@ module tmu_tb;
       fail($sformatf("hdr_ready high %0d edges after a header", edge_number - last_header_edge));
     end
     if (!relaxed_streams) begin
+      if (!unresolved && edge_number - hold_release_edge <= 4
+          && ((!post_low_forced && !post_ready) || (!header_low_forced && !hdr_ready))) begin
+        fail($sformatf("input ports held again %0d edges after the hold that ended at edge %0d, with nothing queued",
+                       edge_number - hold_release_edge, hold_release_edge));
+      end
       if (!post_low_forced && !unresolved && !post_ready) begin
         fail($sformatf("post_ready low with %0d entries free", model.ready_free_entries()));
       end
@@ -668,6 +685,11 @@ module tmu_tb;
   endtask
 
   task automatic enter_core_reset();
+    // Expect the last request to have been answered first, at edge t + 4
+    if (edge_number - last_accept_edge < 5) begin
+      fail($sformatf("core reset entered at edge %0d, %0d edges after the AXI4-Lite handshake at edge %0d", edge_number,
+                     edge_number - last_accept_edge, last_accept_edge));
+    end
     core_reset_entry_edge = edge_number;
     model.reset();
     last_header_edge = -100;
@@ -681,6 +703,8 @@ module tmu_tb;
     events_change_edge = edge_number;
     match_read_sum = 0;
     nomatch_read_sum = 0;
+    match_clear_edge = -1;
+    nomatch_clear_edge = -1;
     match_uncertain = 1'b0;
     nomatch_uncertain = 1'b0;
     matched_edges.delete();
@@ -697,36 +721,60 @@ module tmu_tb;
     $display("hold of the ports begins at edge %0d (%s)", edge_number, hold_is_mbist ? "MBIST" : "flush");
   endtask
 
+  // A flush written at axil_clk edge n is seen by the sequencer from edge n + 3, and an operation that ends at edge
+  // r - 1 releases the ports at edge r, so a flush written by edge r - 4 follows the operation in the same hold. A
+  // start takes about four clk edges through its synchronizer, so six edges of margin are left for it.
+  function automatic bit flush_queued();
+    return flush_unresolved && flush_request_edge <= edge_number - 4;
+  endfunction
+
+  function automatic bit start_queued();
+    return mbist_unresolved && mbist_start_time < $realtime - 6.0 * period_ns;
+  endfunction
+
+  // End the hold, together with every operation handed over inside it
   task automatic end_hold();
-    int discarded;
     hold_active = 1'b0;
     hold_release_edge = edge_number;
     hold_release_time = $realtime;
     if (hold_is_mbist) begin
-      if (mbist_aborted && mbist_abort_before_discard) begin
-        discarded = 0;
-        mbist_state = MBIST_ABORTED;
-      end else begin
-        discarded = model.discard();
-        if (discarded > 0) events_expected[0] = 1'b1;
-        mbist_state = mbist_aborted ? MBIST_ABORTED : MBIST_FINISHED;
-      end
-      mbist_discards += discarded;
-      mbist_state_time = $realtime;
-      mbist_unresolved = 1'b0;
-      $display("MBIST hold ends at edge %0d after %0d edges, %0d receives discarded%s", edge_number,
-               edge_number - hold_start_edge, discarded, mbist_aborted ? " (run cancelled)" : "");
+      end_mbist();
+      if (flush_queued()) end_flush();
     end else begin
-      discarded = model.discard();
-      if (discarded > 0) events_expected[1] = 1'b1;
-      flush_discards += discarded;
-      flush_unresolved = 1'b0;
-      flush_resolved_edge = edge_number;
-      $display("flush hold ends at edge %0d after %0d edges, %0d receives discarded", edge_number,
-               edge_number - hold_start_edge, discarded);
+      end_flush();
+      if (start_queued()) end_mbist();
     end
     last_discard_edge = edge_number;
     events_change_edge = edge_number;
+  endtask
+
+  // The first operation to reach its discard takes every receive, so the ones after it find none
+  task automatic end_mbist();
+    int discarded;
+    if (mbist_aborted && mbist_abort_before_discard) begin
+      discarded = 0;
+      mbist_state = MBIST_ABORTED;
+    end else begin
+      discarded = model.discard();
+      if (discarded > 0) events_expected[0] = 1'b1;
+      mbist_state = mbist_aborted ? MBIST_ABORTED : MBIST_FINISHED;
+    end
+    mbist_discards += discarded;
+    mbist_state_time = $realtime;
+    mbist_unresolved = 1'b0;
+    $display("MBIST hold ends at edge %0d after %0d edges, %0d receives discarded%s", edge_number,
+             edge_number - hold_start_edge, discarded, mbist_aborted ? " (run cancelled)" : "");
+  endtask
+
+  task automatic end_flush();
+    int discarded;
+    discarded = model.discard();
+    if (discarded > 0) events_expected[1] = 1'b1;
+    flush_discards += discarded;
+    flush_unresolved = 1'b0;
+    flush_resolved_edge = edge_number;
+    $display("flush hold ends at edge %0d after %0d edges, %0d receives discarded", edge_number,
+             edge_number - hold_start_edge, discarded);
   endtask
 
   // AXI4-Lite checks at axil_clk edges
@@ -759,6 +807,9 @@ module tmu_tb;
           write_state = 0;
         end
         if (axil_read_outstanding) begin
+          // Note the clear made by a counter read that was taken
+          if (read_current.address[7:2] == 6'd4) match_clear_edge = read_current.accept_edge + 2;
+          if (read_current.address[7:2] == 6'd5) nomatch_clear_edge = read_current.accept_edge + 2;
           axil_dropped[read_current.id] = 1'b1;
           axil_done[read_current.id] = 1'b1;
           axil_read_outstanding = 1'b0;
@@ -771,14 +822,35 @@ module tmu_tb;
     if (axil_reset_now) begin
       if (s_axil_awready || s_axil_wready || s_axil_arready) fail("AXI4-Lite ready high during the AXI4-Lite reset");
       if (s_axil_bvalid || s_axil_rvalid) fail("AXI4-Lite response valid during the AXI4-Lite reset");
-      core_reset_last_axil = core_reset_now;
+      stage_held_last_axil = stage_holds_reset;
+      choice_due = 0;
       return;
     end
-    // The slave sees the core reset at its own edges, so the readies fall one axil_clk edge into the reset
-    if (core_reset_now && core_reset_last_axil && armed) begin
-      if (s_axil_awready || s_axil_wready || s_axil_arready) fail("AXI4-Lite ready high while the core is in reset");
+
+    // Readies around a core reset
+    // A ready seen at this edge was set at the last one, which must have found every stage from 2 on released. An
+    // idle slave that found them released with a request waiting must have chosen it.
+    if (armed) begin
+      if (core_reset_now && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        fail("AXI4-Lite ready high at an axil_clk edge at which the core is in reset");
+      end
+      if (stage_held_last_axil && (s_axil_awready || s_axil_arready)) begin
+        fail("AXI4-Lite ready high after an axil_clk edge at which a core reset stage was asserted");
+      end
+      if (choice_due == 1 && !s_axil_awready) begin
+        fail("write not chosen by the idle slave at an axil_clk edge with every core reset stage released");
+      end
+      if (choice_due == 2 && !s_axil_arready) begin
+        fail("read not chosen by the idle slave at an axil_clk edge with every core reset stage released");
+      end
     end
-    core_reset_last_axil = core_reset_now;
+    stage_held_last_axil = stage_holds_reset;
+    choice_due = 0;
+    if (armed && !stage_holds_reset && !s_axil_awready && !s_axil_arready && !axil_write_outstanding
+        && !axil_read_outstanding) begin
+      if (s_axil_awvalid && s_axil_wvalid) choice_due = 1;
+      else if (s_axil_arvalid) choice_due = 2;
+    end
 
     // Ready rules
     if (s_axil_awready !== s_axil_wready) fail("s_axil_awready and s_axil_wready differ");
@@ -789,13 +861,18 @@ module tmu_tb;
     if (s_axil_arready && s_axil_arvalid && s_axil_awvalid && s_axil_wvalid) fail("read taken while a write was waiting");
 
     // Write response
+    // The valid of a request taken at edge t rises at edge t + 4, so the bench first samples it at edge t + 6.
     if (s_axil_bvalid) begin
       if (!axil_write_outstanding) fail("s_axil_bvalid with no write outstanding");
       if (!write_current.presented) begin
         write_current.presented = 1'b1;
         write_current.response_edge = edge_number;
-        write_current.reset_hit = write_current.reset_hit || reset_hit_since(write_current.accept_edge);
+        axil_response_edge[write_current.id] = edge_number;
         axil_resp[write_current.id] = s_axil_bresp;
+        if (edge_number != write_current.accept_edge + 6) begin
+          fail($sformatf("write of %h taken at edge %0d answered from edge %0d, expected %0d", write_current.address,
+                         write_current.accept_edge, edge_number - 2, write_current.accept_edge + 4));
+        end
         judge_write_response(write_current, s_axil_bresp);
       end else if (s_axil_bresp !== axil_resp[write_current.id]) begin
         fail("s_axil_bresp changed while s_axil_bvalid waited");
@@ -815,9 +892,13 @@ module tmu_tb;
       if (!read_current.presented) begin
         read_current.presented = 1'b1;
         read_current.response_edge = edge_number;
-        read_current.reset_hit = read_current.reset_hit || reset_hit_since(read_current.accept_edge);
+        axil_response_edge[read_current.id] = edge_number;
         axil_resp[read_current.id] = s_axil_rresp;
         axil_data[read_current.id] = s_axil_rdata;
+        if (edge_number != read_current.accept_edge + 6) begin
+          fail($sformatf("read of %h taken at edge %0d answered from edge %0d, expected %0d", read_current.address,
+                         read_current.accept_edge, edge_number - 2, read_current.accept_edge + 4));
+        end
         judge_read_response(read_current, s_axil_rresp, s_axil_rdata);
       end else if (s_axil_rresp !== axil_resp[read_current.id] || s_axil_rdata !== axil_data[read_current.id]) begin
         fail("s_axil_rdata or s_axil_rresp changed while s_axil_rvalid waited");
@@ -834,28 +915,30 @@ module tmu_tb;
     // Requests
     if (s_axil_awvalid && s_axil_wvalid && s_axil_awready) begin
       if (write_state != 1) fail("bench: write accepted with none offered");
+      if (core_reset_now && armed) begin
+        fail($sformatf("write of %h taken at an axil_clk edge at which the core is in reset", s_axil_awaddr));
+      end
       aw_fired = 1'b1;
       write_current.accept_edge = edge_number;
       write_current.presented = 1'b0;
-      write_current.reset_hit = core_reset_now;
+      axil_accept[write_current.id] = edge_number;
+      last_accept_edge = edge_number;
       axil_write_outstanding = 1'b1;
       apply_write(write_current);
     end
     if (s_axil_arvalid && s_axil_arready) begin
       if (read_state != 1) fail("bench: read accepted with none offered");
+      if (core_reset_now && armed) begin
+        fail($sformatf("read of %h taken at an axil_clk edge at which the core is in reset", s_axil_araddr));
+      end
       ar_fired = 1'b1;
       read_current.accept_edge = edge_number;
       read_current.presented = 1'b0;
-      read_current.reset_hit = core_reset_now;
+      axil_accept[read_current.id] = edge_number;
+      last_accept_edge = edge_number;
       axil_read_outstanding = 1'b1;
     end
   endtask
-
-  // A response seen at an axil_clk edge was launched at the one before, so only a response seen two or more edges
-  // after the core entered reset must be the SLVERR of an interrupted request
-  function automatic bit reset_hit_since(longint accept_edge);
-    return accept_edge < core_reset_entry_edge && edge_number >= core_reset_entry_edge + 2;
-  endfunction
 
   function automatic bit mapped(bit [7:0] address);
     return address[7:2] <= 6'd6;
@@ -885,10 +968,6 @@ module tmu_tb;
   task automatic judge_write_response(axil_request_t request, bit [1:0] response);
     bit [1:0] wanted;
     wanted = (mapped(request.address) && writable(request.address) && request.strobe == 4'hF) ? 2'b00 : 2'b10;
-    if (request.reset_hit) begin
-      wanted = 2'b10;
-      reset_errors_seen++;
-    end
     if (response !== wanted) begin
       fail($sformatf("write of %h data %h strobe %b: response %b, expected %b", request.address, request.data,
                      request.strobe, response, wanted));
@@ -909,11 +988,6 @@ module tmu_tb;
     bit [31:0] wanted;
     bit [31:0] care;
     bit quiet;
-    if (request.reset_hit) begin
-      if (response !== 2'b10) fail($sformatf("read of %h answered %b after a core reset, expected SLVERR", request.address, response));
-      reset_errors_seen++;
-      return;
-    end
     if (!mapped(request.address)) begin
       if (response !== 2'b10 || data !== 32'h0) begin
         fail($sformatf("read of unmapped %h: response %b data %h", request.address, response, data));
@@ -921,9 +995,6 @@ module tmu_tb;
       return;
     end
     if (response !== 2'b00) fail($sformatf("read of %h: response %b", request.address, response));
-
-    // Answered just before a core reset, from the state that the reset then cleared
-    if (request.accept_edge < core_reset_entry_edge && request.address[7:2] != 6'd0 && request.address[7:2] != 6'd6) return;
     wanted = 32'h0;
     care = 32'hFFFF_FFFF;
     quiet = (last_transfer_edge < request.accept_edge - 30) && (last_pending_edge < request.accept_edge - 30)
@@ -933,8 +1004,10 @@ module tmu_tb;
       6'd0: wanted = ID_VALUE;
       6'd1: begin
         if (flush_unresolved) begin
-          if (!(flush_write_b_edge >= 0 && request.accept_edge > flush_write_b_edge && !hold_active
-                && !hold_seen_since_request)) begin
+          // A flush that holds the ports with a run queued behind it may already have ended
+          if (!(flush_write_b_edge >= 0 && request.accept_edge > flush_write_b_edge
+                && ((hold_active && (hold_is_mbist || !mbist_unresolved))
+                    || (!hold_active && !hold_seen_since_request)))) begin
             care[0] = 1'b0;
           end else begin
             wanted[0] = 1'b1;
@@ -954,9 +1027,23 @@ module tmu_tb;
         else wanted[8:0] = 9'(model.status_held());
         if (flush_unresolved || flush_resolved_edge >= request.accept_edge) care[16] = 1'b0;
         if (mbist_unresolved || hold_release_edge >= request.accept_edge) care[17] = 1'b0;
-        if (hold_active && hold_is_mbist && hold_start_edge < request.accept_edge) begin
-          care[17] = 1'b1;
-          wanted[17] = 1'b1;
+        if (!relaxed_streams && data[16] && data[17]) begin
+          fail($sformatf("STATUS %h shows a flush and an MBIST run at once", data));
+        end
+
+        // One operation holds the ports at a time, and a queued one takes over at the edge the last one ends
+        if (hold_active && hold_start_edge < request.accept_edge) begin
+          if (!data[16] && !data[17]) begin
+            fail($sformatf("STATUS %h shows neither a flush nor an MBIST run while the ports are held", data));
+          end
+          if (hold_is_mbist && !flush_unresolved) begin
+            care[17:16] = 2'b11;
+            wanted[17:16] = 2'b10;
+          end
+          if (!hold_is_mbist && !mbist_unresolved) begin
+            care[17:16] = 2'b11;
+            wanted[17:16] = 2'b01;
+          end
         end
         if (relaxed_streams) care[16:0] = '0;
       end
@@ -966,11 +1053,12 @@ module tmu_tb;
         if (mbist_unresolved || events_change_edge >= request.accept_edge - 2) care[0] = 1'b0;
       end
       6'd4: begin
-        judge_counter(request, data, matched_edges, match_read_sum, match_uncertain, "MATCH_COUNT");
+        judge_counter(request, data, matched_edges, match_read_sum, match_uncertain, match_clear_edge, "MATCH_COUNT");
         return;
       end
       6'd5: begin
-        judge_counter(request, data, unmatched_edges, nomatch_read_sum, nomatch_uncertain, "NOMATCH_COUNT");
+        judge_counter(request, data, unmatched_edges, nomatch_read_sum, nomatch_uncertain, nomatch_clear_edge,
+                      "NOMATCH_COUNT");
         return;
       end
       6'd6: begin
@@ -985,8 +1073,10 @@ module tmu_tb;
   endtask
 
   // Counts of completions from headers accepted since the reset, less what earlier reads returned
+  // A read dropped by the AXI4-Lite reset after its handshake still cleared the counter two edges later, and a
+  // completion from a header up to 30 edges before that clear may have been counted after it.
   task automatic judge_counter(axil_request_t request, bit [31:0] data, ref longint edges[$], ref longint read_sum,
-                               ref bit uncertain, input string name);
+                               ref bit uncertain, ref longint clear_edge, input string name);
     longint lowest;
     longint highest;
     highest = edges.size() - read_sum;
@@ -994,9 +1084,19 @@ module tmu_tb;
     if (lowest < 0) lowest = 0;
     if (uncertain) begin
       if (lowest != highest) fail($sformatf("bench: %s read after a dropped read must be quiet", name));
-      if (data != highest && data != 0) fail($sformatf("%s read %0d after a dropped read, expected %0d or 0", name, data, highest));
+      if (clear_edge >= 0) begin
+        lowest = edges.size() - count_before(edges, clear_edge);
+        highest = edges.size() - count_before(edges, clear_edge - 29);
+        if (longint'(data) < lowest || longint'(data) > highest) begin
+          fail($sformatf("%s read %0d after a dropped read that cleared it at edge %0d, expected between %0d and %0d",
+                         name, data, clear_edge, lowest, highest));
+        end
+      end else if (data != highest && data != 0) begin
+        fail($sformatf("%s read %0d after a dropped read, expected %0d or 0", name, data, highest));
+      end
       read_sum = edges.size();
       uncertain = 1'b0;
+      clear_edge = -1;
       return;
     end
     if (longint'(data) < lowest || longint'(data) > highest) begin
@@ -1237,20 +1337,26 @@ module tmu_tb;
     old_value = start_bit;
 
     // Expect the run from before the scan, because it starts at Update-DR
+    // A start written while the ports are held is carried out inside the same hold.
     if (value && !start_bit) begin
       mbist_unresolved = 1'b1;
       mbist_request_time = $realtime;
       mbist_request_edge = edge_number;
+      // Keep the start out of any hold that ends during the scan
+      mbist_start_time = 1.0e12;
       mbist_aborted = 1'b0;
       mbist_abort_before_discard = 1'b0;
       mbist_state = MBIST_RUNNING;
       mbist_state_time = $realtime;
-      hold_seen_since_request = 1'b0;
-      $display("MBIST start written at edge %0d", edge_number);
+      hold_seen_since_request = hold_active;
+      $display("MBIST start written at edge %0d%s", edge_number, hold_active ? ", ports already held" : "");
     end
     start_bit = value;
     tap_dr_scan(1, {63'h0, value}, captured);
     if (captured[0] !== old_value) fail($sformatf("MBIST_CTRL captured %b, expected %b", captured[0], old_value));
+
+    // Note the rising edge that left Update-DR
+    if (value && !old_value) mbist_start_time = $realtime - TCK_HALF;
   endtask
 
   // Reads MBIST_STATUS (instruction already loaded) and checks done and fail
@@ -1280,7 +1386,8 @@ module tmu_tb;
         if (capture_time > mbist_state_time + DONE_SETTLE && status[0]) fail("MBIST done set with no finished run");
       end
       MBIST_RUNNING: begin
-        if (hold_seen_since_request && capture_time > hold_start_time + DONE_SETTLE && status[0]) begin
+        if (hold_seen_since_request && capture_time > hold_start_time + DONE_SETTLE
+            && capture_time > mbist_start_time + DONE_SETTLE && status[0]) begin
           fail("MBIST done set while the run holds the ports");
         end
       end
@@ -1330,8 +1437,20 @@ module tmu_tb;
     rst_n_drive = 1'b0;
     cycles(length);
     rst_n_drive = 1'b1;
-    cycles(3);
+    wait_reset_passed();
   endtask
+
+  // Wait for the first edge at which no stage holds the core reset, which is also the core's first edge out of it
+  task automatic wait_reset_passed();
+    do cycles(1); while (!stages_released());
+  endtask
+
+  function automatic bit stages_released();
+    foreach (rst_stage[stage]) begin
+      if (!rst_stage[stage]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   task automatic axil_reset(int length);
     aresetn_drive = 1'b0;
@@ -2098,7 +2217,17 @@ module tmu_tb;
     while (!hold_active) begin
       cycles(1);
       guard++;
-      if (guard > 2000) fail("MBIST did not hold the ports");
+      if (guard > 2000) fail("ports not held by the flush or MBIST run");
+    end
+  endtask
+
+  task automatic wait_hold_end(string name);
+    int guard;
+    guard = 0;
+    while (hold_active) begin
+      cycles(1);
+      guard++;
+      if (guard > 8000) fail($sformatf("ports still held after %0d cycles, %s", guard, name));
     end
   endtask
 
@@ -2142,25 +2271,36 @@ module tmu_tb;
     core_reset(14);
     probe_discarded(keys, "core reset of full idle tiles");
 
-    // One-cycle core resets at every offset from a matching header in flight, with the receive in each tile
+    // One-cycle core resets around a matching header, with the receive in each tile
+    // rst_n is sampled low from seven edges before the header is taken to eleven after it, so the core enters reset
+    // from the edge after the header to eight edges after its completion is due. A header taken while the reset is on
+    // its way to the core is discarded with the receive.
     for (int tile = 0; tile < 8; tile++) begin
-      for (int offset = 0; offset < 12; offset++) begin
+      for (int offset = 1 - CORE_RESET_STAGES; offset <= 11; offset++) begin
         bit [191:0] post;
-        post = make_post_with(context_for_tile(16'h2400 + 16'(offset << 4), 16'h0303, tile), 16'h0303,
-                              30'h0B00_0000 + 30'(tile * 16 + offset), 1'b0, 1'b0);
+        longint     header_edge;
+        longint     accepted;
+        post = make_post_with(context_for_tile(16'h2400 + 16'((offset + 7) << 4), 16'h0303, tile), 16'h0303,
+                              30'h0B00_0000 + 30'(tile * 32 + offset + 7), 1'b0, 1'b0);
         send_post(post);
         cycles(3);
-        send_header(post[61:0]);
-        cycles(offset);
-        rst_n_drive = 1'b0;
-        cycles(1);
-        rst_n_drive = 1'b1;
-        cycles(4);
+        header_edge = edge_number + 8;
+        accepted = headers_accepted;
+        while (edge_number <= header_edge + offset || edge_number < header_edge) begin
+          if (edge_number == header_edge - 1) header_queue.push_back(make_header_key(post[61:0]));
+          if (edge_number == header_edge + offset - 1) rst_n_drive = 1'b0;
+          if (edge_number == header_edge + offset) rst_n_drive = 1'b1;
+          cycles(1);
+          if (edge_number == header_edge && headers_accepted != accepted + 1) begin
+            fail($sformatf("bench: header not taken at edge %0d", header_edge));
+          end
+        end
+        wait_reset_passed();
       end
     end
     wait_idle();
-    $display("test resets: one-cycle core resets against a header in flight, %0d completions checked",
-             completions_checked);
+    $display("test resets: one-cycle core resets from %0d edges before a header to 11 after it, %0d completions",
+             CORE_RESET_STAGES - 1, completions_checked);
 
     // Core reset in mid-traffic, transfers offered through it, at assorted read offsets
     post_style = STYLE_POOL;
@@ -2186,8 +2326,21 @@ module tmu_tb;
       join
       cycles(20);
     end
-    $display("test resets: core resets in mid-traffic, %0d completions checked, %0d requests ended by SLVERR",
-             completions_checked, reset_errors_seen);
+    $display("test resets: core resets in mid-traffic, %0d completions checked", completions_checked);
+
+    // Core resets of one and three cycles swept against a request the slave is about to choose
+    stop_traffic();
+    wait_idle();
+    for (int width = 1; width <= 3; width += 2) begin
+      int counts[3];
+      counts = '{0, 0, 0};
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = -13; offset <= 2; offset++) sweep_request(kind, width, offset, counts);
+      end
+      if (counts[0] == 0 || counts[1] == 0 || counts[2] == 0) fail("bench: the sweep missed a position of the reset");
+      $display("test resets: %0d-cycle core resets, %0d requests taken after one, %0d held back by one, %0d ahead of one",
+               width, counts[0], counts[1], counts[2]);
+    end
 
     // AXI reset in mid-traffic with a counter read outstanding
     stop_traffic();
@@ -2256,6 +2409,94 @@ module tmu_tb;
     tap_tms_reset();
     read_idcode_current();
     cycles(200);
+  endtask
+
+  // One request against a core reset of the given width, with rst_n first sampled low at the given offset from the
+  // axil_clk edge at which the slave first sees the request
+  // Stage s holds the reset from edge low_edge + s to edge high_edge + s - 1, so stages 2 to 8 together hold it from
+  // low_edge + 2 through high_edge + 7. The slave chooses the request at the first axil_clk edge at which none does.
+  task automatic sweep_request(int kind, int width, int offset, ref int counts[3]);
+    axil_request_t request;
+    longint seen_edge;
+    longint low_edge;
+    longint high_edge;
+    longint choice_edge;
+    longint accept_edge;
+    int     position;
+    int     guard;
+    string  name;
+
+    // Start at an axil_clk edge with the slave idle and the last reset gone
+    while (write_state != 0 || read_state != 0 || write_queue.size() > 0 || read_queue.size() > 0
+           || !stages_released()) begin
+      cycles(1);
+    end
+    cycles(2);
+    while (!s_axil_phase) cycles(1);
+    seen_edge = edge_number + 16;
+    low_edge = seen_edge + offset;
+    high_edge = low_edge + width;
+    case (kind)
+      0: request = make_request(1'b1, REG_EVENTS, 32'h3);
+      1: request = make_request(1'b1, REG_CONTROL, 32'h1);
+      default: request = make_request(1'b0, REG_ID, 32'h0);
+    endcase
+    if (request.write) name = $sformatf("write of %h", request.address);
+    else name = $sformatf("read of %h", request.address);
+
+    // Place the choice after the reset, after the reset with the request held back, or ahead of the reset
+    choice_edge = seen_edge;
+    if (seen_edge >= high_edge + CORE_RESET_STAGES) begin
+      position = 0;
+    end else if (seen_edge >= low_edge + SLAVE_FIRST_STAGE) begin
+      position = 1;
+      choice_edge = high_edge + CORE_RESET_STAGES;
+      choice_edge += (choice_edge - seen_edge) % 2;
+    end else begin
+      position = 2;
+    end
+    counts[position]++;
+
+    // Offer the request and pulse rst_n
+    while (edge_number < high_edge || edge_number < seen_edge) begin
+      if (edge_number == low_edge - 1) rst_n_drive = 1'b0;
+      if (edge_number == high_edge - 1) rst_n_drive = 1'b1;
+      if (edge_number == seen_edge - 2) begin
+        if (request.write) write_queue.push_back(request);
+        else read_queue.push_back(request);
+      end
+      cycles(1);
+    end
+    guard = 0;
+    while (!axil_done.exists(request.id)) begin
+      cycles(1);
+      guard++;
+      if (guard > 200) fail($sformatf("%s not answered after a core reset", name));
+    end
+    wait_reset_passed();
+    accept_edge = axil_accept[request.id];
+    while (edge_number < accept_edge + 4) cycles(1);
+
+    // Check the handshake, the response and its effect
+    if (accept_edge != choice_edge + 2) begin
+      fail($sformatf("%s seen at edge %0d with rst_n low at edges %0d to %0d taken at edge %0d, expected %0d", name,
+                     seen_edge, low_edge, high_edge - 1, accept_edge, choice_edge + 2));
+    end
+    if (axil_resp[request.id] !== 2'b00) begin
+      fail($sformatf("%s taken at edge %0d answered %b around a core reset", name, accept_edge, axil_resp[request.id]));
+    end
+    if (!request.write && axil_data[request.id] !== ID_VALUE) begin
+      fail($sformatf("ID read %h around a core reset, expected %h", axil_data[request.id], ID_VALUE));
+    end
+    if (kind == 1) begin
+      if (hold_start_edge <= accept_edge || hold_start_edge > accept_edge + 4) begin
+        fail($sformatf("flush taken at edge %0d did not hold the ports by edge %0d", accept_edge, accept_edge + 4));
+      end
+      wait_flush_end();
+    end
+    $display("test resets: %s seen at %0d, rst_n low at %0d to %0d, core reset %0d to %0d: taken at %0d, OKAY from %0d",
+             name, seen_edge, low_edge, high_edge - 1, core_reset_entry_edge, core_reset_release_edge - 1, accept_edge,
+             axil_response_edge[request.id] - 2);
   endtask
 
   task automatic test_tap();
@@ -2424,7 +2665,7 @@ module tmu_tb;
     cycles(3000);
     tap_ir_scan(IR_MBIST_STATUS);
     read_mbist_status(status);
-    if (status[1:0] != 2'b00) fail("MBIST result not cleared by the core reset");
+    if (status[1:0] != 2'b00) fail("MBIST done or fail shown after the core reset");
     $display("test mbist: no second run after the status read, the TAP reset or the core reset");
 
     // Started under saturating traffic with full tiles
@@ -2459,7 +2700,6 @@ module tmu_tb;
   endtask
 
   task automatic test_mbist_abort();
-    bit [31:0] data;
     bit [11:0] status;
     bit [61:0] keys[$];
     int guard;
@@ -2538,27 +2778,153 @@ module tmu_tb;
     cycles(3200);
     tap_ir_scan(IR_MBIST_STATUS);
     read_mbist_status(status);
-    if (status[1:0] != 2'b00) fail("MBIST done or fail set after a core reset during the run");
+    if (status[1:0] != 2'b00) fail("MBIST done or fail shown after a core reset during the run");
     $display("test mbist_abort: core reset during a run");
+
+    test_queued_holds();
+  endtask
+
+  // Queued flushes and runs
+  // Posts and a header wait at the ports from the first hold on. The next operation takes over at the edge at which
+  // the last one ends, so the ports stay low until the end of the chain and every post offered is kept.
+
+  task automatic offer_while_held(ref bit [61:0] keys[$]);
+    post_style = STYLE_UNIQUE;
+    keys.delete();
+    repeat (4) begin
+      bit [191:0] post;
+      post = make_post();
+      post_queue.push_back(post);
+      keys.push_back(post[61:0]);
+    end
+    header_queue.push_back(make_header_key({30'h3FFF_FFFE, 32'h0}));
+  endtask
+
+  task automatic expect_kept(bit [61:0] keys[$], string name);
+    longint matched_before;
+    wait_idle();
+    matched_before = model.matched_total;
+    foreach (keys[i]) header_queue.push_back(make_header_key(keys[i]));
+    wait_idle();
+    if (model.matched_total - matched_before != keys.size()) begin
+      fail($sformatf("bench: posts offered during %s not held", name));
+    end
+    $display("test mbist_abort: %s, the %0d posts offered during the hold matched afterwards", name, keys.size());
+  endtask
+
+  task automatic expect_hold_status(bit flush, bit mbist, bit control, string when);
+    bit [31:0] data;
+    if (!hold_active) fail($sformatf("bench: ports not held %s", when));
+    read_register(REG_STATUS, data);
+    if (data[17:16] !== {mbist, flush}) begin
+      fail($sformatf("STATUS %h %s, expected bit 16 %b and bit 17 %b", data, when, flush, mbist));
+    end
+    read_register(REG_CONTROL, data);
+    if (data[0] !== control) fail($sformatf("CONTROL.FLUSH reads %b %s", data[0], when));
+    if (!hold_active) fail($sformatf("bench: hold ended during the reads %s", when));
+  endtask
+
+  task automatic expect_released(bit done, string name);
+    bit [31:0] data;
+    bit [11:0] status;
+    read_register(REG_STATUS, data);
+    if (data[17:16] !== 2'b00) fail($sformatf("STATUS %h after the hold of %s ended", data, name));
+    read_register(REG_CONTROL, data);
+    if (data[0] !== 1'b0) fail($sformatf("CONTROL.FLUSH reads 1 after the hold of %s ended", name));
+    #(DONE_SETTLE);
+    tap_ir_scan(IR_MBIST_STATUS);
+    read_mbist_status(status);
+    if (status[0] !== done) fail($sformatf("MBIST done %b after %s, expected %b", status[0], name, done));
+  endtask
+
+  task automatic test_queued_holds();
+    bit [61:0] keys[$];
+    longint length;
 
     // Flush written during a run
     stop_traffic();
     wait_idle();
     fill_tiles(STYLE_POOL, 250);
+    write_register(REG_EVENTS, 32'h3);
     write_start_bit(1'b0);
     write_start_bit(1'b1);
     wait_hold();
-    cycles(100);
+    offer_while_held(keys);
+    cycles(400);
     write_register(REG_CONTROL, 32'h1);
-    check_register(REG_CONTROL, 32'h1);
-    wait_flush_end();
-    tap_ir_scan(IR_MBIST_STATUS);
-    read_mbist_status(status);
-    if (!status[0]) fail("MBIST done low after a run with a flush written");
+    expect_hold_status(1'b0, 1'b1, 1'b1, "with a flush waiting behind the run");
+    wait_hold_end("run then flush");
+    expect_released(1'b1, "run then flush");
+    check_register(REG_EVENTS, 32'h1);
+    expect_kept(keys, "run then flush");
+
+    // Start written during a flush that waits for a completion
+    fill_tiles(STYLE_UNIQUE, 300);
+    write_register(REG_EVENTS, 32'h3);
+    cpl_hold_low = 1'b1;
+    send_header(model.held[0].key);
+    write_register(REG_CONTROL, 32'h1);
+    wait_hold();
+    offer_while_held(keys);
+    expect_hold_status(1'b1, 1'b0, 1'b1, "in a flush waiting for a completion");
+    write_start_bit(1'b0);
+    write_start_bit(1'b1);
+    cycles(20);
+    expect_hold_status(1'b1, 1'b0, 1'b1, "with a run waiting behind the flush");
+    cpl_hold_low = 1'b0;
+    cycles(200);
+    expect_hold_status(1'b0, 1'b1, 1'b0, "in the run that followed the flush");
+    wait_hold_end("flush then run");
+    expect_released(1'b1, "flush then run");
+    check_register(REG_EVENTS, 32'h2);
+    expect_kept(keys, "flush then run");
+
+    // Second start written during a run
+    fill_tiles(STYLE_UNIQUE, 300);
+    write_register(REG_EVENTS, 32'h3);
+    write_start_bit(1'b0);
+    write_start_bit(1'b1);
+    wait_hold();
+    offer_while_held(keys);
+    cycles(300);
+    write_start_bit(1'b0);
+    write_start_bit(1'b1);
+    cycles(20);
+    expect_hold_status(1'b0, 1'b1, 1'b0, "with a second run waiting");
+    wait_hold_end("run then run");
+
+    // Expect both March C- runs, 2,560 edges each, inside the one hold
+    length = hold_release_edge - hold_start_edge;
+    if (length < 2 * 2560) fail($sformatf("ports held %0d edges for two queued runs", length));
+    expect_released(1'b1, "run then run");
+    check_register(REG_EVENTS, 32'h1);
+    expect_kept(keys, "run then run");
+
+    // TAP reset during a run in its drain, with a flush waiting
+    fill_tiles(STYLE_UNIQUE, 300);
+    write_register(REG_EVENTS, 32'h3);
+    cpl_hold_low = 1'b1;
+    send_header(model.held[0].key);
+    write_start_bit(1'b0);
+    write_start_bit(1'b1);
+    wait_hold();
+    offer_while_held(keys);
+    write_register(REG_CONTROL, 32'h1);
+    expect_hold_status(1'b0, 1'b1, 1'b1, "with a flush waiting behind a run in its drain");
+    tap_trst(33.0);
+    cycles(20);
+    expect_hold_status(1'b1, 1'b0, 1'b1, "in the flush that followed the cancelled run");
+    cpl_hold_low = 1'b0;
+    wait_hold_end("cancelled run then flush");
+    expect_released(1'b0, "cancelled run then flush");
+    check_register(REG_EVENTS, 32'h2);
+    expect_kept(keys, "cancelled run then flush");
+
+    post_style = STYLE_POOL;
     post_rate = 70;
     header_rate = 100;
     cycles(400);
-    $display("test mbist_abort: flush during a run carried out after it");
+    $display("test mbist_abort: queued flushes and runs held the ports to the end of each chain");
   endtask
 
   // Runs against one faulty cell of the fault model
@@ -2630,15 +2996,110 @@ module tmu_tb;
                status, done_low, done_high);
     end
 
-    // Result cleared by a core reset
+    // Result masked after a core reset, which clears done
     core_reset(12);
     tap_ir_scan(IR_MBIST_STATUS);
     read_mbist_status(status);
-    if (status[1:0] != 2'b00) fail("MBIST done or fail set after a core reset");
+    if (status !== 12'h000) fail($sformatf("MBIST_STATUS %h after a core reset, expected 000", status));
     post_style = STYLE_POOL;
     post_rate = 50;
     header_rate = 100;
     cycles(300);
+  endtask
+
+  // MBIST_STATUS captures around a core reset
+  // The reset clears done alone, and the TAP masks the result with its copy of done, so a capture shows the whole
+  // result or nothing. The capture at the third TCK edge sees done as it was at the first, so a reset that clears done
+  // after the first edge must still leave the result for the capture.
+  task automatic test_mbist_reset_capture();
+    realtime positions[$];
+    bit [11:0] result;
+    bit [11:0] status;
+    int        shown;
+    int        masked;
+
+    if (!fault_expected) fail("bench: +test=mbist_reset_capture needs +fault_macro");
+    result = {8'(fault_address), 2'(fault_macro), 2'b11};
+    positions = '{-34.7, -12.7, -9.2, -1.7, 16.3, 36.3, 54.3, 71.3, 83.3, 126.3};
+    shown = 0;
+    masked = 0;
+    foreach (positions[i]) begin
+      run_mbist_to_end();
+      capture_across_reset(positions[i], result, status);
+      if (status == result) shown++;
+      else masked++;
+    end
+    if (shown < 4 || masked < 2) fail($sformatf("bench: %0d captures showed the result and %0d none", shown, masked));
+
+    // Report the fault again from a new run
+    run_mbist_to_end();
+    tap_ir_scan(IR_MBIST_STATUS);
+    read_mbist_status(status);
+    if (status !== result) fail($sformatf("MBIST_STATUS %h after a new run, expected %h", status, result));
+    $display("test mbist_reset_capture: %0d captures showed the result, %0d showed nothing, new run reports %h", shown,
+             masked, status);
+    post_style = STYLE_POOL;
+    post_rate = 50;
+    header_rate = 100;
+    cycles(300);
+  endtask
+
+  // One capture of MBIST_STATUS from Run-Test/Idle, with rst_n lowered for three cycles at the given time from the
+  // first TCK edge
+  task automatic capture_across_reset(realtime position, bit [11:0] result, output bit [11:0] status);
+    realtime   lead;
+    realtime   edge_one;
+    realtime   done_fall;
+    bit [11:0] later;
+    longint    entry_before;
+
+    lead = 40.0;
+    entry_before = core_reset_entry_edge;
+    status = '0;
+    edge_one = $realtime + lead + TCK_HALF;
+    fork
+      begin
+        #(lead);
+        tck_move(1'b1);
+        tck_move(1'b0);
+        tck_move(1'b0);
+        for (int i = 0; i < 12; i++) begin
+          bit tdo;
+          tck_cycle(i == 11, 1'b0, tdo);
+          status[i] = tdo;
+        end
+        tck_move(1'b1);
+        tck_move(1'b0);
+      end
+      begin
+        #(lead + TCK_HALF + position);
+        rst_n_drive = 1'b0;
+        cycles(3);
+        rst_n_drive = 1'b1;
+      end
+    join
+    if (core_reset_entry_edge == entry_before) fail("bench: core reset not seen");
+
+    // Expect the result while done was still high at the first edge
+    done_fall = core_reset_time + period_ns / 4.0;
+    if (status !== result && status !== 12'h000) begin
+      fail($sformatf("MBIST_STATUS captured %h across a core reset %0.1f ns from the first TCK edge, expected %h or 000",
+                     status, done_fall - edge_one, result));
+    end
+    if (done_fall > edge_one + 0.7 && status !== result) begin
+      fail($sformatf("MBIST_STATUS captured %h with done cleared %0.1f ns after the first TCK edge, expected %h", status,
+                     done_fall - edge_one, result));
+    end
+    if (done_fall < edge_one - 0.7 && status !== 12'h000) begin
+      fail($sformatf("MBIST_STATUS captured %h with done cleared %0.1f ns before the first TCK edge, expected 000",
+                     status, edge_one - done_fall));
+    end
+
+    // Capture again once the TAP's copy of done has fallen
+    read_mbist_status(later);
+    if (later !== 12'h000) fail($sformatf("MBIST_STATUS %h after a core reset, expected 000", later));
+    $display("test mbist_reset_capture: done cleared %0.1f ns from the first TCK edge, captured %h, then %h",
+             done_fall - edge_one, status, later);
   endtask
 
   task automatic test_random();
@@ -2717,9 +3178,10 @@ module tmu_tb;
     s_axil_arvalid = 1'b0;
     s_axil_araddr = '0;
     s_axil_rready = 1'b0;
-    rst_s0 = 1'b0;
-    rst_s1 = 1'b0;
-    rst_s2 = 1'b0;
+    // Start the core reset model released too, because the eight flops ahead of the core can power up released, and
+    // the first reset then reaches the core only after eight edges. Started in reset, the model armed the checks
+    // before that.
+    foreach (rst_stage[stage]) rst_stage[stage] = 1'b1;
     // Start the AXI4-Lite reset model released, because the design's synchronizer can power up released and
     // then passes the reset only at its second axil_clk edge. Started in reset, the model armed the checks
     // two edges early, while s_axil_phase still alternated.
@@ -2728,6 +3190,10 @@ module tmu_tb;
     armed = 1'b0;
     axil_armed = 1'b0;
     core_reset_now = 1'b1;
+    stage_holds_reset = 1'b1;
+    stage_held_last_axil = 1'b1;
+    choice_due = 0;
+    last_accept_edge = -100;
     axil_reset_now = 1'b0;
     core_reset_entry_edge = -100;
     last_header_edge = -100;
@@ -2737,11 +3203,15 @@ module tmu_tb;
     header_match_percent = 70;
     any_percent = 15;
     flush_resolved_edge = -1;
-    hold_release_edge = -1;
+    hold_start_edge = -1000;
+    hold_release_edge = -1000;
+    mbist_start_time = 0.0;
     last_discard_edge = -100;
     last_transfer_edge = -100;
     last_pending_edge = -100;
     events_change_edge = -100;
+    match_clear_edge = -1;
+    nomatch_clear_edge = -1;
     tck_fall_time = -1.0;
     trst_change_time = -1.0;
     unique_tag = 30'h1000;
@@ -2752,6 +3222,7 @@ module tmu_tb;
     case (test_name)
       "workload": watchdog_edges = 12000;
       "mbist", "mbist_abort", "mbist_fault": watchdog_edges = 90000;
+      "mbist_reset_capture": watchdog_edges = 150000;
       default: watchdog_edges = 60000;
     endcase
     begin_run();
@@ -2766,6 +3237,7 @@ module tmu_tb;
       "mbist": test_mbist();
       "mbist_abort": test_mbist_abort();
       "mbist_fault": test_mbist_fault();
+      "mbist_reset_capture": test_mbist_reset_capture();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -132,7 +132,7 @@ module axil_capture_tb;
     end
   endtask
 
-  // Fill the load with random bits, then set the divider and both reset stages
+  // Fill the load with random bits, then set the divider and the reset stages
   // With the divider and the phase register at 1, axil_clk passes pulses 1 and 3, and the register file takes
   // requests in the cycles that end with pulses 1 and 3.
   task automatic plan_common();
@@ -141,6 +141,10 @@ module axil_capture_tb;
       for (int position = 0; position <= MAX_LENGTH; position++) load_image[chain][position] = 1'($urandom);
     end
     watch("u_core_reset_sync.second_stage_reg", 1'b1, 1'b1, HOLD);
+    for (int stage = 0; stage < 5; stage++) begin
+      watch($sformatf("core_reset_delay[%0d]_reg", stage), 1'b1, 1'b1, HOLD);
+    end
+    watch("core_reset_n_reg", 1'b1, 1'b1, HOLD);
     watch("u_control.u_clock_div.u_reset_sync.second_stage_reg", 1'b1, 1'b1, HOLD);
     watch("u_control.u_clock_div.divider_reg", divider_load, 1'b0, TOGGLE);
     watch("s_axil_phase_reg", divider_load, 1'b0, TOGGLE);
