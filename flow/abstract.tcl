@@ -11,22 +11,41 @@ suppress_message STA 1212
 foreach lib $::env(LIBS_$corner) {
   read_liberty $lib
 }
+
+# Read the macros' views of the same corner
+if {[info exists ::env(MACRO_LIBS_$corner)]} {
+  foreach lib $::env(MACRO_LIBS_$corner) {
+    read_liberty $lib
+  }
+}
 read_db $build/$::env(ABSTRACT_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Time the model from the clock alone
+# Time the model from its clock ports alone
 # No driving cell is set on the clock port, because the model would count its delay into every arc.
 # Derates and uncertainty are left to the level above, which applies them to this cell as to any other.
 create_clock -name $::env(CLOCK_PORT) -period $::env(CLOCK_PERIOD_PS) [get_ports $::env(CLOCK_PORT)]
+set view_clocks [dict create $::env(CLOCK_PORT) [list $::env(CLOCK_PORT) $::env(CLOCK_PERIOD_PS)]]
+
+# Create the level's other clocks at their ports, the top's tck
+# The top's axil_clk is left out. write_timing_model gives a clock generated inside the level no arc, which
+# would leave the AXI4-Lite ports untimed; without it the slave's registers are clocked by clk through the
+# divider's gate, and those ports are timed against clk, as the integration notes ask the level above to do.
+if {[info exists ::env(VIEW_CLOCKS)]} {
+  foreach {name port period} $::env(VIEW_CLOCKS) {
+    create_clock -name $name -period $period [get_ports $port]
+    dict set view_clocks $port [list $name $period]
+  }
+}
 set_clock_latency -source 0 [all_clocks]
 
-# Give the clock port the edge rate that the level above delivers at this corner
+# Give the clock ports the edge rate that the level above delivers at this corner
 # The view's clock-to-output tables are indexed by load alone, so they keep the edge they were written
 # with: from an ideal edge, the tile's insertion read 329.4 ps at SS against 342.5 ps from a 40 ps edge
 # (runs, "Tile views at the top's clock edge").
-set_input_transition $::env(CLOCK_TRANSITION_PS_$corner) [get_ports $::env(CLOCK_PORT)]
+set_input_transition $::env(CLOCK_TRANSITION_PS_$corner) [get_ports [dict keys $view_clocks]]
 
 # Time a routed level on extracted wires through its built tree, and write those wires for the level above
 set block [ord::get_db_block]
@@ -75,8 +94,13 @@ if {![string match 6_* $::env(ABSTRACT_SOURCE)]} {
   close $file
   exit
 }
+# Leave out the registers of the level's other clocks
+set registers [all_registers -clock_pins]
+if {[llength [all_clocks]] > 1} {
+  set registers [all_registers -clock_pins -clock [get_clocks $::env(CLOCK_PORT)]]
+}
 set arrivals {}
-foreach pin [all_registers -clock_pins] {
+foreach pin $registers {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {$early eq "" || $late eq ""} {

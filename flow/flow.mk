@@ -149,8 +149,10 @@ $(BUILD)/reports/timing.rpt: $(BUILD)/5_4_place.odb FORCE
 	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER, \
 	  $(OPENROAD_RUN) $(FLOW)/report.tcl)
 
-# Abstract views for the level above, each corner in a session of its own
+# Abstract views for the level above, each corner in a session of its own, timed through the macros'
+# Liberty of that corner and from any clock port besides CLOCK_PORT (VIEW_CLOCKS: name, port, period)
 export ABSTRACT_SOURCE ?= 5_4_place
+export VIEW_CLOCKS ?=
 # Edge rate at the clock port when the views are written, in ps at each corner (0: an ideal edge)
 export CLOCK_TRANSITION_PS_SS ?= 0
 export CLOCK_TRANSITION_PS_TT ?= 0
@@ -158,22 +160,22 @@ export CLOCK_TRANSITION_PS_FF ?= 0
 .PHONY: abstract
 abstract: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_SS.lib $(BUILD)/$(DESIGN)_FF.lib $(BUILD)/$(DESIGN)_TT.lib
 
-$(BUILD)/$(DESIGN)_SS.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
-	$(call stage,abstract_ss,$(FLOW)/abstract.tcl $(FLOW)/view_tables.tcl $(FLOW)/extract.tcl $<, \
-	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_SS LIBS_SS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
+$(BUILD)/$(DESIGN)_SS.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) $(MACRO_LIBS_SS) FORCE
+	$(call stage,abstract_ss,$(FLOW)/abstract.tcl $(FLOW)/view_tables.tcl $(FLOW)/extract.tcl $< $(MACRO_LIBS_SS), \
+	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_SS LIBS_SS MACRO_LIBS_SS VIEW_CLOCKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
 	  ABSTRACT_CORNER=SS $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
 $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_SS.lib
 	@test -f $@
 
-$(BUILD)/$(DESIGN)_FF.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
-	$(call stage,abstract_ff,$(FLOW)/abstract.tcl $(FLOW)/view_tables.tcl $(FLOW)/extract.tcl $<, \
-	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_FF LIBS_FF MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
+$(BUILD)/$(DESIGN)_FF.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) $(MACRO_LIBS_FF) FORCE
+	$(call stage,abstract_ff,$(FLOW)/abstract.tcl $(FLOW)/view_tables.tcl $(FLOW)/extract.tcl $< $(MACRO_LIBS_FF), \
+	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_FF LIBS_FF MACRO_LIBS_FF VIEW_CLOCKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
 	  ABSTRACT_CORNER=FF $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
-$(BUILD)/$(DESIGN)_TT.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) FORCE
-	$(call stage,abstract_tt,$(FLOW)/abstract.tcl $(FLOW)/view_tables.tcl $(FLOW)/extract.tcl $<, \
-	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_TT LIBS_TT MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
+$(BUILD)/$(DESIGN)_TT.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) $(MACRO_LIBS_TT) FORCE
+	$(call stage,abstract_tt,$(FLOW)/abstract.tcl $(FLOW)/view_tables.tcl $(FLOW)/extract.tcl $< $(MACRO_LIBS_TT), \
+	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_TT LIBS_TT MACRO_LIBS_TT VIEW_CLOCKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
 	  ABSTRACT_CORNER=TT $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
 # Settings that the floorplan check holds to the targets, with any that a level adds
@@ -280,13 +282,24 @@ $(BUILD)/6_6_post.odb: $(BUILD)/6_5_eco.odb FORCE
 TRIM_SCRIPT ?=
 TRIM_INPUTS ?=
 TRIM_SETTINGS ?=
-export ROUTED := $(if $(TRIM_SCRIPT),6_7_trim,$(if $(POST_ECO_SCRIPT),6_6_post,6_5_eco))
 .PHONY: trim
 trim: $(BUILD)/6_7_trim.odb
 $(BUILD)/6_7_trim.odb: $(BUILD)/6_6_post.odb FORCE
 	$(call stage,trim,$(TRIM_SCRIPT) $(FLOW)/eco_procs.tcl $(FLOW)/extract_stage.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS) $(TRIM_INPUTS), \
 	  $(CTS_SETTINGS) FILL_CELLS ECO_NEIGHBOUR_UM $(ECO_LEVEL_SETTINGS) $(POST_ECO_SETTINGS) $(TRIM_SETTINGS), \
 	  { $(OPENROAD_RUN) $(TRIM_SCRIPT) || test -f $(BUILD)/6_7_trim.written; })
+
+# Slew trim, where a level names its script: drivers still over the slew limit on the trimmed database
+# take the low-Vt cell of their size, which keeps the routed wires
+SLEW_SCRIPT ?=
+SLEW_INPUTS ?=
+export ROUTED := $(if $(SLEW_SCRIPT),6_8_slew,$(if $(TRIM_SCRIPT),6_7_trim,$(if $(POST_ECO_SCRIPT),6_6_post,6_5_eco)))
+.PHONY: slew
+slew: $(BUILD)/6_8_slew.odb
+$(BUILD)/6_8_slew.odb: $(BUILD)/6_7_trim.odb FORCE
+	$(call stage,slew,$(SLEW_SCRIPT) $(FLOW)/extract_stage.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS) $(SLEW_INPUTS), \
+	  $(CTS_SETTINGS) $(ECO_LEVEL_SETTINGS), \
+	  { $(OPENROAD_RUN) $(SLEW_SCRIPT) || test -f $(BUILD)/6_8_slew.written; })
 
 $(BUILD)/6_final.odb: $(BUILD)/$(ROUTED).odb FORCE
 	$(call stage,finish,$(FLOW)/finish.tcl $(BACKEND_TCL) $< $(SDC_DEPENDS), \

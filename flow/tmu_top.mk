@@ -19,6 +19,7 @@ export SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 export MACRO_LIBS_SS = $(TILE_BUILD)/tmu_tile_SS.lib $(SRAM_LIB)
 export MACRO_LIBS_FF = $(TILE_BUILD)/tmu_tile_FF.lib $(SRAM_LIB)
+export MACRO_LIBS_TT = $(TILE_BUILD)/tmu_tile_TT.lib $(SRAM_LIB)
 LEVEL_INPUTS = $(TILE_LEF) $(SRAM_LEF) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF)
 
 # Synthesis with the same cell and Vt rules as the tile
@@ -185,6 +186,13 @@ export TRIM_ROUNDS = 6
 export TRIM_GAIN_PS = 0.3
 TRIM_SETTINGS = TRIM_SETUP_MARGIN_PS TRIM_ROUNDS TRIM_GAIN_PS
 POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS POST_SIZE_STAGES PORT_MARGIN_PS PORT_LEAD_LIMIT_PS PORT_FAST_CELL PORT_FF_RATIO PORT_FF_HOLD_PS PORT_CLOCK_FANOUT PORT_DATA_CELLS
+
+# Low-Vt swap of the drivers still over the slew limit on the trimmed database (top_eco_slew.tcl)
+SLEW_SCRIPT = $(FLOW)/top_eco_slew.tcl
+SLEW_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/top_slew_vt.tcl
+
+# Test clock of the views, as name, port and period in ps (constraints/tmu_top/clocks.sdc)
+export VIEW_CLOCKS = tck jtag_tck 40000
 
 # Views of the tile and SRAMs for the stream; the kit ships the SRAM without a layout
 LEVEL_LEFS = $(TILE_LEF) $(SRAM_LEF)

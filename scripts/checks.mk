@@ -73,3 +73,8 @@ power_breakdown:
 .PHONY: view_check
 view_check:
 	sta -no_init -no_splash -threads 1 -exit scripts/view_check.tcl
+
+# Top's timing views against flat timing of the unit, the tiles linked from their netlist, at SS, TT and FF
+.PHONY: top_view_check
+top_view_check:
+	VIEW_CHECK_LEVEL=tmu_top sta -no_init -no_splash -threads 1 -exit scripts/view_check.tcl
