@@ -146,7 +146,7 @@ module tmu_mbist (
   assign flush_waiting = flush_request & ~flush_end;
   assign begin_flush = free & flush_waiting;
   assign begin_run = free & ~flush_waiting & start_pending & ~tap_reset_sync;
-  assign state_next = (begin_flush | begin_run) ? DRAIN : state_after;
+  assign state_next = sequence_state_t'((begin_flush | begin_run) ? DRAIN : state_after);
 
   // Step the sequencer
   always_ff @(posedge run_clk) begin
