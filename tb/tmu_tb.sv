@@ -3044,6 +3044,24 @@ module tmu_tb;
     cycles(300);
   endtask
 
+  // Pulse rst_n from a process of its own while a task scans the TAP
+  // A fork in that task stops Verilator 5.046 with an internal error (V3Localize) once the bench is built with
+  // tracing, as the power bench is.
+  event    reset_pulse_request;
+  realtime reset_pulse_delay;
+  bit      reset_pulse_busy;
+
+  initial begin
+    forever begin
+      @(reset_pulse_request);
+      #(reset_pulse_delay);
+      rst_n_drive = 1'b0;
+      cycles(3);
+      rst_n_drive = 1'b1;
+      reset_pulse_busy = 1'b0;
+    end
+  end
+
   // One capture of MBIST_STATUS from Run-Test/Idle, with rst_n lowered for three cycles at the given time from the
   // first TCK edge
   task automatic capture_across_reset(realtime position, bit [11:0] result, output bit [11:0] status);
@@ -3052,32 +3070,26 @@ module tmu_tb;
     realtime   done_fall;
     bit [11:0] later;
     longint    entry_before;
+    bit        tdo;
 
     lead = 40.0;
     entry_before = core_reset_entry_edge;
     status = '0;
     edge_one = $realtime + lead + TCK_HALF;
-    fork
-      begin
-        #(lead);
-        tck_move(1'b1);
-        tck_move(1'b0);
-        tck_move(1'b0);
-        for (int i = 0; i < 12; i++) begin
-          bit tdo;
-          tck_cycle(i == 11, 1'b0, tdo);
-          status[i] = tdo;
-        end
-        tck_move(1'b1);
-        tck_move(1'b0);
-      end
-      begin
-        #(lead + TCK_HALF + position);
-        rst_n_drive = 1'b0;
-        cycles(3);
-        rst_n_drive = 1'b1;
-      end
-    join
+    reset_pulse_delay = lead + TCK_HALF + position;
+    reset_pulse_busy = 1'b1;
+    -> reset_pulse_request;
+    #(lead);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    tck_move(1'b0);
+    for (int i = 0; i < 12; i++) begin
+      tck_cycle(i == 11, 1'b0, tdo);
+      status[i] = tdo;
+    end
+    tck_move(1'b1);
+    tck_move(1'b0);
+    wait (!reset_pulse_busy);
     if (core_reset_entry_edge == entry_before) fail("bench: core reset not seen");
 
     // Expect the result while done was still high at the first edge
