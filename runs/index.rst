@@ -523,6 +523,26 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - 0
      - passes
      - 5,311 um2
+   * - :doc:`release_defects`
+     - 841b550, a4a4832 and f66d317, from an empty build folder, 8 threads
+     - tmu_top
+     - sign-off, SIGNOFF OPEN on slack (``s_axil_aresetn``, listed); the four-state reset simulation and the top's view check fail
+     - -0.0020
+     - -0.0020
+     - +0.0030
+     - 0
+     - passes
+     - 2,845 um2
+   * - :doc:`release_defects`
+     - 841b550, the same build, 10 threads
+     - tmu_tile
+     - sign-off, SIGNOFF PASS (record written)
+     - +0.0167
+     - 0
+     - +0.0031
+     - 0
+     - passes
+     - 5,311 um2
 
 .. toctree::
    :hidden:
@@ -555,3 +575,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    unit_insertion
    clean_signoff
    top_trim
+   release_defects

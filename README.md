@@ -4,36 +4,38 @@ Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC 
 
 ![Routed top level](runs/tmu_top_routed.png)
 
-*Routed top level of the clean-checkout build of b894c6e with the trim stage of 63d67e1 (drawn by `flow/routed_picture.py`): the eight tiles, the SRAM pairs between tile columns 2 and 3 and at the east end, the top's cells by unit, and the clock trunks.*
+*Routed top level of the build of 841b550 and a4a4832 from an empty build folder (drawn by `flow/routed_picture.py`): the eight tiles, the SRAM pairs between tile columns 2 and 3 and at the east end, the top's cells by unit, and the clock trunks.*
 
 ## Status
 
-The figures below come from one build from a clean checkout (run "Trim of the AXI4-Lite reset input on the routed top, and flat timing on sign-off's constraints"). The clone built both levels on the inputs of b894c6e with `make tile-layout` (10 threads) and `make signoff` (8 threads), and was then brought to bd8ab81 and 2d0950f. `make top-layout` resumed the top at the new trim stage, which sizes three cells on the path of `s_axil_aresetn`, and its sign-off and the project's checks ran in the same clone. Both levels give **SIGNOFF PASS**: the tile with 28 checks, the top with 29 (the lock among them in both). Every project check passes, flat timing among them, and `signoff/pending` is empty.
+The figures below come from one layout of both levels from an empty build folder (run "Release 1.1 defects mended in one layout run"): the tile with `make tile-layout` (10 threads) at 841b550 and the top with `make top-layout` (8 threads) at a4a4832, which f66d317 keeps whole (its RTL change leaves the top's synthesized netlist byte-identical). Sign-off and the project's checks ran on that build at f66d317. The tile gives **SIGNOFF PASS** (27 checks, the lock among them, and the record written by that run). The top gives **SIGNOFF OPEN**: `s_axil_aresetn` misses setup by 2.0 ps at SS, which `signoff/pending` lists, and every other check passes. Two project checks fail, the four-state reset simulation and the top's view check (see "Open items").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | tile **PASS** (28 checks, lock among them); top **PASS** (29 checks, lock among them; the record written by that run) | `signoff run` |
+| Sign-off | SIGNOFF PASS at both levels | tile **PASS** (27 checks, record written); top **OPEN** on slack (28 checks pass, the lock among them; the record written by that run) | `signoff run` |
 | Header interval with full tiles | at most 11 cycles | 11.00 | bench `+test=workload`, sign-off `bench` |
 | Tile timing, every mode and corner | no negative slack | setup +0.0167 ns, hold +0.0031 ns | sign-off `slack` |
-| Top timing, every mode and corner | no negative slack | setup +0.0061 ns (`s_axil_aresetn` at SS; its hold +0.0056 ns at SS in shift, +0.0117 ns at FF), hold +0.0038 ns | sign-off `slack` |
-| Flat timing of the unit, on sign-off's constraints | no negative slack | passes: setup +6.1 ps at SS; hold +5.6 ps at SS and +3.1 ps at FF, in every mode | `make flat_timing` |
+| Top timing, every mode and corner | no negative slack | setup **-0.0020 ns** (`s_axil_aresetn` at SS in func, capture and mbist; its hold +0.0030 ns at SS), hold +0.0030 ns | sign-off `slack` |
+| AXI4-Lite engine's register paths over one `clk` period | no negative slack | +510.6 ps at SS (to the control gate's enable) | sign-off `slack`, and a session on sign-off's constraints and parasitics |
+| Flat timing of the unit, on sign-off's constraints | no negative slack | **fails** on `s_axil_aresetn` alone: setup -2.0 ps at SS in func, capture and mbist, as in sign-off; hold +3.0 ps at SS and +3.1 ps at FF, in every mode | `make flat_timing` |
 | Slew | 0.32 ns | none over at either level | sign-off `electrical` |
 | DRC, LVS, routing, grid, IR in sign-off | clean | clean at both levels, 0 router markers | sign-off |
-| Core-clock skew | 100 ps | 85.1 ps at SS, 66.7 ps at FF over the unit's 64,496 registers (mean arrival 500.0 ps at SS) | `make clock_skew` |
-| Port skew | 58.8 ps | 42.8 ps | sign-off `clocks` |
+| Core-clock skew | 100 ps | 78.2 ps at SS, 61.2 ps at FF over the unit's 64,502 registers (mean arrival 505.3 ps at SS) | `make clock_skew` |
+| Port skew | 58.8 ps | 36.9 ps | sign-off `clocks` |
 | Tile size | 23,000 cells planned, 46,000 ceiling | 23,148 at synthesis | sign-off `size` |
-| Top's own size | 16,000 cells planned, 32,000 ceiling | 15,283 at synthesis | sign-off `size` |
+| Top's own size | 16,000 cells planned, 32,000 ceiling | 15,323 at synthesis | sign-off `size` |
 | Outline | tile 8,530 um2, top 99,000 um2 | 8,521.7 and 98,992.4 um2 | sign-off `goals` |
 | SLVT share | at most 32% of cells | 0% | `make vt_mix` |
-| Line and branch coverage | 90% each | 100% and 100% at both levels (top 382 lines and 198 branches) | sign-off `coverage` |
+| Line and branch coverage | 90% each | 100% and 100% at both levels with the fault bench; the top's own bench alone 99.0% and 96.5% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20, tile 28 of 30 and 20 of 20, by the design's own bench | sign-off `mutants` |
-| Power, workload / capture / idle | idle at most 15% of the workload | 8.593 / 257.3 / 1.040 mW of standard cells at TT; idle is 12.1% | `make power_loads idle_power` |
-| Static IR drop | 3% at 1.25 times the higher load | 2.62% at tile 7 (VSS); the top's grid 1.84% against its 2.25% share, a tile alone 0.81% against its 0.75% share | `make ir_drop` |
-| Scan | 72 chains, longest within 3% of the mean | 72 chains of 895 to 896 flops with 86 lockup latches; shift through every chain passes against the STIL definitions | `make chains scan_shift_sim` |
-| MBIST on the final netlist | passes | passes through the TAP, and reports a stuck cell where it was placed | `make mbist_netlist_sim` |
+| Power, workload / capture / idle | idle at most 15% of the workload | not measured on this build: the power check's run had not ended when these records were written; sign-off's own power figure is 31.414 mW | `make power_loads idle_power` |
+| Static IR drop | 3% at 1.25 times the higher load | not measured on this build with the project's loads (same reason); sign-off's `ir` passes | `make ir_drop` |
+| Scan | 72 chains, longest within 3% of the mean | 72 chains of 895 to 896 flops with 87 lockup latches; shift through every chain passes against the STIL definitions | `make chains scan_shift_sim` |
+| MBIST on the final netlist | passes | passes through the TAP, and reports a stuck cell where it was placed (`12'h4DB`) | `make mbist_netlist_sim` |
 | AXI4-Lite capture | launch at the first, capture at the third of three pulses | passes | `make axil_capture_sim` |
-| Four-state reset | no unknown control output after reset | passes, 3 cases | `make reset_xsim` |
-| Tile's views against flat timing | within 5 ps | passes: worst 1.3 ps (early clock-to-output at SS) | `make view_check` |
+| Four-state reset | no unknown control output after reset | **fails**: `s_axil_bresp` and `s_axil_rresp` are unknown after reset in all 3 cases | `make reset_xsim` |
+| Tile's views against flat timing | within 5 ps | passes on the same tile layout as Release 1.1: worst 1.3 ps | `make view_check` |
+| Top's views against flat timing | within 5 ps | **fails**: worst -114.4 ps (early clock-to-output of `scan_out[14]` at FF) and 25.8 ps (hold of `scan_in[11]` at SS); ports timed inside the tiles within about 1.5 ps | `make top_view_check` |
 
 ## Release 1.1
 
@@ -41,6 +43,8 @@ Release 1.1 is tagged `v1.1`. Its layouts, views and figures are those of the cl
 
 - Signed off: `tmu_tile` and `tmu_top`. Sign-off and the `--release` run give SIGNOFF PASS at both levels: the tile with 28 checks, the top with 30 (`--release`, the record among them).
 - `make views-only` wrote the hand-off views of both levels into `build/views/` from that build in 563 s.
+
+Since the tag, five faults of Release 1.1 are mended (run "Release 1.1 defects mended in one layout run"). The input ports stay held between a flush and an MBIST run that waits behind it, the AXI4-Lite slave takes no request that a core reset can cut (the core reset now passes six more flops), and a core reset clears MBIST done but keeps the result (841b550, with f66d317). The paths between the AXI4-Lite engine's registers are timed over one `clk` period (2756a96). The top's views time the TAP ports and the scan outputs, and a slew stage after the trim swaps drivers over the slew limit to low Vt (a4a4832). The build on these commits is not a release, and its figures are those of the table above.
 
 ## Release 1.0
 
@@ -50,18 +54,20 @@ Release 1.0 is tagged `v1.0`. Its layouts, views and figures are those of the re
 - Not signed off: `tmu_top`. Its sign-off gives SIGNOFF OPEN on slack and electrical, and its `--release` run gives SIGNOFF FAIL on the same two checks, with 28 checks passing, the record among them.
 - `make views` builds the hand-off views of both levels into `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of every mode and the scan chains in STIL.
 
-Since the tag, the top's global route no longer counts M7 over the tiles as blocked (a6d2b57), which closes the slews of Release 1.0. The unit's clock insertion is lower: the tile's root gate is fed by its port and drives its subtree's first level without the builder's buffers (caf0e9a, the tile's insertion 268.1 against 331.1 ps at SS), and the ECO's clock round takes the tiles' trunk offset off the register trunk's delay chain (403ba20). The post-route round adjusts the registers at port paths that still miss setup (6295440). Each timing view carries an early clock-to-output arc beside the late one, and setup and hold tables over the input's edge rate (bee72a4). A trim stage on the routed post-route round sizes the cells of input paths that still miss setup, each size judged at both corners in every mode on the round's own extraction (63d67e1). Flat timing reads the top's constraints as sign-off read them, so that each port budget counts from the same register (bd8ab81). The builds on these commits are not a release. The figures in the table above are those of the clean-checkout build with the trim stage.
+Since the tag, the top's global route no longer counts M7 over the tiles as blocked (a6d2b57), which closes the slews of Release 1.0. The unit's clock insertion is lower: the tile's root gate is fed by its port and drives its subtree's first level without the builder's buffers (caf0e9a, the tile's insertion 268.1 against 331.1 ps at SS), and the ECO's clock round takes the tiles' trunk offset off the register trunk's delay chain (403ba20). The post-route round adjusts the registers at port paths that still miss setup (6295440). Each timing view carries an early clock-to-output arc beside the late one, and setup and hold tables over the input's edge rate (bee72a4). A trim stage on the routed post-route round sizes the cells of input paths that still miss setup, each size judged at both corners in every mode on the round's own extraction (63d67e1). Flat timing reads the top's constraints as sign-off read them, so that each port budget counts from the same register (bd8ab81). The builds on these commits are not a release.
 
 ## Open items
 
-`signoff/pending` is empty.
-
-- A tile's own grid reads 0.81% against its 0.75% share of the IR limit, inside a unit total that passes (2.62%).
+- `signoff/pending` lists the top's setup on `s_axil_aresetn`, -2.0 ps at SS in func, capture and mbist. On this build's clock tree the path's window at SS (setup plus hold) is 1.0 ps wide, against 12.1 ps on the build of Release 1.1, and the trim stage could not give both checks a margin. A wider window needs a new clock tree or ECO clock round.
+- The four-state reset simulation fails. `s_axil_bresp` and `s_axil_rresp` stay unknown after reset until the first response of their kind, because the slave's response register has no reset, and 841b550 removed the core-reset terms of its input and its gate's enable. The fix is an RTL change and a new layout.
+- The top's views miss flat timing by more than 5 ps at 226 of its outputs and at up to 126 inputs, worst -114.4 ps (early clock-to-output of `scan_out[14]` at FF) and 25.8 ps (hold of `scan_in[11]` at SS). `write_timing_model` gives each output pin its wire's capacitance, which a reader adds to the external load, and the check drives the inputs through a buffer that a Liberty pin's single capacitance does not model. Ports timed inside the tiles agree within about 1.5 ps.
+- The exception that times the AXI4-Lite engine's register paths over one `clk` period names the gates `u_icg`, not the flow's clones `u_icg_copy1` of the control and response gates. Their enables are timed over two periods, where they have 1,677.5 and 1,721.7 ps of slack at SS (at least +501 ps over one period).
+- The power loads, idle power and IR drop at the stated loads were not measured on this build. In Release 1.1 a tile's own grid read 0.81% against its 0.75% share of the IR limit, inside a unit total that passed (2.62%).
 - The kit has no layout for `fakeram_256x64`. The four SRAMs are black boxes in LVS and empty cells in the top's GDS, and the integrator merges the memory's layout into that cell (see the integration notes).
 
 Three top mutants and two tile mutants survive, for the reasons given in `doc/verification.rst`.
 
-RTL freeze was declared at commit 75e9d21. From then on, an RTL change needs a reason from a report, a review or a failing test. None has been made since.
+RTL freeze was declared at commit 75e9d21. From then on, an RTL change needs a reason from a report, a review or a failing test. Since then the RTL changed in 841b550, for the failing tests named in its message, and in f66d317, where a cast lets Icarus compile it without changing the synthesized netlist.
 
 ## Using the repository
 
@@ -79,10 +85,10 @@ The project needs the tools of this machine: `signoff` (the sign-off command, in
 | `make checks` | Four-state reset simulation, chain shift and netlist MBIST simulations, Vt mix, flat timing, clock skew, and the power loads, idle power and IR drop (about 35 minutes side by side in the release build, flat timing the longest at 33 min and the power loads 23 min; not part of CI) |
 | `make chains` | The scan chain definitions of both levels in STIL, from their final databases |
 | `make axil_capture_sim` | The AXI4-Lite engine's capture through three pulses on the final netlists |
-| `make views-only`, `make view_check` | The hand-off views from the present build, and the tile's views against flat timing |
+| `make views-only`, `make view_check`, `make top_view_check` | The hand-off views from the present build, and the tile's and the top's views against flat timing |
 | `make power_breakdown` | The power loads by clock tree level and cell kind |
 
-`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met. The back-end stages (`make -f flow/flow.mk LEVEL=tmu_tile gds`) run the clock tree, routing, fill, an ECO round, the final views and the GDS. They are not part of CI. In the release build on an idle machine with 10 threads, the tile took 74 minutes to its views, 50 of them in detailed routing, and the top 59 minutes, 23 of them in the ECO. The top's sign-off takes about 26 minutes at `-j 10`, most of it DRC, and the tile's about 21 minutes at `-j 4`.
+`build/` holds every result, and each flow stage is rerun only when the content of its inputs changes. `signoff/pending` lists what is not yet met. The back-end stages (`make -f flow/flow.mk LEVEL=tmu_tile gds`) run the clock tree, routing, fill, an ECO round, the final views and the GDS, and at the top a post-route round, the trim and the slew stage before the final views. They are not part of CI. In the build of 841b550 and a4a4832, the tile took 71 minutes to its views at 10 threads, 48 of them in detailed routing, and the top 117 minutes at 8 threads, 34 of them in the ECO, 21 in the post-route round and 30 in the trim. The top's sign-off takes about 26 minutes at `-j 10`, most of it DRC, and the tile's about 21 minutes at `-j 4`.
 
 ## Layout
 
