@@ -89,7 +89,7 @@ The new exception times the AXI4-Lite engine's register paths over one ``clk`` p
    * - ``make vt_mix``
      - SLVT share 0.0%
    * - ``make power_loads idle_power ir_drop``
-     - not measured: the run had not ended when this record was written
+     - pass, 8.747 / 260.1 / 0.984 mW of standard cells at TT (workload, capture, idle), idle 11.25%; IR 2.64% at tile 7 (VSS), a tile alone 0.80% against its 0.75% share
    * - ``make view_check``
      - passes, worst -1.3 ps (early clock-to-output of ``res_seq[25]`` at SS)
    * - ``make top_view_check``

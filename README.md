@@ -8,7 +8,7 @@ Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC 
 
 ## Status
 
-The figures below come from one layout of both levels from an empty build folder (run "Release 1.1 defects mended in one layout run"): the tile with `make tile-layout` (10 threads) at 841b550 and the top with `make top-layout` (8 threads) at a4a4832, which f66d317 keeps whole (its RTL change leaves the top's synthesized netlist byte-identical). Sign-off and the project's checks ran on that build at f66d317. The tile gives **SIGNOFF PASS** (27 checks, the lock among them, and the record written by that run). The top gives **SIGNOFF OPEN**: `s_axil_aresetn` misses setup by 2.0 ps at SS, which `signoff/pending` lists, and every other check passes. Two project checks fail, the four-state reset simulation and the top's view check (see "Open items").
+The figures below come from one layout of both levels from an empty build folder (run "Release 1.1 defects mended in one layout run"): the tile with `make tile-layout` (10 threads) at 841b550 and the top with `make top-layout` (8 threads) at a4a4832, which f66d317 keeps whole (its RTL change leaves the top's synthesized netlist byte-identical). Sign-off and the project's checks ran on that build at f66d317. The tile gives **SIGNOFF PASS** (27 checks, the lock among them, and the record written by that run). The top gives **SIGNOFF OPEN**: `s_axil_aresetn` misses setup by 2.0 ps at SS, which `signoff/pending` lists, and every other check passes. Three project checks fail: flat timing on the same path as sign-off, the four-state reset simulation and the top's view check (see "Open items").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,8 +28,8 @@ The figures below come from one layout of both levels from an empty build folder
 | SLVT share | at most 32% of cells | 0% | `make vt_mix` |
 | Line and branch coverage | 90% each | 100% and 100% at both levels with the fault bench; the top's own bench alone 99.0% and 96.5% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20, tile 28 of 30 and 20 of 20, by the design's own bench | sign-off `mutants` |
-| Power, workload / capture / idle | idle at most 15% of the workload | not measured on this build: the power check's run had not ended when these records were written; sign-off's own power figure is 31.414 mW | `make power_loads idle_power` |
-| Static IR drop | 3% at 1.25 times the higher load | not measured on this build with the project's loads (same reason); sign-off's `ir` passes | `make ir_drop` |
+| Power, workload / capture / idle | idle at most 15% of the workload | 8.747 / 260.1 / 0.984 mW of standard cells at TT; idle is 11.25% | `make power_loads idle_power` |
+| Static IR drop | 3% at 1.25 times the higher load | 2.64% at tile 7 (VSS); the top's grid 1.85% against its 2.25% share, a tile alone 0.80% against its 0.75% share | `make ir_drop` |
 | Scan | 72 chains, longest within 3% of the mean | 72 chains of 895 to 896 flops with 87 lockup latches; shift through every chain passes against the STIL definitions | `make chains scan_shift_sim` |
 | MBIST on the final netlist | passes | passes through the TAP, and reports a stuck cell where it was placed (`12'h4DB`) | `make mbist_netlist_sim` |
 | AXI4-Lite capture | launch at the first, capture at the third of three pulses | passes | `make axil_capture_sim` |
@@ -62,7 +62,7 @@ Since the tag, the top's global route no longer counts M7 over the tiles as bloc
 - The four-state reset simulation fails. `s_axil_bresp` and `s_axil_rresp` stay unknown after reset until the first response of their kind, because the slave's response register has no reset, and 841b550 removed the core-reset terms of its input and its gate's enable. The fix is an RTL change and a new layout.
 - The top's views miss flat timing by more than 5 ps at 226 of its outputs and at up to 126 inputs, worst -114.4 ps (early clock-to-output of `scan_out[14]` at FF) and 25.8 ps (hold of `scan_in[11]` at SS). `write_timing_model` gives each output pin its wire's capacitance, which a reader adds to the external load, and the check drives the inputs through a buffer that a Liberty pin's single capacitance does not model. Ports timed inside the tiles agree within about 1.5 ps.
 - The exception that times the AXI4-Lite engine's register paths over one `clk` period names the gates `u_icg`, not the flow's clones `u_icg_copy1` of the control and response gates. Their enables are timed over two periods, where they have 1,677.5 and 1,721.7 ps of slack at SS (at least +501 ps over one period).
-- The power loads, idle power and IR drop at the stated loads were not measured on this build. In Release 1.1 a tile's own grid read 0.81% against its 0.75% share of the IR limit, inside a unit total that passed (2.62%).
+- A tile's own grid reads 0.80% against its 0.75% share of the IR limit, inside a unit total that passes (2.64%).
 - The kit has no layout for `fakeram_256x64`. The four SRAMs are black boxes in LVS and empty cells in the top's GDS, and the integrator merges the memory's layout into that cell (see the integration notes).
 
 Three top mutants and two tile mutants survive, for the reasons given in `doc/verification.rst`.
