@@ -97,7 +97,7 @@ module tmu_axil_slave (
 
   tmu_clock_gate u_response_gate (
     .clk         (axil_clk),
-    .enable      (request_done),
+    .enable      (request_done | ~axil_reset_n),
     .test_enable (test_enable),
     .gated_clk   (response_clk)
   );
@@ -128,9 +128,9 @@ module tmu_axil_slave (
     request_strobe_full <= &s_axil_wstrb;
   end
 
-  // Capture the response
+  // Capture the response, and clear its error in the AXI4-Lite reset, so that bresp and rresp read OKAY from then on
   always_ff @(posedge response_clk) begin
-    error <= response_error;
+    error <= response_error & axil_reset_n;
     s_axil_rdata <= response_data;
   end
 

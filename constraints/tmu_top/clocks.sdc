@@ -12,9 +12,10 @@ if {$axil_divided} {
   # Time paths between the AXI4-Lite engine's registers over one core period
   # While the synchronized AXI4-Lite reset is low the divider passes every clk edge, so a launch at one axil_clk edge
   # is captured at the next clk edge. This is the reset's release (launch at b + 1, capture at b + 2), and in capture
-  # any pattern that loads the synchronizer's second stage with 0 and the divider with 1.
+  # any pattern that loads the synchronizer's second stage with 0 and the divider with 1. The gates' pattern takes in
+  # the copies of a gate that the clock tree builder adds (u_icg_copyN).
   set axil_registers [get_cells {u_control.u_axil_slave.*_reg u_control.u_clock_div.u_reset_sync.*_reg}]
-  set axil_gates [get_pins u_control.u_axil_slave.u_*_gate.u_icg/ENA]
+  set axil_gates [get_pins u_control.u_axil_slave.u_*_gate.u_icg*/ENA]
   set_max_delay $clk_period -from $axil_registers -to [concat $axil_registers $axil_gates]
 }
 
