@@ -141,7 +141,7 @@ Resets
 
 ``rst_n`` and ``s_axil_aresetn`` act synchronously, so keep ``clk`` running while either is asserted. You may assert and release them at any time, because both pass through synchronizers, and you may offer a transfer at the first edge after a reset ends. The exact edges are given in the section "Resets" of *Zeya-TMU interface*. Hold ``jtag_tms`` high while you release ``jtag_trst_n``, as IEEE 1149.1 expects.
 
-At power-up, assert all three resets with ``clk`` and ``jtag_tck`` running, then release them in any order. The four-state reset simulation (``make reset_xsim``) does this and finds every control output known 12 ``clk`` cycles after the resets are asserted except ``s_axil_bresp`` and ``s_axil_rresp``, which stay unknown in simulation until the first response of their kind, because the response register has no reset. The check fails on them. It also passes with ``rst_n`` held low while ``s_axil_aresetn`` is released, and with a TRST pulse while TCK is stopped. Test mode may change only while ``rst_n`` and ``s_axil_aresetn`` are asserted, in the order given in the section "Test mode" of *Zeya-TMU interface*.
+At power-up, assert all three resets with ``clk`` and ``jtag_tck`` running, then release them in any order. The four-state reset simulation (``make reset_xsim``) does this and finds every control output known 12 ``clk`` cycles after the resets are asserted. The AXI4-Lite reset clears the response error, so ``s_axil_bresp`` and ``s_axil_rresp`` read OKAY until the first response. The check also passes with ``rst_n`` held low while ``s_axil_aresetn`` is released, and with a TRST pulse while TCK is stopped. Test mode may change only while ``rst_n`` and ``s_axil_aresetn`` are asserted, in the order given in the section "Test mode" of *Zeya-TMU interface*.
 
 Port budgets
 ------------

@@ -180,11 +180,21 @@ export PORT_DATA_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L 
 # judged at both corners in every mode on the round's own extraction; a port is listed where its setup at
 # SS is under the margin, and a size is kept where it raises the least of the port's setup and hold by the gain
 TRIM_SCRIPT = $(FLOW)/top_eco_trim.tcl
-TRIM_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/top_trim_ports.tcl
+TRIM_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/top_trim_ports.tcl $(FLOW)/top_window.tcl
 export TRIM_SETUP_MARGIN_PS = 3
 export TRIM_ROUNDS = 6
 export TRIM_GAIN_PS = 0.3
-TRIM_SETTINGS = TRIM_SETUP_MARGIN_PS TRIM_ROUNDS TRIM_GAIN_PS
+# Reclock of the AXI4-Lite reset synchronizer's first stage ahead of the trim (top_window.tcl); sign-off holds
+# a port register of axil_clk within 117.6 ps of its clock's mean (5% of 2.352 ns)
+export WINDOW_REGISTER = u_control.u_clock_div.u_reset_sync.first_stage_reg
+export WINDOW_NEXT = u_control.u_clock_div.u_reset_sync.second_stage_reg
+export WINDOW_PORT = s_axil_aresetn
+export WINDOW_CLOCK = axil_clk
+export WINDOW_GAIN_PS = 3
+export WINDOW_STAGE_HOLD_PS = 15
+export WINDOW_LEAD_LIMIT_PS = 80
+TRIM_SETTINGS = TRIM_SETUP_MARGIN_PS TRIM_ROUNDS TRIM_GAIN_PS WINDOW_REGISTER WINDOW_NEXT WINDOW_PORT WINDOW_CLOCK \
+  WINDOW_GAIN_PS WINDOW_STAGE_HOLD_PS WINDOW_LEAD_LIMIT_PS
 POST_ECO_SETTINGS = POST_ECO_SETUP_MARGIN_PS POST_SIZE_ROUNDS POST_SIZE_STAGES PORT_MARGIN_PS PORT_LEAD_LIMIT_PS PORT_FAST_CELL PORT_FF_RATIO PORT_FF_HOLD_PS PORT_CLOCK_FANOUT PORT_DATA_CELLS
 
 # Low-Vt swap of the drivers still over the slew limit on the trimmed database (top_eco_slew.tcl)

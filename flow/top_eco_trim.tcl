@@ -7,11 +7,87 @@
 
 set build $::env(BUILD)
 set reports $build/reports
-file delete $build/6_7_trim.written
+file delete $build/6_7_trim.written $build/6_7_window.odb $build/6_7_window.written
 source $::env(FLOW)/top_repair.tcl
 set constraints constraints/$::env(DESIGN)
 set input 6_6_post
 set repair 6_7_trim_repair
+
+# Reclock the named input's capture register from the tap that widens its window most (top_window.tcl)
+# Each tap and split is estimated at SS and FF in func. One is taken where the least of its setup at SS and
+# its hold at both corners rises by WINDOW_GAIN_PS, the next stage keeps WINDOW_STAGE_HOLD_PS of hold, and
+# the register stays within WINDOW_LEAD_LIMIT_PS of its clock's mean.
+proc window_session {kind corner {choice {}}} {
+  global build constraints
+  set log $build/logs/window_${kind}_$corner.log
+  set settings [list WINDOW_SESSION=$kind WINDOW_CHOICE=$choice WINDOW_OUTPUT=6_7_window REPAIR_CORNER=$corner \
+    REPAIR_SDC=$constraints/func.sdc REPAIR_INPUT=6_7_window_repair REPAIR_OUTPUT=6_7_window_repair \
+    REPAIR_PARASITICS=$build/6_7_window_repair_parasitics.txt REPAIR_REPORT=]
+  # OpenROAD can crash on exit after an incremental global route, so the finish is judged by its mark
+  if {[catch {exec env {*}$settings openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+      $::env(FLOW)/top_window.tcl >& $log} message] && !($kind eq "finish" && [file exists $build/6_7_window.written])} {
+    error "the window's $kind session at $corner failed: $message, see $log"
+  }
+  set file [open $log]
+  set lines [regexp -all -inline -line {^WINDOW .*$} [read $file]]
+  close $file
+  return $lines
+}
+if {[info exists ::env(WINDOW_REGISTER)]} {
+  set ::env(REPAIR_SPEF) ""
+  repair_session prepare SS $constraints/func.sdc $input 6_7_window_repair placement
+  set estimates {}
+  set order {}
+  foreach corner {SS FF} {
+    foreach line [window_session measure $corner] {
+      puts "$corner $line"
+      if {[regexp {^WINDOW tap (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$} $line -> tap kept setup hold stage lead]} {
+        dict set estimates [list $tap $kept] $corner [list $setup $hold $stage $lead]
+        lappend order [list $tap $kept]
+      } elseif {![regexp {^WINDOW (present|none)} $line]} {
+        error "window: unparsed line '$line'"
+      }
+    }
+  }
+
+  # The present clock is the first tap listed, with every buffer kept
+  set present [lindex [lsort -index 1 -integer -decreasing [lsearch -all -inline -index 0 $order [lindex $order 0 0]]] 0]
+  set best {}
+  set best_least -1e9
+  set present_least -1e9
+  dict for {key corners} $estimates {
+    if {[dict size $corners] != 2} {
+      error "window: $key was estimated at one corner only"
+    }
+    lassign [dict get $corners SS] setup hold stage lead
+    lassign [dict get $corners FF] - hold_fast stage_fast lead_fast
+    set least [expr {min($setup, $hold, $hold_fast)}]
+    if {$key eq $present} {
+      set present_least $least
+    }
+    if {min($stage, $stage_fast) < $::env(WINDOW_STAGE_HOLD_PS)
+        || max(abs($lead), abs($lead_fast)) > $::env(WINDOW_LEAD_LIMIT_PS)} {
+      continue
+    }
+    if {$least > $best_least} {
+      set best $key
+      set best_least $least
+    }
+  }
+  puts [format "Window: present least %.2f ps, best %s at %.2f ps" $present_least $best $best_least]
+  if {[llength $best] && $best_least >= $present_least + $::env(WINDOW_GAIN_PS)} {
+    foreach line [window_session apply SS $best] {
+      if {[string match "WINDOW apply*" $line]} {
+        puts $line
+      }
+    }
+    window_session finish SS
+    if {![file exists $build/6_7_window.odb] || ![file exists $build/6_7_window.written]} {
+      error "window: the finish session wrote no whole 6_7_window.odb"
+    }
+    set input 6_7_window
+  }
+}
 
 # Extract the routed round, note its nets and cells, and take the fill out
 set ::env(REPAIR_SPEF) ""
