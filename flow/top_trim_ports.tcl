@@ -82,17 +82,45 @@ switch $::env(TRIM_SESSION) {
     # the chain of buffers that clocks the flop and at most PORT_CLOCK_FANOUT - 1 others
     set file [open $candidates_file w]
     set listed 0
+    # The reclocked input is listed whatever its setup, so that its hold in shift is judged too
+    set always [expr {[info exists ::env(WINDOW_PORT)] ? $::env(WINDOW_PORT) : ""}]
     foreach port [get_ports -quiet * -filter "direction == input"] {
       set path [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
-      if {$path eq "" || [get_property $path slack] >= $::env(TRIM_SETUP_MARGIN_PS)} {
+      if {$path eq "" || ([get_property $path slack] >= $::env(TRIM_SETUP_MARGIN_PS)
+          && [get_full_name $port] ne $always)} {
         continue
       }
       set data_pin [get_property $path endpoint]
-      if {[$data_pin is_top_level_port] || [get_property $data_pin lib_pin_name] ne "D"} {
-        puts "TRIM list: [get_full_name $port] ends at [get_full_name $data_pin], no flop's data pin, left"
+      set slack [get_property $path slack]
+      if {[$data_pin is_top_level_port]} {
+        puts "TRIM list: [get_full_name $port] ends at [get_full_name $data_pin], an output, left"
         continue
       }
       set register [get_cells -of_objects $data_pin]
+
+      # A clock gate's enable has only its path's buffers sized, since its clock serves every register behind it
+      if {[get_property $data_pin lib_pin_name] eq "ENA"} {
+        set cells {}
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+          }
+          set master [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+          if {[string match BUF* $master]} {
+            lappend cells [list [get_full_name [get_cells -of_objects $pin]] $master $::env(PORT_DATA_CELLS)]
+          }
+        }
+        puts $file [list [get_full_name $port] [get_full_name $data_pin] $cells]
+        puts [format "TRIM list: %s into %s, setup %.2f ps, %d cells to size" [get_full_name $port] \
+          [get_full_name $data_pin] $slack [llength $cells]]
+        incr listed
+        continue
+      }
+      if {[get_property $data_pin lib_pin_name] ne "D"} {
+        puts "TRIM list: [get_full_name $port] ends at [get_full_name $data_pin], no flop's data pin, left"
+        continue
+      }
       set cells {}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -134,7 +162,7 @@ switch $::env(TRIM_SESSION) {
       }
       puts $file [list [get_full_name $port] [get_full_name $data_pin] $cells]
       puts [format "TRIM list: %s into %s, setup %.2f ps, %d cells to size" [get_full_name $port] \
-        [get_full_name $data_pin] [get_property $path slack] [llength $cells]]
+        [get_full_name $data_pin] $slack [llength $cells]]
       incr listed
     }
     close $file
