@@ -55,18 +55,35 @@ if {[$clock_net getWire] ne "NULL"} {
   extract_routed
   write_spef $build/${design}_$corner.spef
   puts "Wrote $build/${design}_$corner.spef"
-
-  # Time the model on the written wires, because OpenSTA gives the extractor's own figures about
-  # 25% less clock insertion than the same wires read back from the SPEF (282 against 371 ps at SS)
-  read_spef $build/${design}_$corner.spef
+  set wire_source extracted
 } elseif {[llength [$clock_net getGuides]]} {
-  # A globally routed level is timed on its routes' layers: estimated on M5 from the placement alone, the
-  # tile's clock insertion read 247 ps at SS against 343 ps on its global routes
-  estimate_parasitics -global_routing
+  set wire_source global
 } else {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-  estimate_parasitics -placement
+  set wire_source placement
 }
+
+# Annotate the level's wires, again whenever the output loads change
+# OpenSTA keeps each driver's reduced wire from the first timing after the wires are read, so a later set_load
+# on an output port leaves its arrival as it was; the view tables read the wires anew for each load.
+proc read_wires {} {
+  switch $::wire_source {
+    extracted {
+      # Time the model on the written wires, because OpenSTA gives the extractor's own figures about
+      # 25% less clock insertion than the same wires read back from the SPEF (282 against 371 ps at SS)
+      read_spef $::build/${::design}_$::corner.spef
+    }
+    global {
+      # A globally routed level is timed on its routes' layers: estimated on M5 from the placement alone, the
+      # tile's clock insertion read 247 ps at SS against 343 ps on its global routes
+      estimate_parasitics -global_routing
+    }
+    placement {
+      estimate_parasitics -placement
+    }
+  }
+}
+read_wires
 
 # Propagate the clock through a built tree, so that every arc carries the level's own insertion
 if {[string match 6_* $::env(ABSTRACT_SOURCE)]} {

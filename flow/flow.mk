@@ -153,6 +153,8 @@ $(BUILD)/reports/timing.rpt: $(BUILD)/5_4_place.odb FORCE
 # Liberty of that corner and from any clock port besides CLOCK_PORT (VIEW_CLOCKS: name, port, period)
 export ABSTRACT_SOURCE ?= 5_4_place
 export VIEW_CLOCKS ?=
+# Driving cell of the interface constraints, through which a level with long boundary wires times its ports
+export VIEW_DRIVING_CELL ?=
 # Edge rate at the clock port when the views are written, in ps at each corner (0: an ideal edge)
 export CLOCK_TRANSITION_PS_SS ?= 0
 export CLOCK_TRANSITION_PS_TT ?= 0
@@ -162,7 +164,7 @@ abstract: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_SS.lib $(BUILD)/$(DESIGN)_FF
 
 $(BUILD)/$(DESIGN)_SS.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) $(MACRO_LIBS_SS) FORCE
 	$(call stage,abstract_ss,$(FLOW)/abstract.tcl $(FLOW)/view_tables.tcl $(FLOW)/extract.tcl $< $(MACRO_LIBS_SS), \
-	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_SS LIBS_SS MACRO_LIBS_SS VIEW_CLOCKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
+	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_SS LIBS_SS MACRO_LIBS_SS VIEW_CLOCKS VIEW_DRIVING_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
 	  ABSTRACT_CORNER=SS $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
 $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_SS.lib
@@ -170,12 +172,12 @@ $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_SS.lib
 
 $(BUILD)/$(DESIGN)_FF.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) $(MACRO_LIBS_FF) FORCE
 	$(call stage,abstract_ff,$(FLOW)/abstract.tcl $(FLOW)/view_tables.tcl $(FLOW)/extract.tcl $< $(MACRO_LIBS_FF), \
-	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_FF LIBS_FF MACRO_LIBS_FF VIEW_CLOCKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
+	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_FF LIBS_FF MACRO_LIBS_FF VIEW_CLOCKS VIEW_DRIVING_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
 	  ABSTRACT_CORNER=FF $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
 $(BUILD)/$(DESIGN)_TT.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(LIB_FILES) $(MACRO_LIBS_TT) FORCE
 	$(call stage,abstract_tt,$(FLOW)/abstract.tcl $(FLOW)/view_tables.tcl $(FLOW)/extract.tcl $< $(MACRO_LIBS_TT), \
-	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_TT LIBS_TT MACRO_LIBS_TT VIEW_CLOCKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
+	  DESIGN CLOCK_PORT CLOCK_PERIOD_PS CLOCK_TRANSITION_PS_TT LIBS_TT MACRO_LIBS_TT VIEW_CLOCKS VIEW_DRIVING_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER, \
 	  ABSTRACT_CORNER=TT $(OPENROAD_RUN) $(FLOW)/abstract.tcl)
 
 # Settings that the floorplan check holds to the targets, with any that a level adds

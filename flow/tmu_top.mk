@@ -203,6 +203,10 @@ SLEW_INPUTS = $(FLOW)/top_repair.tcl $(FLOW)/top_repair_corner.tcl $(FLOW)/top_s
 
 # Test clock of the views, as name, port and period in ps (constraints/tmu_top/clocks.sdc)
 export VIEW_CLOCKS = tck jtag_tck 40000
+# Ports of the views timed through their boundary wires from the interface's driving cell
+# (constraints/tmu_top/interface.sdc): the wires to the die edge carry up to 35 fF and 3.5 ps/fF, which
+# write_timing_model's tables leave out
+export VIEW_DRIVING_CELL = BUFx4_ASAP7_75t_R
 
 # Views of the tile and SRAMs for the stream; the kit ships the SRAM without a layout
 LEVEL_LEFS = $(TILE_LEF) $(SRAM_LEF)
