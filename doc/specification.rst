@@ -406,7 +406,7 @@ The divider's gate is clocked from the centre of the register trunk, ahead of th
 
 Gates whose registers are clocked more than 20 ps ahead of the top's mean arrival get a delay buffer ahead of the gate, and then such clusters one ahead of the cluster, round by round. A gate with other gates below it is never delayed, since that would delay every register behind them. Last, the earlier trunk gets delay buffers ahead of its centre until the tiles' mean register arrival (the tile pin plus the tile's own insertion) is within 12 ps of the top's at SS. The registers of the divided clock are balanced against the core registers' mean after that, in a timing run that loads the slow corner alone, because with both corners loaded one corner takes the other's latency up to the divider's gate.
 
-On the routed wires, the ECO's clock round balances the groups again, each group being the registers and SRAMs on one leaf buffer, and the tiles' insertion is the one that their views give for the edge rate that the tile trunk delivers at their clock pins (43 ps at SS). It then sets the offset between the top's registers and the tiles, a 10 ps lead of the top's at SS: where the tiles would need delay, it takes cells off the register trunk's delay chain instead, which gives the same offset with less insertion over the whole unit. The post-route round adjusts the registers at port paths that still miss setup: an output's own delay cells are sized to LVT, and an input's capturing flop takes its LVT twin and its hold buffers other sizes, within the port skew limit and keeping hold at FF. A trim stage then extracts the routed round and times it as sign-off does, and sizes cells on an input's path that still misses setup (its buffers, its flop's Vt, and the delay cells of the flop's own clock branch). Each size is judged at both corners in every mode, so that no hold repair has to follow.
+On the routed wires, the ECO's clock round balances the groups again, each group being the registers and SRAMs on one leaf buffer, and the tiles' insertion is the one that their views give for the edge rate that the tile trunk delivers at their clock pins (43 ps at SS). It then sets the offset between the top's registers and the tiles, a 10 ps lead of the top's at SS: where the tiles would need delay, it takes cells off the register trunk's delay chain instead, which gives the same offset with less insertion over the whole unit. The post-route round adjusts the registers at port paths that still miss setup: an output's own delay cells are sized to LVT, and an input's capturing flop takes its LVT twin and its hold buffers other sizes, within the port skew limit and keeping hold at FF. The trim stage first reclocks the AXI4-Lite reset synchronizer's first stage: it takes the register's clock from the net of its own delay chain, and the number of the input's hold buffers, that widen the input's window most at SS and FF, and moves the other hold buffers to the path into the second stage. This takes derated cells off both the capture clock and the data path, because the window is what the derates leave of the budget. The stage then extracts the routed result, times it as sign-off does, and sizes cells on an input's path that still misses setup, on the reclocked input, and on an input into a clock gate's enable (its buffers, a flop's Vt, and the delay cells of the flop's own clock branch). Each size is judged at both corners in every mode, so that no hold repair has to follow.
 
 Inside a tile, the clock gates are ICGx3 and the builder's tree is kept, except its delay chains and its buffers at the root. The port drives the root gate, an ICGx5, directly, and the gate drives the first level of its subtree. The delay chains balance the registers on the root gate's own output against the entry gates' subtrees, and are rebuilt from BUFx2 cut back until those registers are within 10 ps of the mean.
 

@@ -217,9 +217,9 @@ Sign-off draws the mutants of each level from that level's own RTL and runs ever
      - All modules (at least 26 of 30)
      - Control logic (at least 14 of 20)
    * - ``tmu_top``
-     - ``signoff run signoff/tmu_top.toml --only lock,design,bench,coverage,mutants``, with the fault bench
-     - 28 of 30
-     - 19 of 20
+     - ``signoff run signoff/tmu_top.toml``, with the fault bench
+     - 27 of 30
+     - 18 of 20
    * - ``tmu_tile``
      - ``signoff run signoff/tmu_tile.toml --only mutants``
      - 28 of 30
@@ -240,6 +240,10 @@ No test through the ports can show the survivors below, for the reasons given, s
      - The gate is closed only when every control flop is 0 and no request waits, so the next state is 0 whatever the clock does. The test enable matters only for scan shift, which the chain shift simulation on the netlist covers.
    * - ``pipeline_empty`` stuck at 1 in the MBIST finish condition
      - Done then rises one ``clk`` cycle before fail. Done reaches the TAP through a two-flop synchronizer on TCK, so any capture that sees done comes more than one TCK period (40 ns) later, when fail is long set.
+   * - ``~axil_reset_n`` stuck at 1 in the enable of the AXI4-Lite slave's response gate
+     - The gate then opens at every ``axil_clk`` edge. The register file's response error and data change only when it answers a request, and the slave holds a response only after that answer, so the extra edges load the values that the register already holds. In the AXI4-Lite reset the error is cleared either way. No port changes, and the mutant costs only clock power.
+   * - ``~rst_n`` stuck at 0 in the enable of the completion slots' valid gate
+     - The gate stays open while the head slot is valid, and the tail slot is valid only behind a valid head, so every state that the bench can reach is cleared by the reset as before. Only a power-up state with the tail valid and the head empty would stay, which a two-state bench cannot start from. The four-state reset simulation does start from unknown flops, but sign-off's mutants are not run through it. This mutant has no test yet and is listed as a weakness of the bench.
    * - The tile's registered reset stuck at 1 in ``result_valid``
      - The tile's reset lags the steering unit's by one cycle, so a result of the tile's last reset cycle reaches the tree while its load enable is low. The sweep of one-cycle core resets against a header in flight does not show it.
 

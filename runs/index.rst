@@ -544,6 +544,17 @@ Each row is one run that decided something. Slack figures are at the SS corner f
      - passes
      - 5,311 um2
 
+   * - :doc:`window_reclock`
+     - 830bbf1 to 60379f1 (views a77b3b6), the top from synthesis, 8 threads
+     - tmu_top
+     - sign-off, every check passed but the pending row, which nothing failed under and which was removed
+     - +0.0018
+     - 0
+     - +0.0035
+     - 0
+     - passes
+     - 2,855 um2
+
 .. toctree::
    :hidden:
 
@@ -576,3 +587,4 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    clean_signoff
    top_trim
    release_defects
+   window_reclock
