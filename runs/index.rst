@@ -547,7 +547,7 @@ Each row is one run that decided something. Slack figures are at the SS corner f
    * - :doc:`window_reclock`
      - 830bbf1 to 60379f1 (views a77b3b6), the top from synthesis, 8 threads
      - tmu_top
-     - sign-off, every check passed but the pending row, which nothing failed under and which was removed
+     - sign-off, SIGNOFF PASS (29 checks, record written) after the pending row was removed
      - +0.0018
      - 0
      - +0.0035

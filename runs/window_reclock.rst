@@ -43,13 +43,13 @@ Results
      - fails on ``s_axil_aresetn``
      - no failing endpoint at SS in func, shift and capture, setup +1.8 ps
 
-Sign-off of the top with ``--record`` passed every check but one: the pending row of ``s_axil_aresetn`` had nothing failing under it, which sign-off counts as a failure, so the row was removed. Mutants: 27 of 30 and 18 of 20 (at least 26 and 14). Two survivors are new to this draw and are listed in *Zeya-TMU verification plan*, section "Surviving mutants". The tile's sign-off after the RTL change gave SIGNOFF PASS with its record unchanged. Scan shift, netlist MBIST, AXI4-Lite capture, Vt mix and the tile's view check pass on this build.
+Sign-off of the top with ``--record`` passed every check but one: the pending row of ``s_axil_aresetn`` had nothing failing under it, which sign-off counts as a failure, so the row was removed. The second run gives SIGNOFF PASS with 29 checks and writes the record (setup +0.0018 ns, hold +0.0035 ns, power 31.474 mW). Flat timing passes in every mode at SS and FF, and the core-clock skew is 77.6 ps at SS and 62.3 ps at FF. Mutants: 27 of 30 and 18 of 20 (at least 26 and 14). Two survivors are new to this draw and are listed in *Zeya-TMU verification plan*, section "Surviving mutants". The tile's sign-off after the RTL change gave SIGNOFF PASS with its record unchanged. Scan shift, netlist MBIST, AXI4-Lite capture, Vt mix and the tile's view check pass on this build.
 
 What failed or went unchecked
 -----------------------------
 
 - The first trim on the new layout listed only inputs missing setup, and left ``s_axil_aresetn`` at -0.012 ps of hold in shift at SS and ``post_valid`` at -8.3 ps of setup into the steering unit's control gate enable. The trim was stopped and run again with the wider listing (60379f1).
 - The reclock's estimate misjudges the kept buffer's new wire, by 10 to 13 ps of setup on both layouts tried.
-- Flat timing was run on a copy of the first sign-off's constraints and parasitics, beside the second sign-off.
+- Flat timing and the clock skew check ran on a copy of the first sign-off's constraints and parasitics, beside the second sign-off.
 - Power loads, idle power, IR drop and ``make views-only`` were not run on this build.
 - The new mutant survivor in the completion slots' valid gate has no test.

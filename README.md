@@ -8,19 +8,19 @@ Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC 
 
 ## Status
 
-The top's figures below come from its layout at 60379f1 (run "Reclock of the AXI4-Lite reset synchronizer, and the last Release 1.1 defects"), made with `make top-layout THREADS=8` from synthesis on the tile of 841b550, whose layout and views the later commits keep byte-identical. The tile's come from its sign-off after the RTL change of 830bbf1. The tile gives **SIGNOFF PASS** (27 checks, record written). The top's sign-off with `--record` passed every check but `slack`, which failed only on the pending row of `s_axil_aresetn`: every path meets, and sign-off fails a pending row that nothing fails under. The row is removed from `signoff/pending`. A second top sign-off with the empty pending list is the one whose verdict stands, and its result is not recorded here. Flat timing, the four-state reset simulation and the top's view check now pass. Power loads, idle power and IR drop were not run on this layout, and their rows give the build of 841b550.
+The top's figures below come from its layout at 60379f1 (run "Reclock of the AXI4-Lite reset synchronizer, and the last Release 1.1 defects"), made with `make top-layout THREADS=8` from synthesis on the tile of 841b550, whose layout and views the later commits keep byte-identical. The tile's come from its sign-off after the RTL change of 830bbf1. The tile gives **SIGNOFF PASS** (27 checks, record written). The top gives **SIGNOFF PASS** (29 checks, the lock among them, record written) with an empty `signoff/pending`. A first top run had failed only on the pending row of `s_axil_aresetn`, because nothing failed under it any more, and the row was removed. Flat timing, the clock skew check, the four-state reset simulation and the top's view check now pass. Power loads, idle power and IR drop were not run on this layout, and their rows give the build of 841b550.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | tile **PASS** (27 checks, record written); top: every check passes but the pending row that nothing fails under, which is removed (record written); the run with the empty list is not recorded here | `signoff run` |
+| Sign-off | SIGNOFF PASS at both levels | tile **PASS** (27 checks, record written); top **PASS** (29 checks, record written) | `signoff run` |
 | Header interval with full tiles | at most 11 cycles | 11.00 | bench `+test=workload`, sign-off `bench` |
 | Tile timing, every mode and corner | no negative slack | setup +0.0167 ns, hold +0.0031 ns | sign-off `slack` |
 | Top timing, every mode and corner | no negative slack | setup +0.0018 ns, hold +0.0035 ns | sign-off `slack` |
 | AXI4-Lite engine's register paths over one `clk` period | no negative slack | met, the gates' copies included | sign-off `slack` |
-| Flat timing of the unit, on sign-off's constraints | no negative slack | no failing endpoint at SS in func, shift and capture (setup +1.8 ps, hold +7.7 ps); the other sessions had not ended when these figures were taken | `make flat_timing` |
+| Flat timing of the unit, on sign-off's constraints | no negative slack | passes in every mode at SS and FF (setup +1.8 ps at SS), on the first top sign-off's constraints and parasitics | `make flat_timing` |
 | Slew | 0.32 ns | none over at either level | sign-off `electrical` |
 | DRC, LVS, routing, grid, IR in sign-off | clean | clean at both levels, 0 router markers | sign-off |
-| Core-clock skew | 100 ps | not run on this layout (78.2 ps at SS on the build of 841b550) | `make clock_skew` |
+| Core-clock skew | 100 ps | 77.6 ps at SS, 62.3 ps at FF over the unit's 64,502 registers (mean arrival 497.2 ps at SS) | `make clock_skew` |
 | Port skew | 58.8 ps | passes | sign-off `clocks` |
 | Tile size | 23,000 cells planned, 46,000 ceiling | 23,148 at synthesis | sign-off `size` |
 | Top's own size | 16,000 cells planned, 32,000 ceiling | 15,384 at synthesis | sign-off `size` |
@@ -58,8 +58,7 @@ Since the tag, the top's global route no longer counts M7 over the tiles as bloc
 
 ## Open items
 
-- The top's sign-off with the empty pending list has not been recorded, so the top is not yet shown SIGNOFF PASS.
-- Power loads, idle power, IR drop, the clock skew check and `make views-only` were not run on this layout.
+- Power loads, idle power, IR drop and `make views-only` were not run on this layout.
 - Two top mutants are new survivors of the present draw. The one in the completion slots' valid gate has no test yet (see `doc/verification.rst`).
 - A tile's own grid reads 0.80% against its 0.75% share of the IR limit, inside a unit total that passes (2.64%).
 - The kit has no layout for `fakeram_256x64`. The four SRAMs are black boxes in LVS and empty cells in the top's GDS, and the integrator merges the memory's layout into that cell (see the integration notes).
