@@ -27,7 +27,7 @@ Testbench runs are named by their plusargs, as in the section "Runs" of *Zeya-TM
    * - R3
      - A request held for one ``axil_clk`` cycle spans two ``clk`` cycles, so a clear-on-read or write-one-to-clear register acted twice, and a reset in mid-request left the master waiting or gave it a stale response.
      - Serious
-     - The request is presented for the one ``clk`` cycle that ends with an ``axil_clk`` edge and the response is held until taken. A request outstanding when the core enters reset ends with SLVERR, and its response is dropped in an AXI4-Lite reset.
+     - The request is presented for the one ``clk`` cycle that ends with an ``axil_clk`` edge and the response is held until taken. The slave takes a request only while no flop of the core reset holds a reset, so each request that it takes is answered before the core enters reset. A response not yet taken is dropped in an AXI4-Lite reset.
      - ``+test=registers`` (clear-on-read and write-one-to-clear act once) and ``+test=resets`` (core and AXI4-Lite resets in mid-request) pass.
    * - R4
      - In an idle unit with full tiles every root and entry gate was closed, so a core reset or a flush never reached the CAM and an entry from before the reset matched afterwards.

@@ -253,7 +253,7 @@ AXI4-Lite protocol
 
 The slave runs on ``axil_clk``, which is ``clk`` divided by two. A rising edge of ``axil_clk`` falls on the rising edge of ``clk`` that ends each cycle in which ``s_axil_phase`` is high. Drive and sample the AXI4-Lite signals at those edges only. The AXI4-Lite outputs are driven from registers on ``axil_clk`` and change only at ``axil_clk`` edges.
 
-The slave handles one transaction at a time. It chooses a request at the first ``axil_clk`` edge at which it is idle, the core is out of reset and a request is waiting, and takes it at the next ``axil_clk`` edge. A write waits when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and ``s_axil_awready`` and ``s_axil_wready`` rise together. When a write and a read are both waiting at the edge of the choice, the write is chosen. A read chosen before a write arrives is taken first. A request taken at ``axil_clk`` edge t takes effect on the register file at edge t + 2, and its response is given at edge t + 4. A read returns the values of the cycle before edge t + 2, and a counter read clears there. The slave is idle from the ``axil_clk`` edge after the one at which its last response was taken. Every access acts on the register file exactly once.
+The slave handles one transaction at a time. It chooses a request at the first ``axil_clk`` edge at which it is idle, none of the core reset's flops holds a reset (see the section "Resets") and a request is waiting, and takes it at the next ``axil_clk`` edge. A write waits when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and ``s_axil_awready`` and ``s_axil_wready`` rise together. When a write and a read are both waiting at the edge of the choice, the write is chosen. A read chosen before a write arrives is taken first. A request taken at ``axil_clk`` edge t takes effect on the register file at edge t + 2, and its response is given at edge t + 4. A read returns the values of the cycle before edge t + 2, and a counter read clears there. The slave is idle from the ``axil_clk`` edge after the one at which its last response was taken. Every access acts on the register file exactly once.
 
 .. list-table::
    :header-rows: 1
