@@ -48,7 +48,7 @@ The flush and MBIST hold of the input ports has no fixed start edge, so the benc
 Runs
 ----
 
-All runs together take about 6 s on the RTL with Verilator, and the six runs of the fault bench (see below) about 5 s more. The longest run takes about 1.3 s.
+All runs together take about 6 s on the RTL with Verilator, the six runs of the fault bench (see below) about 5 s more, and the 24 runs of the power-up bench about 3 s more. The longest run takes about 1.3 s.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +196,17 @@ The first five runs of the fault bench take ``+test=mbist_fault`` with the plusa
    * - ``+test=mbist_reset_capture +fault_macro=2 +fault_address=77 +fault_bit=13 +fault_value=1``
      - Stuck-at-1 in macro 2, with ten MBIST_STATUS captures overtaken by a core reset
      -
+
+Power-up bench
+--------------
+
+The runs above start every flop at 0, which is one power-up state of many. The power-up bench is the main bench again, with the run ``+test=backpressure`` started from 24 random power-up states: Verilator fills every flop, latch, memory and uninitialised variable at random (``+verilator+rand+reset+2``) with the seeds 1 to 24 (``+verilator+seed+N``). The bench judges no output before the first reset has acted (see "How the bench works"), so any state that the reset leaves behind shows as a port that differs from the reference model. A completion slot left valid, for example, gives a completion that the model does not expect. Each run takes about 0.12 s. The random start needs a build with ``--x-initial unique`` added to the build command of "Running the bench". Then repeat a run with:
+
+.. code-block:: sh
+
+   obj_dir/Vtmu_tb +test=backpressure +verilator+rand+reset+2 +verilator+seed+16 +period_ns=1.176
+
+The start of each seed depends on the build, so which seed reaches a given state changes when the RTL changes. A start with the tail slot valid, the head slot invalid and the valid gate's latch closed, which a core reset clears only through the gate's reset term, came up with 8 of the seeds 1 to 64 in sign-off's mutant build of the present RTL (seed 16 among them). At one start in eight, at least one of 24 random starts reaches such a state with a probability of 96%.
 
 What is not covered
 -------------------

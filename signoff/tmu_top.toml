@@ -67,6 +67,37 @@ plusargs = [
   "+test=mbist_reset_capture +fault_macro=2 +fault_address=77 +fault_bit=13 +fault_value=1",
 ]
 
+# Power-up bench: the main bench's backpressure run from 24 random power-up states of every flop, latch and memory
+[[extra_bench]]
+top = "tmu_tb"
+files = ["model/tmu_ref_model.sv", "tb/tmu_tb.sv"]
+plusargs = [
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+1",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+6",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+8",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+9",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+10",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+11",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+12",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+13",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+14",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+15",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+16",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+17",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+18",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+19",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+20",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+21",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+22",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+23",
+  "+test=backpressure +verilator+rand+reset+2 +verilator+seed+24",
+]
+
 # Unreachable state codes
 [[coverage.exclude]]
 module = "tmu_mbist"
