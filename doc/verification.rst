@@ -228,9 +228,9 @@ Sign-off draws the mutants of each level from that level's own RTL and runs ever
      - All modules (at least 26 of 30)
      - Control logic (at least 14 of 20)
    * - ``tmu_top``
-     - ``signoff run signoff/tmu_top.toml``, with the fault bench
+     - ``signoff run signoff/tmu_top.toml``, with the fault and power-up benches
      - 27 of 30
-     - 18 of 20
+     - 19 of 20
    * - ``tmu_tile``
      - ``signoff run signoff/tmu_tile.toml --only mutants``
      - 28 of 30
@@ -239,6 +239,8 @@ Sign-off draws the mutants of each level from that level's own RTL and runs ever
 The same top run covers 100% of the RTL's lines and branches with the fault bench, and 99.0% of lines and 96.5% of branches with the runs above alone (at least 90% of each is required).
 
 Before ``+test=age_pairs`` was added, the tile caught 25 of 30. The three mutants that this run catches each remove one blocking term of the age matrix (entry 34 blocking entry 18, entry 33 blocking entry 2 and entry 42 blocking entry 35), and no other run makes those entries the two oldest matches of a header in that order.
+
+The power-up bench catches the top's mutant that takes the reset term out of the completion slots' valid gate (``~rst_n`` stuck at 0 in ``enqueue | head_valid | ~rst_n``), with seed 16. Only a start with the tail slot valid and the head slot empty shows it, which the zero start of the other runs never gives, so the main bench alone catches 18 of 20 in control logic.
 
 No test through the ports can show the survivors below, for the reasons given, so each stays listed as a known weakness of the bench.
 
@@ -253,8 +255,6 @@ No test through the ports can show the survivors below, for the reasons given, s
      - Done then rises one ``clk`` cycle before fail. Done reaches the TAP through a two-flop synchronizer on TCK, so any capture that sees done comes more than one TCK period (40 ns) later, when fail is long set.
    * - ``~axil_reset_n`` stuck at 1 in the enable of the AXI4-Lite slave's response gate
      - The gate then opens at every ``axil_clk`` edge. The register file's response error and data change only when it answers a request, and the slave holds a response only after that answer, so the extra edges load the values that the register already holds. In the AXI4-Lite reset the error is cleared either way. No port changes, and the mutant costs only clock power.
-   * - ``~rst_n`` stuck at 0 in the enable of the completion slots' valid gate
-     - The gate stays open while the head slot is valid, and the tail slot is valid only behind a valid head, so every state that the bench can reach is cleared by the reset as before. Only a power-up state with the tail valid and the head empty would stay, which a two-state bench cannot start from. The four-state reset simulation does start from unknown flops, but sign-off's mutants are not run through it. This mutant has no test yet and is listed as a weakness of the bench.
    * - The tile's registered reset stuck at 1 in ``result_valid``
      - The tile's reset lags the steering unit's by one cycle, so a result of the tile's last reset cycle reaches the tree while its load enable is low. The sweep of one-cycle core resets against a header in flight does not show it.
 

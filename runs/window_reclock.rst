@@ -42,8 +42,14 @@ Results
    * - ``make flat_timing``
      - fails on ``s_axil_aresetn``
      - no failing endpoint at SS in func, shift and capture, setup +1.8 ps
+   * - ``make power_loads idle_power``, standard cells at TT
+     - workload 8.747, capture 260.1, idle 0.984 mW (11.25%)
+     - workload 8.798, capture 257.420, idle 1.020 mW (11.59%, limit 15%)
+   * - ``make ir_drop``, at 1.25 times the capture load
+     - 2.64%, a tile alone 0.80%
+     - 2.67% (18.705 mV at tile 7 VSS), a tile alone 0.80% against its 0.75% share
 
-Sign-off of the top with ``--record`` passed every check but one: the pending row of ``s_axil_aresetn`` had nothing failing under it, which sign-off counts as a failure, so the row was removed. The second run gives SIGNOFF PASS with 29 checks and writes the record (setup +0.0018 ns, hold +0.0035 ns, power 31.474 mW). Flat timing passes in every mode at SS and FF, and the core-clock skew is 77.6 ps at SS and 62.3 ps at FF. Mutants: 27 of 30 and 18 of 20 (at least 26 and 14). Two survivors are new to this draw and are listed in *Zeya-TMU verification plan*, section "Surviving mutants". The tile's sign-off after the RTL change gave SIGNOFF PASS with its record unchanged. Scan shift, netlist MBIST, AXI4-Lite capture, Vt mix and the tile's view check pass on this build.
+Sign-off of the top with ``--record`` passed every check but one: the pending row of ``s_axil_aresetn`` had nothing failing under it, which sign-off counts as a failure, so the row was removed. The second run gives SIGNOFF PASS with 29 checks and writes the record (setup +0.0018 ns, hold +0.0035 ns, power 31.474 mW). Flat timing passes in every mode at SS and FF, and the core-clock skew is 77.6 ps at SS and 62.3 ps at FF. Mutants: 27 of 30 and 18 of 20 (at least 26 and 14). Two survivors are new to this draw and are listed in *Zeya-TMU verification plan*, section "Surviving mutants". The tile's sign-off after the RTL change gave SIGNOFF PASS with its record unchanged. Scan shift, netlist MBIST, AXI4-Lite capture, Vt mix and the tile's view check pass on this build. The power loads, idle power and IR drop (``make power_loads idle_power ir_drop``, 25 min, on the sign-off parasitics of this build) pass, and ``make views-only`` wrote the hand-off views of both levels in 452 s, each Liberty view in a session of its own corner.
 
 What failed or went unchecked
 -----------------------------
@@ -51,5 +57,4 @@ What failed or went unchecked
 - The first trim on the new layout listed only inputs missing setup, and left ``s_axil_aresetn`` at -0.012 ps of hold in shift at SS and ``post_valid`` at -8.3 ps of setup into the steering unit's control gate enable. The trim was stopped and run again with the wider listing (60379f1).
 - The reclock's estimate misjudges the kept buffer's new wire, by 10 to 13 ps of setup on both layouts tried.
 - Flat timing and the clock skew check ran on a copy of the first sign-off's constraints and parasitics, beside the second sign-off.
-- Power loads, idle power, IR drop and ``make views-only`` were not run on this build.
-- The new mutant survivor in the completion slots' valid gate has no test.
+- The mutant that takes the reset term out of the completion slots' valid gate survived this build's first sign-off, because no run started from a power-up state with the tail slot valid and the head slot empty. The power-up bench (37441a1) catches it, and the top's sign-off run again at that commit gives SIGNOFF PASS with 29 checks, mutants 27 of 30 and 19 of 20, and the record unchanged (32 min at ``-j 10``).

@@ -8,7 +8,7 @@ Zeya-TMU is the posted-receive tag-matching unit of one port of a four-port HPC 
 
 ## Status
 
-The top's figures below come from its layout at 60379f1 (run "Reclock of the AXI4-Lite reset synchronizer, and the last Release 1.1 defects"), made with `make top-layout THREADS=8` from synthesis on the tile of 841b550, whose layout and views the later commits keep byte-identical. The tile's come from its sign-off after the RTL change of 830bbf1. The tile gives **SIGNOFF PASS** (27 checks, record written). The top gives **SIGNOFF PASS** (29 checks, the lock among them, record written) with an empty `signoff/pending`. A first top run had failed only on the pending row of `s_axil_aresetn`, because nothing failed under it any more, and the row was removed. Flat timing, the clock skew check, the four-state reset simulation and the top's view check now pass. Power loads, idle power and IR drop were not run on this layout, and their rows give the build of 841b550.
+The top's figures below come from its layout at 60379f1 (run "Reclock of the AXI4-Lite reset synchronizer, and the last Release 1.1 defects"), made with `make top-layout THREADS=8` from synthesis on the tile of 841b550, whose layout and views the later commits keep byte-identical. The tile's come from its sign-off after the RTL change of 830bbf1. The tile gives **SIGNOFF PASS** (27 checks, record written). The top gives **SIGNOFF PASS** (29 checks, the lock among them, record written) with an empty `signoff/pending`. A first top run had failed only on the pending row of `s_axil_aresetn`, because nothing failed under it any more, and the row was removed. Flat timing, the clock skew check, the four-state reset simulation, the top's view check, the power loads, idle power and IR drop pass on this layout, and `make views-only` writes its hand-off views. The top's sign-off was run again at 37441a1, which adds the power-up bench to its mutants and changes no flow input.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,9 +27,9 @@ The top's figures below come from its layout at 60379f1 (run "Reclock of the AXI
 | Outline | tile 8,530 um2, top 99,000 um2 | 8,521.7 and 98,992.4 um2 | sign-off `goals` |
 | SLVT share | at most 32% of cells | 0% | `make vt_mix` |
 | Line and branch coverage | 90% each | 100% and 100% at both levels with the fault bench; the top's own bench alone 99.0% and 96.5% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, tile 28 of 30 and 20 of 20, by the design's own bench | sign-off `mutants` |
-| Power, workload / capture / idle | idle at most 15% of the workload | not run on this layout (8.747 / 260.1 / 0.984 mW, idle 11.25%, on the build of 841b550); sign-off's power check passes | `make power_loads idle_power` |
-| Static IR drop | 3% at 1.25 times the higher load | not run on this layout (2.64% on the build of 841b550, a tile alone 0.80% against its 0.75% share); sign-off's `ir` passes | `make ir_drop` |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 19 of 20 with the fault and power-up benches (18 of 20 by the design's own bench alone), tile 28 of 30 and 20 of 20 | sign-off `mutants` |
+| Power, workload / capture / idle | idle at most 15% of the workload | 8.798 / 257.420 / 1.020 mW of standard cells at TT, idle 11.59% | `make power_loads idle_power` |
+| Static IR drop | 3% at 1.25 times the higher load | 2.67% (18.705 mV at tile 7 VSS, capture load), a tile alone 0.80% against its 0.75% share | `make ir_drop` |
 | Scan | 72 chains, longest within 3% of the mean | 72 chains of 895 to 896 flops with 86 lockup latches; shift through every chain passes against the STIL definitions | `make chains scan_shift_sim` |
 | MBIST on the final netlist | passes | passes through the TAP, and reports a stuck cell where it was placed (`12'h4DB`) | `make mbist_netlist_sim` |
 | AXI4-Lite capture | launch at the first, capture at the third of three pulses | passes | `make axil_capture_sim` |
@@ -58,12 +58,10 @@ Since the tag, the top's global route no longer counts M7 over the tiles as bloc
 
 ## Open items
 
-- Power loads, idle power, IR drop and `make views-only` were not run on this layout.
-- Two top mutants are new survivors of the present draw. The one in the completion slots' valid gate has no test yet (see `doc/verification.rst`).
-- A tile's own grid reads 0.80% against its 0.75% share of the IR limit, inside a unit total that passes (2.64%).
+- A tile's own grid reads 0.80% against its 0.75% share of the IR limit, inside a unit total that passes (2.67%).
 - The kit has no layout for `fakeram_256x64`. The four SRAMs are black boxes in LVS and empty cells in the top's GDS, and the integrator merges the memory's layout into that cell (see the integration notes).
 
-Five top mutants and two tile mutants survive, for the reasons given in `doc/verification.rst`.
+Four top mutants and two tile mutants survive, for the reasons given in `doc/verification.rst`.
 
 RTL freeze was declared at commit 75e9d21. From then on, an RTL change needs a reason from a report, a review or a failing test. Since then the RTL changed in 841b550, for the failing tests named in its message, in f66d317, where a cast lets Icarus compile it without changing the synthesized netlist, and in 830bbf1, for the failing four-state reset simulation.
 
